@@ -1,0 +1,567 @@
+====================================
+Bowfin-FEX interface specification
+====================================
+
+The block ``fex`` talks to the classifier over two west ports on
+``clk_core``, an update stream in and a handle release stream out. Exported
+records leave on an east AXI4-Stream port to the packetizer, also on
+``clk_core``. Software reaches the configuration and counters through a
+32-bit AHB-Lite slave on ``clk_fabric``. Everything you can see at these
+ports is described here, including the outcome wherever two requests meet on
+one handle, row, slot or register.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - ``clk_fabric``
+     - in
+     - 1
+     -
+     - fabric clock, 400 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     -
+     - core domain reset, low active, asynchronous assertion
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     -
+     - fabric domain reset, low active, asynchronous assertion
+   * - ``upd_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - update offered
+   * - ``upd_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - update can be accepted
+   * - ``upd_data``
+     - in
+     - 208
+     - ``clk_core``
+     - update word
+   * - ``rel_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - handle release offered
+   * - ``rel_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - classifier takes the handle
+   * - ``rel_handle``
+     - out
+     - 11
+     - ``clk_core``
+     - released handle
+   * - ``exp_tvalid``
+     - out
+     - 1
+     - ``clk_core``
+     - export beat offered
+   * - ``exp_tready``
+     - in
+     - 1
+     - ``clk_core``
+     - packetizer takes the beat
+   * - ``exp_tdata``
+     - out
+     - 256
+     - ``clk_core``
+     - export beat
+   * - ``exp_tlast``
+     - out
+     - 1
+     - ``clk_core``
+     - 1 on beat 1, the last beat of a record
+   * - ``time_now``
+     - in
+     - 32
+     - ``clk_core``
+     - current time, in the unit of the packet timestamps
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     -
+     - ``clk_fabric``
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     -
+     - ``clk_fabric``
+     - AHB-Lite slave outputs, ``ahb_hresp`` is 0 for OKAY and 1 for ERROR
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the test enable of the clock gates
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, the synchronized resets then follow the reset pins
+   * - ``scan_in``
+     - in
+     - N
+     -
+     - scan chain inputs, N = |TBD-scan-chains|
+   * - ``scan_out``
+     - out
+     - N
+     -
+     - scan chain outputs, held low outside test mode
+
+``upd_ready``, ``rel_valid``, ``rel_handle``, ``exp_tvalid``, ``exp_tdata``
+and ``exp_tlast`` come from flops. ``upd_ready``, ``rel_valid`` and
+``exp_tvalid`` are also gated by the synchronized core reset after their
+flops.
+
+Update ingress
+==============
+
+An update is accepted at each rising edge of ``clk_core`` at which
+``upd_valid`` and ``upd_ready`` are both high. ``upd_ready`` does not depend
+on ``upd_valid``, and the block places no other rule on ``upd_valid`` or
+``upd_data``. ``upd_ready`` falls a few cycles after a bank queue fills and
+while the core domain is in reset or initializing.
+
+=========  ========================================================================
+Bits       ``upd_data`` field
+=========  ========================================================================
+10:0       handle (bits 2:0 select the bank, bits 10:3 the row)
+26:11      packet length in bytes
+58:27      packet timestamp
+66:59      TCP flags in header order: bit 59 FIN, 60 SYN, 61 RST, 62 PSH, 63 ACK,
+           64 URG, 65 ECE, 66 CWR
+67         new-flow bit
+70:68      timeout profile, read only with the new-flow bit
+79:71      reserved, ignored
+207:80     flow key, read only with the new-flow bit
+=========  ========================================================================
+
+A new flow (bit 67 set) on a free handle starts a record. The key and
+profile are taken from the word, the byte count is the packet length, the
+packet count is 1, first seen and last seen are the timestamp, the flags are
+the packet flags, and the flow becomes active. ``NEW_FLOWS`` counts it. A new
+flow on an active handle is dropped without any change to the flow and is
+counted in ``NEW_FLOWS_DUPLICATE``.
+
+An ordinary update (bit 67 clear) on an active handle adds the packet length
+to the byte count and 1 to the packet count, replaces last seen with its
+timestamp and ORs its flags into the flags. The key and profile fields are
+ignored. An ordinary update on a free handle is dropped and counted in
+``UPDATES_STALE``.
+
+Updates to one handle take effect in acceptance order. Each update is stored
+six cycles after it is accepted when there is no contention, at most seven.
+When a packet count reaches 2^23 or a byte count reaches 2^39, the count-limit
+bit of the flow is set, and the flow is exported with reason count limit at
+its next visit.
+
+Handle release
+==============
+
+The sweeper releases a handle when its flow expires. ``rel_valid`` rises with
+the handle on ``rel_handle``, and both hold until the transfer at the rising
+edge at which ``rel_valid`` and ``rel_ready`` are both high. That edge is the
+release cycle *T* of the flow. After a transfer, ``rel_valid`` is either low or
+carries a different handle, so each handle is offered once. ``rel_ready`` may
+be held high or toggled in any pattern, and it acts in the cycle in which it
+is sampled. A core reset drops ``rel_valid`` at once and cancels the offer.
+
+After *T* the handle belongs to the classifier. Updates to the handle
+accepted at or before *T* are counted in the exported record, and those
+accepted after *T* are not.
+
+Export stream
+=============
+
+Each expired flow leaves as one record of two beats. Beat 0 has ``exp_tlast``
+low and beat 1 has it high. The beats of one record are not interleaved
+with another record, but ``exp_tvalid`` may be low between them. Once
+``exp_tvalid`` is high, it stays high with ``exp_tdata`` and ``exp_tlast``
+stable until ``exp_tready`` is high at a rising edge. ``exp_tready`` may be
+held low for any time, but a long stall holds up the sweeper, as the
+integration notes explain.
+
+The release of a flow always comes before beat 0 of its record. Records may
+leave in a different order from their releases.
+
+Beat 0 is the record word of the flow.
+
+=========  ====================================================
+Bits       Beat 0 field
+=========  ====================================================
+127:0      flow key
+167:128    byte count (40 bits)
+191:168    packet count (24 bits)
+223:192    first seen, the timestamp of the new flow
+255:224    last seen, the timestamp of the latest update
+=========  ====================================================
+
+=========  ====================================================================
+Bits       Beat 1 field
+=========  ====================================================================
+10:0       handle
+13:11      timeout profile
+21:14      accumulated TCP flags, final
+23:22      reason: 0 idle, 1 FIN-or-RST idle, 2 active, 3 count limit
+24         count-limit bit of the final state
+31:25      0
+63:32      export time
+255:64     0
+=========  ====================================================================
+
+The reason is decided when the sweeper finds the flow expired. When several
+tests hold, count limit is reported first, then idle or FIN-or-RST idle, then
+active. Bit 24 can be set with another reason, because updates up to *T* may
+reach the count limit after the decision. The export time is ``time_now`` as
+registered inside the block when the record is taken from its bank. It lies
+between the ``time_now`` values at *T* and at the beat 0 transfer, both seen
+two cycles late through the input registers of the block.
+
+A flow is exported no earlier than its earliest deadline, and, while the
+sweeper keeps pace, within one tick of that deadline plus the walk of its
+slot. The deadlines are last seen plus the idle timeout of its
+profile (the FIN-or-RST idle timeout once either flag is set), and first seen
+plus the active timeout. An age with bit 31 set counts as zero.
+
+Current time
+============
+
+``time_now`` counts up, modulo 2^32, in the unit of the packet timestamps and
+from the same time base. It is registered at the north pin and again inside
+the block, so the block sees it two cycles late. A jump forward makes the
+sweeper walk the skipped slots late, and no flow is exported early because of
+it.
+
+Register port
+=============
+
+The slave takes a transfer in the address phase when ``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready`` are high. IDLE and BUSY transfers get a
+zero-wait OKAY and have no effect. Registers are 32-bit words at word-aligned
+byte addresses. The ID register is in the fabric domain and answers without
+wait states. All other registers are in the core domain and are reached
+through the four-phase handshake, which adds wait states. Their number is not
+fixed, and the bench must not depend on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - Response
+   * - Word access (``ahb_hsize`` = 2) to ID
+     - OKAY, no wait states
+   * - Word access to a core register while the core is ready
+     - OKAY after wait states
+   * - Write to a read-only register or field
+     - ignored, OKAY
+   * - Unmapped address, ``ahb_haddr[1:0]`` not 0, or ``ahb_hsize`` not 2
+     - ERROR (two cycles), no effect
+   * - Core register while the core domain is in reset or initializing, or
+       when the core reset status changed during the access
+     - ERROR (two cycles)
+
+``ahb_hreadyout`` is low during the wait states of a core access and while
+the synchronized fabric reset is asserted, and high otherwise. ``ahb_hrdata``
+is defined only in the last cycle of an OKAY read.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 10 14 36
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4645_5801
+     - constant
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 sweep enable
+   * - 0x008
+     - ``TICK_SHIFT``
+     - RW
+     - 10
+     - bits 4:0, slot = (time >> ``TICK_SHIFT``) mod 256
+   * - 0x00C
+     - ``REVISIT_LIMIT``
+     - RW
+     - 255
+     - bits 7:0, in slots, 1 to 255 (0 acts as 1)
+   * - 0x010
+     - ``STATUS``
+     - RO, W1C
+     - 0x0000_0002
+     - bit 0 ready, bit 1 core reset seen
+   * - 0x020
+     - ``UPDATES_ACCEPTED``
+     - RO
+     - 0
+     - update handshakes
+   * - 0x024
+     - ``UPDATES_MERGED``
+     - RO
+     - 0
+     - updates merged into a queue entry
+   * - 0x028
+     - ``UPDATES_STALE``
+     - RO
+     - 0
+     - updates dropped because the handle was free
+   * - 0x02C
+     - ``NEW_FLOWS``
+     - RO
+     - 0
+     - flows started
+   * - 0x030
+     - ``NEW_FLOWS_DUPLICATE``
+     - RO
+     - 0
+     - new flows dropped because the handle was active
+   * - 0x034
+     - ``FLOWS_RELEASED``
+     - RO
+     - 0
+     - release handshakes
+   * - 0x038
+     - ``RECORDS_EXPORTED``
+     - RO
+     - 0
+     - beat 1 handshakes
+   * - 0x03C
+     - ``FLOWS_SWEPT``
+     - RO
+     - 0
+     - sweep reads completed by the sweeper
+   * - 0x040
+     - ``WALK_CYCLES``
+     - RO
+     - 0
+     - cycles in which the sweeper was walking a chain
+   * - 0x044
+     - ``SLOTS_STARTED``
+     - RO
+     - 0
+     - slot starts
+   * - 0x048
+     - ``COUNT_LIMIT_EXPORTS``
+     - RO
+     - 0
+     - flows expired with reason count limit
+   * - 0x100 + 16p
+     - ``PROFILE_p_IDLE``
+     - RW
+     - 0
+     - idle timeout of profile p (p = 0 to 7), timestamp units
+   * - 0x104 + 16p
+     - ``PROFILE_p_FIN_IDLE``
+     - RW
+     - 0
+     - FIN-or-RST idle timeout
+   * - 0x108 + 16p
+     - ``PROFILE_p_ACTIVE``
+     - RW
+     - 0
+     - active timeout
+   * - 0x10C + 16p
+     - reserved
+     - RO
+     - 0
+     - reads 0
+
+All other addresses in 0x000 to 0xFFF are unmapped. Unused bits of a mapped
+register read 0 and ignore writes. The counters are 32 bits wide, wrap, and
+are cleared by a core reset.
+
+``STATUS`` bit 1 is set by each core reset, power-up included, and is
+cleared by writing 1. Bit 0 becomes 1 when initialization ends. Because a core
+register cannot be read during reset or initialization, an OKAY read always
+returns bit 0 set, and an ERROR response is how you see that the core is not
+ready.
+
+A core reset returns all registers to their reset values. With all timeouts at
+0, each flow would expire at its first visit, so you must program the block
+in this order after each core reset:
+
+1. Read ``STATUS`` until the response is OKAY, then write 1 to bit 1.
+2. Program the profiles in use, ``TICK_SHIFT`` and ``REVISIT_LIMIT`` within
+   the time limits of the specification (section Sweeper).
+3. Set ``CONTROL`` bit 0.
+
+A timeout written later applies to flows checked after the write
+completes. A flow checked while the write is in progress uses the old or the
+new value. A change of ``TICK_SHIFT`` while flows are filed exports no flow
+early, but filed flows may be visited up to one wheel turn late. When
+``CONTROL`` bit 0 is cleared, the walk of the current slot is finished and no
+further slot is started. Updates, new flows and insertions go on, and no flow
+is exported until the bit is set again.
+
+Resets
+======
+
+Each domain can be reset alone. A reset takes effect with the clock of its
+domain running. The internal reset lasts at least two more edges of that
+clock after the pin is released, so any assertion that meets the pulse width
+of the synchronizer flops resets the whole domain. Both resets must be
+asserted at power-up, and they may be released in either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - While asserted and initializing
+     - After it ends
+   * - ``rst_core_n`` alone
+     - ``upd_ready``, ``rel_valid`` and ``exp_tvalid`` are low from the moment
+       the pin falls, until initialization ends (about 260 cycles after the
+       pin rises). All flows are dropped without export, and all handles
+       become free. A record on the stream may end after beat 0. Core
+       register accesses get ERROR, and ID reads OKAY. The AHB side keeps
+       working.
+     - ``upd_ready`` rises. An update held on ``upd_valid`` is accepted in
+       that first cycle and handled normally. Registers hold their reset
+       values, and ``STATUS`` bit 1 is set. ``rel_valid`` and ``exp_tvalid``
+       stay low until a flow expires.
+   * - ``rst_fabric_n`` alone
+     - ``ahb_hreadyout`` is low and ``ahb_hresp`` is 0. No access takes
+       effect. Core registers keep their values, and updates, releases and
+       exports go on.
+     - ``ahb_hreadyout`` rises when the synchronizer releases, two
+       ``clk_fabric`` edges after the pin (three if the first stage resolves
+       late). An address phase in that first cycle is taken and answered
+       normally.
+   * - Both
+     - as above for each port
+     - either order of release is allowed
+
+The classifier handle pool and the packetizer must be reset with the core
+domain, because a core reset frees all handles and may cut a record after
+beat 0.
+
+In test mode the synchronized resets follow the reset pins directly.
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests meet on one handle, row,
+slot or register. Where the order is free, both outcomes are allowed and a
+test must accept either. *T* is the release cycle of the handle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
+   * - Update to handle *h* accepted in cycle *T* of the release of *h*
+     - Counted in the exported record.
+   * - Ordinary update to *h* accepted after *T*, with no new flow on *h* in
+       between
+     - Dropped and counted in ``UPDATES_STALE``. The record is unchanged.
+   * - Ordinary update to *h* accepted after a new flow that reused *h*
+     - Applied to the new flow.
+   * - New flow on an active handle
+     - Dropped and counted in ``NEW_FLOWS_DUPLICATE``. The flow, its record
+       and its timers are unchanged.
+   * - New flow on *h* accepted in cycle *T* of the release of *h*
+     - Taken ahead of the close, so it is a duplicate and dropped. The old
+       record is exported.
+   * - Handle reuse, a new flow on *h* accepted after *T*
+     - Starts a fresh record after the close. The old record holds only
+       updates accepted at or before *T*.
+   * - Back-to-back ordinary updates to one handle (merging)
+     - The record is the same as without merging. Each merged update is
+       counted in ``UPDATES_MERGED``. A merge never spans a close or a new
+       flow.
+   * - Ordinary update right behind a new flow on the same handle (second
+       review case 4)
+     - Never merged into the new-flow entry. It applies to the new flow when
+       the new flow starts, and to the existing flow when the new flow is a
+       duplicate.
+   * - Two new flows on one free handle, back to back
+     - The first starts the flow, the second is a duplicate.
+   * - Update in flight while the sweeper checks its flow
+     - Whether the expiry decision sees the update is free. If the flow is
+       released, the update is in the record when it was accepted at or
+       before *T*.
+   * - Link write and update on one state word
+     - Both changes are kept.
+   * - Insertion and slot start on one slot
+     - Cannot meet. An insertion targets a slot one to 255 slots ahead of the
+       slot the sweeper is on, and the wheel executes them in order.
+   * - New flows in a bank while the wheel insertion queue is full (second
+       review case 1)
+     - New flows in that bank wait, sweeping goes on, and no insertion is
+       lost. Ingress stalls once the credits and skid FIFO are used up.
+   * - Long run of sweeps in one bank (second review case 2)
+     - Updates to that bank still issue at least once in any eight cycles.
+   * - Back-to-back updates to one handle at any ``BANK_QUEUE_DEPTH`` (second
+       review case 5)
+     - Taken at one per cycle.
+   * - Packet timestamp ahead of ``time_now`` (second review case 6)
+     - The age counts as zero, so the flow does not expire on that test.
+   * - Release and record of one handle
+     - The release handshake comes first.
+   * - Timeout write while a flow of that profile is checked
+     - Old or new value (free). Flows checked after the write completes use
+       the new value.
+   * - Counter read in the cycle of a counted event
+     - Value before or after the event (free).
+   * - AHB access while the synchronized fabric reset is asserted, including
+       the two cycles after the pin rises (second review case 3)
+     - ``ahb_hreadyout`` is low, and the interconnect holds the transfer
+       until it rises, as the integration notes require. The access then
+       takes effect once with its normal response.
+   * - Core register access in flight when ``rst_core_n`` falls
+     - ERROR. A write leaves the register at its reset value, and read data
+       is not valid.
+   * - Core register access in flight when ``rst_fabric_n`` falls
+     - The access takes effect at most once. Its response is lost with the
+       reset of the bus, so the master must be reset with the fabric domain.
+   * - ``STATUS`` bit 1 write of 1 during a core reset
+     - ERROR. The bit stays set.
+   * - Core reset during a release offer or an export record
+     - The offer is withdrawn, and the record may end after beat 0. All
+       handles are free after the reset.
+
+Test ports
+==========
+
+In ``shift`` mode both clocks run at 10 ns, and ``scan_en`` and
+``test_mode`` are 1. ``scan_in`` and ``scan_out`` carry N chains of at most
+1,000 flops each, each chain in one clock domain. Outside test mode
+``scan_out`` is held low, and ``scan_en`` and ``test_mode`` must be 0.
+
+.. |TBD-scan-chains| replace:: [TBD-scan-chains]
