@@ -87,6 +87,24 @@ package fex_pkg;
   localparam logic [11:0] REG_PROFILE_BASE = 12'h100;
   localparam logic [31:0] ID_VALUE = 32'h4645_5801;
   localparam logic [4:0] TICK_SHIFT_RESET = 5'd10;
-  localparam logic [7:0] REVISIT_LIMIT_RESET = 8'd255;
+  localparam logic [7:0] REVISIT_LIMIT_RESET = 8'd8;
+
+  // register handshake
+  localparam int REG_INDEX_WIDTH = 7;
+
+  // bank queue entries
+  localparam int LANDING = 3;
+  localparam int ENTRY_WIDTH = 197;
+  localparam int ENTRY_KIND_LSB = 0;
+  localparam int ENTRY_ROW_LSB = 2;
+  localparam int ENTRY_TIME_LSB = 10;
+  localparam int ENTRY_FLAGS_LSB = 42;
+  localparam int ENTRY_EXTRA_LSB = 50;
+  localparam int ENTRY_BYTES_LSB = 53;
+  localparam int ENTRY_PACKETS_LSB = 93;
+  localparam int ENTRY_KEY_LSB = 69;
+  localparam logic [1:0] OP_UPDATE = 2'd0;
+  localparam logic [1:0] OP_NEW_FLOW = 2'd1;
+  localparam logic [1:0] OP_CLOSE = 2'd2;
 
 endpackage
