@@ -3,8 +3,8 @@
 module fex
   import fex_pkg::*;
 #(
-  parameter int BANK_QUEUE_DEPTH = 4,
-  localparam int SCAN_CHAINS = 24
+  parameter int BANK_QUEUE_DEPTH = 2,
+  localparam int SCAN_CHAINS = 28
 ) (
   input  logic                    clk_core,
   input  logic                    clk_fabric,
