@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+"""Each check against good and faulty inputs"""
+
+import argparse
+import os
+import shlex
+import subprocess
+import sys
+
+# name, target, settings, expected outcome, text the log must hold
+CASES = [
+    ("rules_good", "check-rules", {"RULES_LAYOUT": "rules_good.def"}, "pass", "PASS check-rules"),
+    ("rules_trunk", "check-rules", {"RULES_LAYOUT": "rules_trunk.def"}, "fail", "FAIL trunk"),
+    ("rules_track", "check-rules", {"RULES_LAYOUT": "rules_track.def"}, "fail", "FAIL track"),
+    ("rules_padding", "check-rules", {"RULES_LAYOUT": "rules_padding.def"}, "fail", "FAIL padding"),
+    ("rules_missing", "check-rules", {"RULES_LAYOUT": "missing.def"}, "fail", "layout not found"),
+    ("utilization_good", "check-utilization", {"UTILIZATION_LAYOUT": "utilization_good.def"}, "pass",
+     "PASS check-utilization"),
+    ("utilization_dense", "check-utilization", {"UTILIZATION_LAYOUT": "utilization_dense.def"}, "fail",
+     "FAIL check-utilization"),
+    ("clock_good", "check-clock", {"CLOCK_LAYOUT": "clock_good.def", "CLOCK_SDC": "clock.sdc"}, "pass",
+     "PASS check-clock: FF"),
+    ("clock_skewed", "check-clock", {"CLOCK_LAYOUT": "clock_skewed.def", "CLOCK_SDC": "clock.sdc"}, "fail",
+     "FAIL skew"),
+    ("slvt_good", "check-slvt", {"SLVT_DESIGN": "slvt_good.v"}, "pass", "PASS check-slvt"),
+    ("slvt_bad", "check-slvt", {"SLVT_DESIGN": "slvt_bad.v"}, "fail", "FAIL check-slvt"),
+    ("scan_good", "check-scan", {"SCAN_NETLIST": "scan_good.v", "SCAN_CHAIN_TABLE": "scan_chains.txt"},
+     "pass", "PASS check-scan"),
+    ("scan_broken", "check-scan", {"SCAN_NETLIST": "scan_broken.v", "SCAN_CHAIN_TABLE": "scan_chains.txt"},
+     "fail", "FAIL chain 1"),
+    ("late_record", "check-latency", {"CHECK_RTL_DIR": "rtl_late_record"}, "fail", "latency_cycles 8"),
+    ("unknown_tlast", "check-reset-x", {"CHECK_RTL_DIR": "rtl_unknown_tlast"}, "fail", "FAIL exp_tlast"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", help="folder of the generated inputs")
+    parser.add_argument("--make", default="make -f mk/checks.mk")
+    parser.add_argument("--only", nargs="*", help="names of the cases to run")
+    args = parser.parse_args()
+
+    # generate the inputs
+    folder = args.folder
+    steps = [
+        [sys.executable, "tests/cases/layout_toys.py", folder],
+        [sys.executable, "tests/cases/netlist_toys.py", folder],
+        [sys.executable, "tests/cases/rtl_cases.py", "late_record", os.path.join(folder, "rtl_late_record")],
+        [sys.executable, "tests/cases/rtl_cases.py", "unknown_tlast", os.path.join(folder, "rtl_unknown_tlast")],
+    ]
+    for step in steps:
+        if subprocess.run(step).returncode != 0:
+            print(f"FAIL check-cases: {' '.join(step)}")
+            sys.exit(1)
+
+    # run each case in its own folder and compare the outcome
+    wrong = 0
+    for name, target, settings, expected, text in CASES:
+        if args.only and name not in args.only:
+            continue
+        run_folder = os.path.join(folder, "run", name)
+        os.makedirs(run_folder, exist_ok=True)
+        command = shlex.split(args.make) + ["-s", target, f"CHECKS_DIR={run_folder}"]
+        command += [f"{key}={os.path.join(folder, value)}" for key, value in settings.items()]
+        print(f"check-cases: {name}: {' '.join(command)}", flush=True)
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        with open(os.path.join(run_folder, "make.log"), "w") as handle:
+            handle.write(result.stdout)
+        outcome = "pass" if result.returncode == 0 else "fail"
+        if outcome == expected and text in result.stdout:
+            print(f"PASS case {name}: {target} {outcome}ed as expected, '{text}'")
+        else:
+            wrong += 1
+            print(f"FAIL case {name}: {target} {outcome}ed, expected {expected} with '{text}', "
+                  f"log in {run_folder}/make.log")
+
+    # sum up
+    if wrong:
+        print(f"FAIL check-cases: {wrong} cases wrong")
+        sys.exit(1)
+    print("PASS check-cases")
+
+
+if __name__ == "__main__":
+    main()
