@@ -1,0 +1,80 @@
+# Bowfin-FEX build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+BANK_QUEUE_DEPTH ?= 2
+NUM_CORES ?= 8
+
+include tools/tools.mk
+
+BUILD_DIR := $(CURDIR)/build/fex
+SYNTH_DIR := $(BUILD_DIR)/synth
+NETLIST := $(SYNTH_DIR)/fex.v
+KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+RUN_PLATFORM := $(BUILD_DIR)/platform/asap7
+RESULTS := $(BUILD_DIR)/results/asap7/fex/base
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The kit's config.mk assigns DONT_USE_CELLS outright, so the list goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQx4_* FAx1_*
+
+FLOW := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_VARIABLES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+KEEP_NETLIST := -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth platform floorplan place picture check_floorplan check_floorplan_flipped clean_layout
+
+# synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_SOURCES="$(RTL)" PLATFORM_DIR=$(KIT_PLATFORM) \
+	  $(SYNTHESIZE) $(SYNTH_DIR) $(BANK_QUEUE_DEPTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# kit settings with the manufacturability rules
+platform: $(RUN_PLATFORM)/rules.tcl
+
+$(RUN_PLATFORM)/rules.tcl: flow/rules.tcl
+	tclsh flow/rules.tcl $(KIT_PLATFORM) $(RUN_PLATFORM)
+
+# floorplan, macros, pins, taps and power grid
+# The flow takes the netlist and a copy of the SDC here, so a change to either starts it again.
+$(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/func.sdc $(RUN_PLATFORM)/rules.tcl flow/config.mk
+	rm -f $(RESULTS)/1_*
+	$(FLOW) synth
+
+floorplan: $(RESULTS)/1_2_yosys.v
+	$(FLOW) $(KEEP_NETLIST) floorplan
+
+# placement with scan stitching
+place: floorplan
+	$(FLOW) $(KEEP_NETLIST) place
+
+# layout picture and floorplan check
+CHECK_VARIABLES := PLATFORM_DIR=$(RUN_PLATFORM) CHECK_NETLIST=$(RESULTS)/1_2_yosys.v
+
+picture: $(RESULTS)/3_place.def
+	PLATFORM_DIR=$(RUN_PLATFORM) RESULTS_DIR=$(RESULTS) PICTURE=$(BUILD_DIR)/place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+check_floorplan: $(RESULTS)/3_place.def
+	$(CHECK_VARIABLES) CHECK_DEF=$< openroad -no_splash -exit flow/check_floorplan.tcl
+
+# The check must fail on a placement with one macro flipped.
+check_floorplan_flipped: $(RESULTS)/3_place.def
+	mkdir -p $(BUILD_DIR)/tests
+	PLATFORM_DIR=$(RUN_PLATFORM) PLACED_DEF=$< FLIPPED_DEF=$(BUILD_DIR)/tests/flipped_macro.def \
+	  openroad -no_splash -exit tests/cases/flipped_macro.tcl
+	if $(CHECK_VARIABLES) CHECK_DEF=$(BUILD_DIR)/tests/flipped_macro.def \
+	  openroad -no_splash -exit flow/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a flipped macro"; exit 1; \
+	else echo "check_floorplan failed the flipped macro, as it must"; fi
+
+$(RESULTS)/3_place.def: place
+
+clean_layout:
+	rm -rf $(BUILD_DIR)/results $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/objects

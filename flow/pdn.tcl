@@ -1,0 +1,47 @@
+# Power grid
+
+# supply connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set die_height [expr {double([[$block getDieArea] dy]) / $dbu}]
+
+# core grid, pins on M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M5 straps, over the macros too
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M6 and M7 one-track straps
+# Each strap takes the middle track of a group of four (0.064 um pitch from 0.016), so tracks 0, 4, 8 and so on stay reserved.
+add_pdn_stripe -grid core -layer M6 -width 0.032 -spacing 2.528 -pitch 5.12 -offset 0.144
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 2.528 -pitch 5.12 -offset 0.144
+
+# M8 mesh
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+
+# M9 straps under the bump columns
+# Bumps form a 50 um array for each rail, the rails interleaved by 25 um and the array centred on the die. Each 16 um pad column gets one 12 um strap of its own rail, centred under it (the offset names the strap's centre line).
+set bump_x0 [expr {($die_width - 200.0) / 2}]
+add_pdn_stripe -grid core -layer M9 -width 12.0 -spacing 13.0 -pitch 50.0 -offset $bump_x0
+
+# vias
+# M5 to M6 vias are added after the grid is built. The cut pitches keep the V6 and V8 arrays at the kit's spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM supply pins on M4
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_.*} -halo {0 0 0 0}
+add_pdn_connect -grid macros -layers {M4 M5}
