@@ -78,3 +78,15 @@ $(RESULTS)/3_place.def: place
 
 clean_layout:
 	rm -rf $(BUILD_DIR)/results $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/objects
+
+# later stages, project checks, protocol models, continuous integration
+include mk/layout.mk
+include mk/checks.mk
+include mk/model.mk
+include mk/ci.mk
+include tools/equivalence.mk
+
+# placement gates: constraints that match nothing, unconstrained endpoints, illegal macros, open supplies
+check_stage_gates: $(RESULTS)/3_place.def
+	PLATFORM_DIR=$(RUN_PLATFORM) GATE_LAYOUT=$< GATE_SDC=constraints/func.sdc \
+	  openroad -no_init -no_splash -exit flow/stage_gates.tcl

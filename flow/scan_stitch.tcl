@@ -156,6 +156,9 @@ foreach {port chains} $chain_plan {
   }
 }
 
+# Connect the supply pins of the new output gates
+global_connect
+
 # chain table
 set channel [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $channel "# chain clock flops head tail"
