@@ -99,7 +99,7 @@ var
   ghost_packets: array [row_t] of packets_t;
   ghost_state: array [row_t] of state_word_t;
 
--- helpers
+-- shared procedures
 
 function make_arrival(code: arrival_t): op_t;
 var op: op_t;

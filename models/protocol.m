@@ -125,7 +125,7 @@ var
   on_wheel: array [handle_t] of 0..2;
   released: array [handle_t] of boolean;
 
--- helpers
+-- shared procedures
 
 function add_packets(a: packets_t; b: packets_t): packets_t;
 begin
