@@ -6,10 +6,17 @@ Before design work, the plan of the block was reviewed by reviewers who had no
 part in it and worked only from the requirements and the plan. They worked
 concrete cases through it step by step, recomputed its budgets, and reported
 only faults they could show with a failing case. The plan was then fixed. A
-second review of the fixed design found six more cases, listed as S1 to S6
-and called second review cases 1 to 6 in the other documents. Severity is
-high where data, a handle or an access can be lost or the block can hang, and
-medium where only rate or margin suffers.
+second review of the fixed design found six more cases, S1 to S6. Later work
+found S7 to S11 in bench runs, the protocol models and the project checks.
+The other documents cite each row by its ID. Severity is high where data, a
+handle or an access can be lost, the block can hang or the block cannot be
+handed off, and medium where only rate, margin, a counter or the verification
+flow suffers.
+
+Each row names the runs that cover it. Bench runs are the runs of the
+top-level testbench (``+test=NAME``). ``make model`` and ``make model-faults``
+run the protocol models, and the ``make check-*`` targets are the project
+checks described in the verification plan.
 
 First review
 ============
@@ -32,9 +39,10 @@ First review
      - high
      - ``rel_ready`` and ``exp_tready`` drive the load enables of their port
        output registers directly.
-     - Bench run with ``rel_ready`` and ``exp_tready`` held high for long runs
-       and toggled every cycle, checking each handle and beat once. Sign-off
-       timing of the two enable paths.
+     - ``+test=release`` (both readies held high, toggled every cycle and
+       mixed, each handle and beat checked once). ``make model-faults``
+       (``protocol_release_repeats``). Timing of the two enable paths in
+       sign-off.
    * - R2
      - Updates only OR the flags, and a chain that only prepends cannot move a
        flow. A flow filed 60 s ahead that sees FIN at 5 s is exported 54 s
@@ -43,8 +51,9 @@ First review
      - high
      - A flow that has seen neither FIN nor RST is never reinserted further
        ahead than its FIN-or-RST idle timeout.
-     - Bench case with an idle timeout of 60 ticks and a FIN idle timeout of
-       1 tick, FIN at tick 5, export expected at tick 6 or 7.
+     - ``+test=profiles`` (idle timeout 60 ticks, FIN-or-RST idle timeout 1
+       tick, FIN on one flow and RST on another at tick 5, release expected
+       in tick 6 or 7).
    * - R3
      - With a chain wholly in one bank and an odd read-to-link-write latency,
        sweep reads and link-write reads take all state macro cycles. The
@@ -52,39 +61,43 @@ First review
      - medium
      - A full write buffer takes the next port cycle ahead of the sweeper
        port.
-     - Bench case with a chain of 64 or more flows in bank 0, all reinserted,
-       each swept again at its next slot. The measured sweep rate is stated in
-       the results.
+     - ``+test=wheel`` (a 64-flow chain in bank 0, every flow reinserted and
+       swept again at its next slot, sweep rate reported). ``make
+       model-faults`` (``bank_sweeper_first``).
    * - R4
      - A late sweeper starts slot S+1 between the head read and the write of
        an insertion, so the flow is erased or the slot is left without a
        tail. A last-insert register that still names a cleared slot links a
        reused handle to itself, and the walk does not end.
      - high
-     - One ordered wheel command queue for slot starts and insertions, the
-       target computed when the head read issues, and the last-insert
-       register cleared at each slot start.
-     - Model of the wheel commands. Bench case with the sweeper forced late
-       (tick shorter than the walk) and a reused handle inserted into the same
-       slot 256 ticks later.
+     - One ordered wheel command queue for slot starts and insertions, with
+       the target counted from the latest slot start ahead of the command.
+       The last-insert register became a four-entry head cache, cleared at
+       every slot start.
+     - ``+test=wheel`` (sweeper late across the 32-bit time wrap, a handle
+       reused into the same slot a wheel turn later). ``make model``
+       (slot starts and insertions from one queue, two slots, head cache not
+       modelled).
    * - R5
      - At one update per cycle the 24-bit packet count wraps in 18.6 ms,
        inside any realistic active timeout, and the export undercounts.
      - high
      - A count-limit bit set at 2^23 packets or 2^39 bytes, export with
        reason count limit, and ``REVISIT_LIMIT`` bounding the time between
-       visits.
-     - Long simulation of a flow merged past 2^23 packets with a short
-       revisit limit, export expected with reason count limit and exact
-       counts. It needs 2^23 accepted updates and runs outside the bench.
+       visits. Its reset value of 8 keeps 8 x 1,024 us = 8.19 ms below the
+       2^23-cycle margin of 9.32 ms.
+     - ``+test=count_limit``, a long run outside the bench budget (2^23
+       updates, about 8.4 million cycles) that is not yet a make target. Not
+       run.
    * - R6
      - After a release at *T*, a stale update U of the old flow queues behind
        the close token, and the new flow N for the same handle merges into
        U. N is then dropped, losing the handle, or counted with the old packet.
      - high
      - A new flow never merges.
-     - Bench case with release, stale update and new flow on one handle back
-       to back while the bank is busy. Model of the queue.
+     - ``+test=reuse`` (release, stale update and new flow on one handle
+       back to back while the bank is busy). ``make model-faults``
+       (``protocol_new_flow_merges``).
    * - R7
      - A core reset alone leaves ``upd_ready``, ``rel_valid`` and
        ``exp_tvalid`` high until the first edge in reset, so an update is
@@ -94,9 +107,10 @@ First review
      - The synchronized core reset gates the three outputs. The classifier
        handle pool and the packetizer are reset with the core domain, and
        ``STATUS`` bit 1 records each core reset.
-     - Bench runs with the core reset asserted alone in mid-traffic at
-       several phases, checking that no handshake output is high in reset,
-       and an update offered in the first cycle after initialization.
+     - ``+test=core_reset`` (reset at several phases of traffic, between the
+       beats of a record, during a release offer and during initialization,
+       with an update waiting at the port as initialization ends).
+       ``make check-reset-x``.
    * - R8
      - A fabric reset half a cycle after a write request clears address and
        data while the core still samples the request, so register 0 is
@@ -107,9 +121,8 @@ First review
        without reset. Only the request and acknowledge levels reset. A read
        returns ERROR unless the acknowledge came with the core reset status
        clear throughout.
-     - Bench runs with each reset asserted alone during an AHB write and a
-       read of a core register, checking at most one effect and the specified
-       response.
+     - ``+test=core_reset`` and ``+test=fabric_reset`` (each reset alone at
+       several points of a write and a read of a core register).
    * - R9
      - One source point per 50 um bump over a back-to-back pair of record
        macros (2.15 W/mm2 from the SRAMs alone) scales the recorded 2.7% at
@@ -118,8 +131,8 @@ First review
      - Each bump is modelled as the points on the M9 straps under its 16 um
        pad, and M9 is widened under the pads. The drop is derived for the hot
        spot at about 2.0%.
-     - Sign-off power and IR run on the first routed layout, with the feed
-       points stated in the sign-off configuration and the integration notes.
+     - Sign-off power and IR run on the routed layout, with the feed points
+       in the sign-off configuration and the integration notes. Not run.
    * - R10
      - Two state macros side by side at the spine end leave two 12.6 um slots
        for about 1,270 wires and the hold buffers of 616 macro inputs, close
@@ -129,8 +142,8 @@ First review
      - The two state macros of a channel are stacked in one column on its
        centre line. The north row uses N and MY and the south row MX and R180,
        so read data faces the spine.
-     - Global-route congestion map of the first placement, with the channel
-       mouths called out in its run record.
+     - Global routing of the first placed design, run record Channel mouths
+       and the first routed pass.
 
 Second review
 =============
@@ -153,57 +166,122 @@ Second review
      - high
      - A bank queue issues a new flow only when the insertion register of the
        bank is free. The pipeline stays open to the sweeper port.
-     - Bench case (second review case 1)
+     - ``+test=wheel`` (a burst of new flows in one bank while insertions
+       back up). ``make model-faults`` (``protocol_insertion_stall``).
    * - S2
      - Sweeping a run of flows in one bank takes all port cycles ahead of
        the bank queue, and updates to that bank stop for hundreds of cycles.
      - medium
-     - Each bank queue gets one read and its write at least once in any
-       eight cycles ahead of the sweeper port. A full write buffer still goes
-       first.
-     - Bench case (second review case 2)
+     - The queue head is due after seven cycles passed over and then goes
+       ahead of the sweeper port. Only a full write buffer goes first, so the
+       head waits at most nine cycles.
+     - ``+test=skewed`` (a 256-flow chain in bank 0 walked under spread
+       updates). ``make model`` (``bank_rate``). ``make model-faults``
+       (``bank_no_guarantee``, ``bank_wait_limit_tight``).
    * - S3
      - An AHB access in the tail of the fabric reset, after the pin has risen
        but before the synchronizer releases, is answered OKAY and lost.
      - high
      - ``ahb_hreadyout`` is low while the synchronized fabric reset is
-       asserted, and the interconnect holds the address phase until it rises,
-       as the integration notes require.
-     - Bench case (second review case 3)
+       asserted and one cycle after, and the interconnect holds the address
+       phase until it rises, as the integration notes require.
+     - ``+test=fabric_reset`` (a write waiting at the port as the reset
+       ends).
    * - S4
      - Ordinary updates merged into a new-flow entry are lost with it when
        the new flow is rejected as a duplicate, so the record depends on bank
        timing.
      - high
      - An update never merges into a new-flow entry.
-     - Bench case (second review case 4)
+     - ``+test=reuse`` (duplicate new flow then update on one handle while
+       bank 0 is busy). ``make model-faults``
+       (``protocol_update_into_new_flow``).
    * - S5
      - The credit loop from dispatch to the queue and back is longer than a
        small queue, so back-to-back updates to one handle cannot merge at full
        rate with ``BANK_QUEUE_DEPTH`` near 2.
      - medium
-     - Landing entries for the credit round trip are added beyond
+     - Three landing entries for the credit round trip are added beyond
        ``BANK_QUEUE_DEPTH`` and counted in the credits.
-     - Bench case (second review case 5)
+     - ``+test=merges`` (back-to-back updates to one flow at the delivered
+       depth of 2). ``make model`` (``bank_rate``). ``make model-faults``
+       (``bank_no_landing``, ``bank_landing_tight``).
    * - S6
      - A packet timestamp slightly ahead of ``time_now`` gives a modular age
        of 0xFFFFFFFF, and a live flow is expired at once.
      - high
      - An age with bit 31 set counts as zero in both timeout tests. Timeouts
        and the revisit span are limited so that real ages stay below 2^31.
-     - Bench case (second review case 6)
+     - ``+test=profiles`` (a flow swept while its last seen is ahead of
+       ``time_now``).
 
 The first review also checked the following and found them sound: the update
 latency (six cycles against seven), the one-cycle forward and add (about 620
 ps), the two-cycle sweep loop (legs of about 265 to 590 ps), close-token
 ordering at the release cycle, link writes against sweep reads on one port,
 the bank port loads of the workload (state macro 44%, record macro 38%), the
-export queue bandwidth with its bypass, the outline (218 by 327 um at 52%),
+export queue bandwidth with its bypass, the planned outline (218 by 327 um at
+52%, since fixed at 235.008 by 352.512 um from the first synthesis),
 the pin counts per edge, the west and east port budgets, and the clock
 insertion (about 315 ps estimated, with little margin).
 
 Later findings
 ==============
 
-Later findings are added here with the same columns. A change to the
-architecture is reviewed the same way before it is made. None is open.
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S7
+     - Several stale updates to one handle merge into one queue entry, and
+       the entry finds the state free. ``UPDATES_STALE`` rose by one instead
+       of by the number of updates dropped.
+     - medium
+     - The bank reports a dropped update entry with its merged update count,
+       and ``UPDATES_STALE`` adds it.
+     - ``+test=merges``, ``+test=release`` and ``+test=reuse`` (stale
+       updates behind a busy bank, counters compared with the reference
+       model).
+   * - S8
+     - ``exp_tready`` loaded the export output registers through a clock
+       gate. The gate enable is checked against the earlier clock at the
+       gate, so the branch delay came off the 636 ps of the east budget.
+     - medium
+     - The ``exp_t*`` and ``rel_*`` output registers load through a
+       multiplexer on their enable, with no clock gate.
+     - ``+test=release`` (readies toggled every cycle). Timing of the two
+       enable paths in the placed design and in sign-off.
+   * - S9
+     - A new flow of row 0 is read at E4 and waits in the write buffer. The
+       close of row 0 is read behind it and has to wait at E5 for the export
+       gather. The buffer entry drains during that wait, and the close then
+       exports the record and state from before the new flow.
+     - high
+     - The write buffer must not drain while the merge stage waits. The RTL
+       never lets it wait, because a close issues from the queue only when
+       the close register of the bank is free.
+     - ``make model`` (``bank_data``). ``make model-faults``
+       (``bank_drain_in_stall``). ``+test=release`` (updates in the release
+       cycle while closes from other banks take the gather).
+   * - S10
+     - The rule check of the first routed layout found 236 trunk wire
+       pieces below M6 on 88 clock nets. 230 of them are on nets that feed
+       clock gates, which were routed on M2 to M5.
+     - high
+     - Clock gates count as sinks of the leaf clusters, so their nets are
+       not trunk nets. Open until the rule check and the routed tree agree
+       on that definition and the six pieces on other nets are cleared.
+     - ``make check-rules`` on the routed layout.
+   * - S11
+     - The testbench failed to build under the Verilator options of
+       sign-off, with which its functions are not inlined, so sign-off could
+       not run the bench.
+     - medium
+     - The bench was changed to build without inlined functions.
+     - ``make ci`` (step ``ci-function``, sign-off on the lock, design,
+       bench and mutants).

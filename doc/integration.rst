@@ -2,12 +2,12 @@
 Bowfin-FEX integration notes
 ===============================
 
-``fex`` is one flat block, placed 16 times on the chip, once per slice. It is
-a rectangle 1.5 times as tall as it is wide, with the long sides west and
-east, and its outline is |TBD-outline|. The classifier sits two slices to the
-west, and the packetizer is the neighbour on the east. These notes give what the
-chip must provide and respect around each copy. Port behaviour is described in
-the interface specification.
+``fex`` is one flat block, placed 16 times on the chip, once per slice. Its
+outline is a rectangle of 235.008 by 352.512 um, with the long sides west and
+east. The classifier sits two slices to the west, and the packetizer is the
+neighbour on the east. These notes give what the chip must provide and
+respect around each copy. Port behaviour is described in the interface
+specification.
 
 Clocks
 ======
@@ -63,14 +63,18 @@ Fabric domain
 
 ``rst_fabric_n`` must be the reset of the AHB-Lite master and interconnect
 that reach the block. An access in its data phase when the fabric reset
-asserts loses its response with the reset, so a master outside that reset
-would see an undefined result.
+asserts takes effect at most once and is answered with ERROR after the reset,
+so a master outside that reset could not tell whether it took effect.
 
 ``ahb_hreadyout`` is low while the synchronized fabric reset is asserted,
 which includes two or three ``clk_fabric`` cycles after ``rst_fabric_n``
-rises. In that tail the block does not see address phases. The interconnect
-must therefore not present an address phase to the block while its
-``ahb_hreadyout`` is low. It holds such a transfer, either in the address
+rises, and for one cycle more. The block then ends the reset with a two-cycle
+ERROR response (``ahb_hresp`` high in both cycles) whether or not a transfer
+was in progress, so an access cut by the reset never ends with OKAY. Because
+the interconnect is reset with the block, it has no data phase outstanding
+then and must ignore that response. Until ``ahb_hreadyout`` rises the block
+does not see address phases. The interconnect must therefore not present an
+address phase to the block while its ``ahb_hreadyout`` is low. It holds such a transfer, either in the address
 phase of the master or in a register of its own, presents it to the block
 with ``ahb_hready`` high once ``ahb_hreadyout`` has risen, and keeps the
 ``HREADY`` of the master low until the block answers. A standard AHB-Lite
@@ -80,19 +84,27 @@ with OKAY and no effect. Holding the transfer in a register avoids extending
 the data phase of the previous slave, which a low ``HREADY`` in the address
 phase would also do.
 
+After a fabric reset the block starts core register accesses only after 15
+``clk_fabric`` cycles. This protects the core from a request cut by the reset
+for any ``clk_core`` faster than a third of ``clk_fabric``, which holds in
+functional mode.
+
 Flow control
 ============
 
 ``rel_ready`` and ``exp_tready`` may be held low, but a stall on either holds
 up the sweeper, and while it waits, counters of busy flows keep growing. The
 longest stall that the system allows counts against the time limits of the
-specification (section Sweeper), which keep it, together with the revisit
-span, below 2^23 core cycles (9.32 ms). With 1 ns timestamps and the reset
-values of ``TICK_SHIFT`` and ``REVISIT_LIMIT``, the revisit span is 261 us,
-so a stall must stay below about 9 ms.
+specification (section Time limits), which keep it, together with the revisit
+span and the lateness of the sweeper, below 2^23 core cycles (9.32 ms). With
+the reset values of ``TICK_SHIFT`` and ``REVISIT_LIMIT`` the revisit span is
+8 x 1,024 us = 8.19 ms, so a stall and the lateness of the sweeper together
+must stay below about 1.1 ms. Software that needs longer stalls must lower
+``REVISIT_LIMIT``.
 
-``time_now`` must count up in the unit and time base of the packet timestamps
-that the classifier puts into ``upd_data``, synchronous to ``clk_core``.
+``time_now`` must count microseconds, synchronous to ``clk_core``, from the
+same time base as the packet timestamps that the classifier puts into
+``upd_data``.
 
 Pins and port budgets
 =====================
@@ -134,8 +146,8 @@ Pins and port budgets
      - resets asynchronous
    * - North
      - M5
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 2 + 2N
+     - ``scan_en``, ``test_mode``, ``scan_in[27:0]``, ``scan_out[27:0]``
+     - 58
      - 3.0 ns in ``shift`` mode
    * - South
      -
@@ -166,12 +178,15 @@ The block has VDD and VSS and is fed directly from the chip bumps over the
 slice. Sign-off takes the bump array as follows:
 
 * Each rail has its bumps on a 50 um square array.
-* The two rails are interleaved, the VSS array offset from the VDD array by
-  25 um in x and in y.
+* The two rails are interleaved, with the VSS array offset from the VDD array
+  by -25 um in x and in y.
 * Each bump is modelled as the points on the M9 straps of its rail that lie
   under its 16 um square pad.
-* The arrays are aligned to the die as |TBD-bump-origin|, and M9 is widened
-  under each pad.
+* The VDD bump nearest the die origin is centred at (42.504, 51.256) um, so
+  the nearest VSS bump is at (17.504, 26.256) um, and the pair of arrays is
+  centred on the die (4 by 6 VDD and 5 by 7 VSS bumps over the block).
+* M9 is widened under each pad to a 12 um strap of its rail, whose centre
+  line lies 6 um west of the pad centre.
 
 The bump map of the chip must give at least this density over each slice, at
 the same positions, because the widened M9 lies under the modelled pads. A
@@ -182,13 +197,15 @@ The static IR-drop share of this level is 2.5% of the supply on each rail,
 cells. Drops above the bumps, in the package and the bumps themselves, belong
 to the chip level and add to it. About 2.0% is expected at the hot spot, the
 back-to-back record macros, so the block leaves about 0.5% of its share
-unused there.
+unused there. That figure is an estimate from the estimated SRAM powers, and
+the IR analysis of the routed block has not been run yet.
 
 Scan
 ====
 
-The block has N = |TBD-scan-chains| scan chains of at most 1,000 flops, each
-in one clock domain. ``scan_en`` shifts the chains and opens the clock gates.
+The block has 28 scan chains, each in one clock domain: one fabric chain of
+92 flops and 27 core chains of at most 964 flops. ``scan_en`` shifts the
+chains and opens the clock gates.
 ``test_mode`` routes the reset pins straight to the synchronized resets, so
 the tester controls both domain resets directly. The two flops of each reset
 synchronizer are not on a chain. ``scan_out`` is held low outside test mode,
@@ -201,7 +218,3 @@ Hand-off
 Each release of the block provides the GDS, LEF, Liberty views for the slow,
 typical and fast corners, the final netlist, its SPEF, and the SDC of the
 ``func`` and ``shift`` modes.
-
-.. |TBD-outline| replace:: [TBD-outline: die width by height]
-.. |TBD-bump-origin| replace:: [TBD-bump-origin: VDD bump centre nearest the die origin]
-.. |TBD-scan-chains| replace:: [TBD-scan-chains]

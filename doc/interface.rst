@@ -96,7 +96,7 @@ Ports
      - in
      - 32
      - ``clk_core``
-     - current time, in the unit of the packet timestamps
+     - current time in microseconds, the time base of the packet timestamps
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
        ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
        ``ahb_hready``
@@ -123,7 +123,7 @@ Ports
      - in
      - N
      -
-     - scan chain inputs, N = |TBD-scan-chains|
+     - scan chain inputs, N = 28
    * - ``scan_out``
      - out
      - N
@@ -149,7 +149,7 @@ Bits       ``upd_data`` field
 =========  ========================================================================
 10:0       handle (bits 2:0 select the bank, bits 10:3 the row)
 26:11      packet length in bytes
-58:27      packet timestamp
+58:27      packet timestamp in microseconds
 66:59      TCP flags in header order: bit 59 FIN, 60 SYN, 61 RST, 62 PSH, 63 ACK,
            64 URG, 65 ECE, 66 CWR
 67         new-flow bit
@@ -175,7 +175,8 @@ Updates to one handle take effect in acceptance order. Each update is stored
 six cycles after it is accepted when there is no contention, at most seven.
 When a packet count reaches 2^23 or a byte count reaches 2^39, the count-limit
 bit of the flow is set, and the flow is exported with reason count limit at
-its next visit.
+its next visit. Packet lengths are 16 bits, so the packet mark is always
+reached first, and no flow reaches the byte mark before it.
 
 Handle release
 ==============
@@ -183,10 +184,11 @@ Handle release
 The sweeper releases a handle when its flow expires. ``rel_valid`` rises with
 the handle on ``rel_handle``, and both hold until the transfer at the rising
 edge at which ``rel_valid`` and ``rel_ready`` are both high. That edge is the
-release cycle *T* of the flow. After a transfer, ``rel_valid`` is either low or
-carries a different handle, so each handle is offered once. ``rel_ready`` may
-be held high or toggled in any pattern, and it acts in the cycle in which it
-is sampled. A core reset drops ``rel_valid`` at once and cancels the offer.
+release cycle *T* of the flow. After a transfer ``rel_valid`` is low for at
+least one cycle, so each handle is offered once and releases leave at most one
+every two cycles. ``rel_ready`` may be held high or toggled in any pattern,
+and it acts in the cycle in which it is sampled. A core reset drops
+``rel_valid`` at once and cancels the offer.
 
 After *T* the handle belongs to the classifier. Updates to the handle
 accepted at or before *T* are counted in the exported record, and those
@@ -201,7 +203,9 @@ with another record, but ``exp_tvalid`` may be low between them. Once
 ``exp_tvalid`` is high, it stays high with ``exp_tdata`` and ``exp_tlast``
 stable until ``exp_tready`` is high at a rising edge. ``exp_tready`` may be
 held low for any time, but a long stall holds up the sweeper, as the
-integration notes explain.
+integration notes explain. While the stream is held, exactly 64 released
+records wait for export. The 65th expired flow is not released until beat 1
+of a waiting record has left.
 
 The release of a flow always comes before beat 0 of its record. Records may
 leave in a different order from their releases.
@@ -231,25 +235,58 @@ Bits       Beat 1 field
 255:64     0
 =========  ====================================================================
 
-The reason is decided when the sweeper finds the flow expired. When several
-tests hold, count limit is reported first, then idle or FIN-or-RST idle, then
-active. Bit 24 can be set with another reason, because updates up to *T* may
-reach the count limit after the decision. The export time is ``time_now`` as
-registered inside the block when the record is taken from its bank. It lies
-between the ``time_now`` values at *T* and at the beat 0 transfer, both seen
-two cycles late through the input registers of the block.
+The reason is decided when the sweeper finds the flow expired. A flow whose
+count-limit bit was set at the decision is exported with reason count limit.
+When the idle test (FIN-or-RST idle once either flag is set) and the active
+test both held at the decision, either reason may be reported, and a test must
+accept both. Bit 24 can be set with another reason, because updates up to *T*
+may reach the count limit after the decision.
 
-A flow is exported no earlier than its earliest deadline, and, while the
-sweeper keeps pace, within one tick of that deadline plus the walk of its
-slot. The deadlines are last seen plus the idle timeout of its
-profile (the FIN-or-RST idle timeout once either flag is set), and first seen
-plus the active timeout. An age with bit 31 set counts as zero.
+The export time is ``time_now`` as registered inside the block when the
+record is taken from its bank. It lies between the ``time_now`` values at *T*
+and at the beat 0 transfer, both seen two cycles late through the input
+registers of the block.
+
+Expiry timing
+=============
+
+The deadlines of a flow are last seen plus the idle timeout of its profile
+(the FIN-or-RST idle timeout once either flag is set), and first seen plus
+the active timeout. An age with bit 31 set counts as zero. No flow is released
+before its earliest deadline.
+
+The bounds below hold once the sweeper has caught up with ``time_now``. After
+a core reset the sweeper stands at slot 0. While ``CONTROL`` bit 0 is clear it
+keeps its slot, and a change of ``TICK_SHIFT`` moves the slot of
+``time_now``. In each case the sweeper then starts every slot between its own
+and that of ``time_now`` in turn, taking about seven cycles for each empty
+slot plus the walk of each filled one. It has caught up when
+``SLOTS_STARTED`` grows by one for each tick that passes.
+
+Once the sweeper has caught up, and with ``rel_ready`` and ``exp_tready``
+held high, an expired flow is offered on ``rel_handle`` at the latest
+
+* one tick after its deadline, or ``REVISIT_LIMIT`` ticks after its
+  count-limit bit was set,
+* plus two cycles for each flow that the sweeper reads ahead of it,
+* plus 400 cycles.
+
+A test that holds a port low or makes the sweeper late must allow for it on
+top of this bound.
+
+A sweep sees the record as it stands at its read, with every update that has
+reached the read stage of the bank. An update still in the skid FIFO or a bank
+queue is not seen, and the expiry decision may then be taken on the older
+record. The update is still counted in the export when it was accepted at or
+before *T*. A test may take an accepted update as visible to the sweeper 64
+cycles after its acceptance, or 2,048 cycles when all updates go to one
+bank.
 
 Current time
 ============
 
-``time_now`` counts up, modulo 2^32, in the unit of the packet timestamps and
-from the same time base. It is registered at the north pin and again inside
+``time_now`` counts microseconds, modulo 2^32, from the same time base as the
+packet timestamps. It is registered at the north pin and again inside
 the block, so the block sees it two cycles late. A jump forward makes the
 sweeper walk the skipped slots late, and no flow is exported early because of
 it.
@@ -263,7 +300,7 @@ zero-wait OKAY and have no effect. Registers are 32-bit words at word-aligned
 byte addresses. The ID register is in the fabric domain and answers without
 wait states. All other registers are in the core domain and are reached
 through the four-phase handshake, which adds wait states. Their number is not
-fixed, and the bench must not depend on it.
+fixed, and a test must not depend on it.
 
 .. list-table::
    :header-rows: 1
@@ -280,12 +317,19 @@ fixed, and the bench must not depend on it.
    * - Unmapped address, ``ahb_haddr[1:0]`` not 0, or ``ahb_hsize`` not 2
      - ERROR (two cycles), no effect
    * - Core register while the core domain is in reset or initializing, or
-       when the core reset status changed during the access
+       when a core reset falls into the access (see below)
      - ERROR (two cycles)
 
-``ahb_hreadyout`` is low during the wait states of a core access and while
-the synchronized fabric reset is asserted, and high otherwise. ``ahb_hrdata``
-is defined only in the last cycle of an OKAY read.
+``ahb_hreadyout`` is low during the wait states of a core access, while the
+synchronized fabric reset is asserted, and in the first cycle of an ERROR
+response, and high otherwise. ``ahb_hrdata`` is defined only in the last cycle
+of an OKAY read.
+
+A core register access must end with ERROR when ``rst_core_n`` fell at least
+three ``clk_fabric`` cycles before the response, because the core reset
+status takes that long to reach the slave. When it fell later, the response
+may be OKAY or ERROR. A write then takes effect at most once, and an OKAY
+read returns the value from before the reset.
 
 Register map
 ------------
@@ -317,7 +361,7 @@ Register map
    * - 0x00C
      - ``REVISIT_LIMIT``
      - RW
-     - 255
+     - 8
      - bits 7:0, in slots, 1 to 255 (0 acts as 1)
    * - 0x010
      - ``STATUS``
@@ -383,7 +427,7 @@ Register map
      - ``PROFILE_p_IDLE``
      - RW
      - 0
-     - idle timeout of profile p (p = 0 to 7), timestamp units
+     - idle timeout of profile p (p = 0 to 7), microseconds
    * - 0x104 + 16p
      - ``PROFILE_p_FIN_IDLE``
      - RW
@@ -408,7 +452,8 @@ are cleared by a core reset.
 cleared by writing 1. Bit 0 becomes 1 when initialization ends. Because a core
 register cannot be read during reset or initialization, an OKAY read always
 returns bit 0 set, and an ERROR response is how you see that the core is not
-ready.
+ready. A counter read is exact, including a read in the cycle in which the
+lower half carries into the upper.
 
 A core reset returns all registers to their reset values. With all timeouts at
 0, each flow would expire at its first visit, so you must program the block
@@ -416,7 +461,7 @@ in this order after each core reset:
 
 1. Read ``STATUS`` until the response is OKAY, then write 1 to bit 1.
 2. Program the profiles in use, ``TICK_SHIFT`` and ``REVISIT_LIMIT`` within
-   the time limits of the specification (section Sweeper).
+   the time limits of the specification (section Time limits).
 3. Set ``CONTROL`` bit 0.
 
 A timeout written later applies to flows checked after the write
@@ -458,10 +503,13 @@ asserted at power-up, and they may be released in either order.
      - ``ahb_hreadyout`` is low and ``ahb_hresp`` is 0. No access takes
        effect. Core registers keep their values, and updates, releases and
        exports go on.
-     - ``ahb_hreadyout`` rises when the synchronizer releases, two
-       ``clk_fabric`` edges after the pin (three if the first stage resolves
-       late). An address phase in that first cycle is taken and answered
-       normally.
+     - The synchronizer releases two ``clk_fabric`` edges after the pin
+       (three if the first stage resolves late). The slave then gives a
+       two-cycle ERROR response, ``ahb_hreadyout`` low and then high with
+       ``ahb_hresp`` high in both, whether or not a transfer was in
+       progress. An address phase in the second cycle is taken. A core
+       register access taken within 15 ``clk_fabric`` cycles of the release
+       gets wait states until they have passed.
    * - Both
      - as above for each port
      - either order of release is allowed
@@ -505,32 +553,33 @@ test must accept either. *T* is the release cycle of the handle.
      - The record is the same as without merging. Each merged update is
        counted in ``UPDATES_MERGED``. A merge never spans a close or a new
        flow.
-   * - Ordinary update right behind a new flow on the same handle (second
-       review case 4)
+   * - Ordinary update right behind a new flow on the same handle (design review S4)
      - Never merged into the new-flow entry. It applies to the new flow when
        the new flow starts, and to the existing flow when the new flow is a
        duplicate.
    * - Two new flows on one free handle, back to back
      - The first starts the flow, the second is a duplicate.
    * - Update in flight while the sweeper checks its flow
-     - Whether the expiry decision sees the update is free. If the flow is
-       released, the update is in the record when it was accepted at or
-       before *T*.
+     - The sweep sees the record as of its read (section Expiry timing). If
+       the flow is released, the update is in the record when it was
+       accepted at or before *T*.
    * - Link write and update on one state word
      - Both changes are kept.
    * - Insertion and slot start on one slot
      - Cannot meet. An insertion targets a slot one to 255 slots ahead of the
-       slot the sweeper is on, and the wheel executes them in order.
-   * - New flows in a bank while the wheel insertion queue is full (second
-       review case 1)
+       slot that the sweeper started last, and the wheel executes slot starts
+       and insertions in order from one queue.
+   * - Idle and active tests both hold when a flow is checked
+     - Reason idle (or FIN-or-RST idle) or active (free). A set count-limit
+       bit always gives reason count limit.
+   * - New flows in a bank while the wheel insertion queue is full (design review S1)
      - New flows in that bank wait, sweeping goes on, and no insertion is
        lost. Ingress stalls once the credits and skid FIFO are used up.
-   * - Long run of sweeps in one bank (second review case 2)
-     - Updates to that bank still issue at least once in any eight cycles.
-   * - Back-to-back updates to one handle at any ``BANK_QUEUE_DEPTH`` (second
-       review case 5)
+   * - Long run of sweeps in one bank (design review S2)
+     - The head of that bank queue waits at most nine cycles for its read.
+   * - Back-to-back updates to one handle at any ``BANK_QUEUE_DEPTH`` (design review S5)
      - Taken at one per cycle.
-   * - Packet timestamp ahead of ``time_now`` (second review case 6)
+   * - Packet timestamp ahead of ``time_now`` (design review S6)
      - The age counts as zero, so the flow does not expire on that test.
    * - Release and record of one handle
      - The release handshake comes first.
@@ -540,16 +589,20 @@ test must accept either. *T* is the release cycle of the handle.
    * - Counter read in the cycle of a counted event
      - Value before or after the event (free).
    * - AHB access while the synchronized fabric reset is asserted, including
-       the two cycles after the pin rises (second review case 3)
+       the cycles after the pin rises (design review S3)
      - ``ahb_hreadyout`` is low, and the interconnect holds the transfer
        until it rises, as the integration notes require. The access then
        takes effect once with its normal response.
    * - Core register access in flight when ``rst_core_n`` falls
-     - ERROR. A write leaves the register at its reset value, and read data
-       is not valid.
+     - ERROR when the pin fell at least three ``clk_fabric`` cycles before
+       the response, otherwise OKAY or ERROR. A request still high when the
+       core reset ends is never carried out.
    * - Core register access in flight when ``rst_fabric_n`` falls
-     - The access takes effect at most once. Its response is lost with the
-       reset of the bus, so the master must be reset with the fabric domain.
+     - The access takes effect at most once and ends with the ERROR response
+       after the reset, never with OKAY.
+   * - Export stream held while flows expire
+     - Exactly 64 released records wait. No further handle is released
+       until a record has left.
    * - ``STATUS`` bit 1 write of 1 during a core reset
      - ERROR. The bit stays set.
    * - Core reset during a release offer or an export record
@@ -560,8 +613,8 @@ Test ports
 ==========
 
 In ``shift`` mode both clocks run at 10 ns, and ``scan_en`` and
-``test_mode`` are 1. ``scan_in`` and ``scan_out`` carry N chains of at most
-1,000 flops each, each chain in one clock domain. Outside test mode
-``scan_out`` is held low, and ``scan_en`` and ``test_mode`` must be 0.
+``test_mode`` are 1. ``scan_in`` and ``scan_out`` carry 28 chains, each in
+one clock domain: one fabric chain of 92 flops and 27 core chains of at most
+964 flops. Outside test mode ``scan_out`` is held low, and ``scan_en`` and
+``test_mode`` must be 0.
 
-.. |TBD-scan-chains| replace:: [TBD-scan-chains]

@@ -6,8 +6,9 @@ messages between the classifier, ingress, bank queue, bank, wheel, sweeper,
 release port and export, and the bank pipeline that reads and writes the record
 and state macros. Both are written at the smallest size at which requests
 collide, which is two handles in one bank and two wheel slots. They were
-checked before the RTL of these units was written, and the rules they settled
-are listed at the end of this page for the specification.
+checked before the RTL of these units was written. The rules they settled are
+listed at the end of this record, and the specification states them in its
+sections Update pipeline and Bank engine.
 
 Running the models
 ------------------
@@ -106,8 +107,8 @@ flow, or a handle released while the classifier does not hold it live).
        ports and registers.
 
 The model leaves out the other seven banks, times and timeout values, slot
-numbers beyond two, the wheel's last-insert register, the count limit, the
-export beats, resets and the register port. The credit loop and all cycle
+numbers beyond two, the wheel's head cache, the count limit, the export beats,
+resets and the register port. The credit loop and all cycle
 timing are in the pipeline model.
 
 Pipeline model
@@ -320,8 +321,9 @@ edge 1 and a close of row 0 at edge 2. The new flow is read at edge 2 and the
 close at edge 3, while the new flow's write is still in the write buffer. In
 cycle 3 the export gather is not ready and the close waits at E5. The buffer
 entry drains in that cycle, so in cycle 4 the close no longer finds it and
-takes the state and record that it read at edge 3, from before the new flow. The fix is that the write buffer does
-not drain while the merge stage is stalled.
+takes the state and record that it read at edge 3, from before the new flow.
+The fix is that the write buffer does not drain while the merge stage is
+stalled.
 
 Rules for the specification
 ---------------------------
@@ -343,8 +345,9 @@ keep.
    first, so the head issues within nine cycles.
 #. The credit return passes through two registers, one at the queue and one
    at the ingress. A credit freed when an update lands and merges at E3 is
-   counted again at the second edge after E3. The queue has ``BANK_QUEUE_DEPTH`` plus three entries and the
-   ingress counts credits for all of them. Dispatch then stalls only when at
+   counted again at the second edge after E3. The queue has
+   ``BANK_QUEUE_DEPTH`` plus three entries and the ingress counts credits
+   for all of them. Dispatch then stalls only when at
    least ``BANK_QUEUE_DEPTH`` entries wait in the queue. This was checked for
    a depth of two.
 #. The write buffer drains its oldest entry whole, in a cycle with no read.
@@ -353,7 +356,9 @@ keep.
    merge cycle and takes each field, record or state, from the youngest entry
    that holds it. The operation just ahead is already in the buffer then.
 #. The write buffer does not drain while the merge stage is stalled on the
-   close handover.
+   close handover. The RTL meets this without a stall, because a close issues
+   only when the close register of its bank is free (specification, section
+   Bank engine).
 #. A sweep read returns the newest value through the same forwarding, one
    cycle after its grant.
 #. The sweeper reserves an export slot before it offers a handle, and the
@@ -365,44 +370,52 @@ keep.
 Bench cases
 -----------
 
-Every counterexample is a bench case of the top-level testbench. Handles 0,
-8, 16 and 24 share bank 0.
+Every counterexample is a case of the top-level testbench. Handles 0, 8, 16
+and 24 share bank 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
+     - Run
      - Stimulus
      - Expected
    * - Insertion stall
-     - New flows for handles 0, 8, 16 and 24 on consecutive cycles while the
-       sweeper reinserts a chain of flows in bank 0
-     - no hang, all four flows swept and exported in time
+     - ``+test=wheel``
+     - A burst of new flows in bank 0 on consecutive cycles while
+       insertions back up behind the sweeper's reinsertions
+     - no hang, all flows swept and exported in time
    * - Update after a duplicate
+     - ``+test=reuse``
      - New flow 0, a second new flow 0 and an update of 0 on consecutive
        cycles
      - ``NEW_FLOWS_DUPLICATE`` rises by one, and the record of flow 0 counts
        two packets
    * - Stale update and reuse
+     - ``+test=reuse``
      - Release of 0, then a stale update of 0 and a new flow 0 on consecutive
        cycles
      - ``UPDATES_STALE`` rises by one, and the new flow's record counts one
        packet
    * - Release held high
+     - ``+test=release``
      - ``rel_ready`` held high and toggled every cycle during expiries
      - every handle is released once
    * - Sweeper load on one bank
-     - A chain of 64 or more flows in bank 0, all reinserted, and one update
-       of a bank 0 handle in every cycle of the walk
-     - every update stored, the queue head waits at most nine cycles
+     - ``+test=skewed``
+     - A 256-flow chain in bank 0 walked while updates to all banks,
+       bank 0 included, arrive in every cycle
+     - every update stored, ``upd_ready`` never low for 100 cycles or more
    * - Single-flow burst
-     - 64 updates of handle 0 on consecutive cycles with
-       ``BANK_QUEUE_DEPTH`` set to 2 and the sweeper walking bank 0
-     - ``upd_ready`` stays high through the burst
+     - ``+test=merges``
+     - 300 back-to-back updates of one handle at the delivered depth of 2
+     - every update accepted in the cycle it is offered, and counted
    * - Link writes in a row
-     - A chain in bank 0 reinserted while updates of the same handles arrive
-     - no update and no link lost, every flow swept again on its next slot
+     - ``+test=wheel``
+     - A 64-flow chain in bank 0, every flow reinserted at its next slot
+     - no link lost, every flow swept again on its next slot
    * - Close held at the gather
-     - An update accepted in the release cycle of its flow, with closes from
+     - ``+test=release``
+     - Updates accepted in the release cycle of their flows, with closes from
        other banks taking the export gather in the same cycles
-     - the exported record counts the update
+     - each exported record counts the updates accepted up to its release

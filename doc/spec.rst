@@ -13,8 +13,9 @@ out is released to the classifier and its record leaves the east edge as two
 256-bit AXI4-Stream beats. Any other flow is filed again at its next deadline.
 
 The block is one level, ``fex``, laid out flat in ASAP7 at 900 MHz. It holds
-about 49,000 standard cells (estimate) and 20 SRAM macros. At that size a
-hardened sub-partition buys nothing, so the flat timing of ``fex`` is the
+20 SRAM macros and, at the delivered queue depth, 75,476 standard cells after
+synthesis, well above the planning estimate of 49,000. A hardened
+sub-partition would still buy nothing, so the flat timing of ``fex`` is the
 timing of the block. Ports, fields, registers and the outcome of colliding
 requests are given in the interface specification. Clocks, resets, pin sides
 and the power feed as seen by the chip are given in the integration notes.
@@ -38,20 +39,22 @@ Units
      - Release handshake, close token into the ingress order
    * - ``bank_queue`` (8)
      - spine
-     - Queue of ``BANK_QUEUE_DEPTH`` entries plus landing entries, merging
+     - Queue of ``BANK_QUEUE_DEPTH`` entries plus three landing entries,
+       merging
    * - ``bank`` (8)
      - channels
      - Read-modify-write of the record and state macros, sweeper port,
-       write buffer, insertion register, close output
+       write buffer, insertion and close registers
    * - ``bank_hazard`` (8)
      - channels
      - Row compare and forwarding from the merge stage and write buffer
    * - ``wheel``
      - spine centre
-     - Head and tail macros, one ordered queue of slot starts and insertions
+     - Head and tail macros, one ordered queue of slot starts and insertions,
+       head cache
    * - ``sweeper``
      - spine centre
-     - Tick, chain walk, timeout tests, expire or reinsert
+     - Tick, chain walk, timeout tests, expire or reinsert, link-write queues
    * - ``export_queue``, ``export_stream``
      - east end of the spine
      - Record gather, 64-record queue, two-beat stream
@@ -145,49 +148,73 @@ E6      record and state written                                    ``bank``
 An update is stored at E6, six cycles after it is accepted. The limit is seven
 cycles without contention. The merge at E5 adds the packet count and the
 40-bit byte count, replaces the last-seen time and ORs the TCP flags. The
-forward select and the byte add are fixed to one cycle, estimated at about
-620 ps at the slow corner.
+forward select and the byte add are fixed to one cycle.
+
+Skid FIFO and credits
+---------------------
 
 ``upd_ready`` is a flop output computed from skid FIFO occupancy. It does not
 depend on the bank state of the current cycle, because the west budget leaves
 no time for that. The ingress dispatches in acceptance order and holds one
 credit count per bank. Dispatch takes a credit, and the queue returns it when
 the entry issues or when the update merges. A bank without credit stalls
-dispatch, which fills the skid FIFO and lowers ``upd_ready`` a few cycles
-later. The FIFO holds |TBD-skid-depth| entries, enough for the updates still
-in flight when ``upd_ready`` falls.
+dispatch, which fills the skid FIFO and lowers ``upd_ready``.
 
-Each bank queue has ``BANK_QUEUE_DEPTH`` entries (a parameter of ``fex``,
-default 4, allowed 2 to 6) plus |TBD-landing-entries| landing entries. The
-landing entries cover the credit round trip, the cycles from taking a credit at
-E1 to seeing it returned at E1, and the ingress counts credits for all of
-them. A stream of updates to one handle then merges at one per cycle at any
-allowed depth (second review case 5).
+The skid FIFO holds five entries. ``upd_ready`` is raised for the next cycle,
+and the release port may offer a new handle, only while
 
-Merging follows three rules:
+   *count* + *write* - *dispatch* + ``upd_ready`` + ``rel_valid`` <= 3
 
-* An update without the new-flow bit merges into the tail entry when that
-  entry holds an unissued ordinary update of the same handle.
-* An update never merges into a new-flow entry. If the new flow is later
-  rejected as a duplicate, the update still applies to the existing flow, so
-  the record does not depend on bank timing (second review case 4).
-* A new flow never merges and always takes its own entry, so a stale update of
-  a released handle cannot absorb the next flow on that handle.
+where *count* is the FIFO occupancy, *write* and *dispatch* are the entries
+written and dispatched in this cycle, and the two port outputs are their
+current flop values. Up to one update and one close token can then arrive
+behind a ready or an offer that is already on the port, and a close token
+always finds its place.
 
-A merged entry stops merging when its packet or byte sum would overflow its
-field. When a result reaches 2^23 packets or 2^39 bytes, the bank sets the
-count-limit bit of the state word. Updates to one flow that are not back to
-back meet in the bank pipeline instead, where the hazard unit forwards the
-newest value of the row from the merge stage or the write buffer.
+Each bank queue has ``BANK_QUEUE_DEPTH`` entries plus three landing entries.
+``BANK_QUEUE_DEPTH`` is a parameter of ``fex``, allowed from 2 to 6. It is
+delivered at 2, the depth that came nearest to the cell estimate when the
+block was synthesized at every allowed depth (run record Bank queue depth from
+trial synthesis). The landing entries cover the credit round trip. A dispatch
+decision in cycle *c* lands and merges at *c* + 1, the credit returns through
+a register at the queue, the ingress counter is updated at *c* + 2, and the
+credit can be used again at *c* + 3. The ingress counts credits for all
+``BANK_QUEUE_DEPTH`` + 3 entries, so dispatch stalls only when at least
+``BANK_QUEUE_DEPTH`` entries wait in the queue, and a stream of updates to one
+handle merges at one per cycle (design review S5).
+
+Merging
+-------
+
+An update without the new-flow bit merges into the tail entry of its bank
+queue when that entry is an unissued update of the same row and does not
+issue in that cycle. Otherwise the update takes an entry of its own. New flows
+and closes never merge, and nothing merges into them. Two consequences follow:
+
+* A stale update of a released handle cannot absorb the next flow on that
+  handle (design review R6).
+* An update behind a new flow that turns out to be a duplicate still applies
+  to the existing flow, so the record does not depend on bank timing (design
+  review S4).
+
+Merging into an entry stops once its packet delta reaches 2^23 or its byte
+delta reaches 2^39. When the result of a merge reaches 2^23 packets or 2^39
+bytes, the bank sets the count-limit bit of the state word. Packet lengths are
+16 bits (at most 65,535 bytes), so a flow needs more than 2^23 packets to reach
+2^39 bytes, and the packet mark is always reached first.
+
+Updates to one flow that are not back to back meet in the bank pipeline
+instead, where the hazard unit forwards the newest value of the row.
 
 Bank engine
 ===========
 
 Each bank runs one ordered read-modify-write pipeline over its record and
 state macros. Work comes from the bank queue (update, new flow, close) and
-from the sweeper port (sweep read, link write). Writes go through a two-entry
-write buffer that drains into free port cycles. The two macros are scheduled
-separately, so a link write uses only the state macro.
+from the sweeper port (sweep read, link write). Results pass through a write
+register into a two-entry write buffer that drains into free port cycles. The
+two macros are scheduled separately, so a link write uses only the state
+macro.
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +227,9 @@ separately, so a link write uses only the state macro.
    * - Update
      - read, write
      - read, write
-     - Counts added, last seen replaced, flags ORed. Dropped and counted when
-       the state is free.
+     - Counts added, last seen replaced, flags ORed. An entry that finds the
+       state free is dropped, and ``UPDATES_STALE`` counts every update
+       merged into it (design review S7).
    * - New flow
      - write
      - read, write
@@ -210,7 +238,8 @@ separately, so a link write uses only the state macro.
    * - Close
      - read
      - read, write
-     - State written free. Record and state go to the export gather.
+     - State written back free with its other fields kept. The final record
+       and state go to the close register.
    * - Sweep read
      - read
      - read
@@ -222,126 +251,178 @@ separately, so a link write uses only the state macro.
      - Link replaced, other fields kept.
 
 No operation writes a field that it did not read in the same pass, so a link
-write and an update to one state word keep both changes. Each read compares
-its row with the merge stage and the write buffer and takes the newest data.
+write and an update to one state word keep both changes. The merge stage
+compares its row with the write register and the write buffer as they stand
+in the merge cycle and takes each field, record or state, from the youngest
+entry that holds it, and otherwise from the macro data read at E4. A sweep
+read returns the newest value through the same forwarding.
 
-A macro port serves one access per cycle, in this order of priority:
+Port schedule
+-------------
 
-1. A full write buffer drains first, so a chain that stays in one bank slows
-   the sweep instead of losing a write.
-2. The bank queue gets one read, and later its write, at least once in any
-   eight cycles ahead of the sweeper port. A run of sweeps in one bank then
-   slows updates to that bank to one in eight cycles at worst, instead of
-   stopping them for hundreds of cycles (second review case 2).
-3. The sweeper port.
-4. The bank queue.
-5. A write buffer that is not full.
+A macro port serves one access per cycle. The port goes to the first of these
+that has work:
 
-A new flow issues from the bank queue only when the insertion register of the
-bank is free. The pipeline does not wait for the wheel, so the sweeper port
-stays open while insertions are backed up, and no insertion is lost (second
-review case 1). The entries behind a waiting new flow wait with it.
+1. the initialization write after a core reset,
+2. a full write buffer, which drains its oldest entry,
+3. the write owed to the queue, two cycles after a queue read that was due,
+4. a due queue read (see below), ahead of the sweeper port,
+5. the sweeper port,
+6. a queue read,
+7. the oldest pending write.
 
-A close result is handed to the export gather. The bank stalls its pipeline
-for the few cycles in which the gather is busy with another bank. The gather
-always has room, because the sweeper reserved an export slot before it
-released the flow.
+A full write buffer goes ahead of the sweeper, so a chain that stays in one
+bank slows the sweep instead of losing a write (design review R3). A wait
+counter counts the cycles in which the queue head could issue but was passed
+over. After seven such cycles the head is due. A run of sweeps in one bank
+then delays the queue head by at most nine cycles (seven, and two for a full
+write buffer) instead of stopping updates to that bank for hundreds of cycles
+(design review S2).
+
+Insertion and close registers
+-----------------------------
+
+A new flow, a duplicate included, issues from the bank queue only when the
+insertion register of the bank is free, counting a new flow that is already
+in the read stage. A close issues only when the close register is free in
+the same way. A head that waits for either register starts the wait count
+again. The pipeline itself never stalls, so the sweeper port stays open while
+insertions are backed up and no insertion is lost (design review S1). Because
+the merge stage never waits, the write buffer can never drain under a close
+that still has to take the buffer's data (design review S9). The entries
+behind a waiting new flow or close wait with it.
+
+The insertion register offers the new flow to the wheel, and the close
+register offers the final record to the export gather. ``ins_ready`` and
+``cl_ready`` come from flops, so a bank hands over at most one new flow every
+two cycles.
 
 Wheel
 =====
 
 The wheel has 256 slots. A time *t* falls in slot ``(t >> TICK_SHIFT) mod
-256``, where ``TICK_SHIFT`` is a register, so a tick is a power of two of the
-timestamp unit. Slot starts and insertions are executed from one ordered
-command queue, one at a time per slot, so a slot start cannot fall between the
-head read and the write of an insertion.
+256``, where ``TICK_SHIFT`` is a register, so a tick is a power of two
+microseconds (1,024 us at the reset value). Slot starts and insertions are
+executed from one ordered command queue of four entries. The commands of the sweeper (slot starts and
+reinsertions) have priority, and insertions of new flows fill the free
+cycles, taking the insertion registers of the banks in turn. A slot start
+therefore never falls between the head read and the write of an insertion
+(design review R4).
 
 An insertion prepends. The wheel reads the head of the slot, writes the new
 handle as head, writes the tail too when the chain was empty, and sends a link
-write (the new link is the old head) to the bank of the flow through its
-sweeper port. A last-insert register holds the slot and head of the latest
-insertion, so a run of insertions into one slot skips the read and costs one
-write each. The register is cleared at each slot start, because a cleared
-slot would otherwise link a reused handle to itself.
+write (the new link is the old head) to the link-write queue of the flow's
+bank in the sweeper. Each bank has a two-entry link-write queue, and a sweep
+read takes the sweeper port ahead of a queued link write. A head cache of
+four entries holds the heads of the slots written last, so an insertion into
+a cached slot skips the head read. The cache is cleared at every slot start,
+because a cleared slot would otherwise link a reused handle to itself. A slot
+start waits until every earlier link write has reached its bank, so no sweep
+read of the new chain can overtake the link of a flow on it. When an
+insertion finds its slot empty, the link that it writes is not used, because
+the walk stops at the tail.
 
-The target of an insertion is computed when its head read issues. It lies one
-to 255 slots ahead of the current slot of the sweeper, counted from the
-position of the sweeper and not from ``time_now``. A sweeper that runs late
-then cannot have a flow inserted behind it or into the slot it is starting.
+The target slot of an insertion is computed as the command leaves the queue:
+
+   target = *P* + clamp(*L* + *A*, 1, max(``REVISIT_LIMIT``, 1))
+
+*P* is the slot of the latest slot start ahead of the command, *L* is the slot
+of ``time_now`` minus *P*, which is how far the sweeper runs late, and *A* is
+the distance in slots from the slot of ``time_now`` to the slot of the
+deadline (0 when the deadline has passed, 255 when it is 256 slots or more
+ahead). The target is therefore one to 255 slots ahead of the slot that the
+sweeper has started, and a sweeper that runs late never has a flow inserted
+behind it or into the slot it is starting.
+
+The deadline of a new flow is its timestamp plus the shortest of its
+profile's FIN-or-RST idle timeout, its active timeout, and, when the packet
+carried neither FIN nor RST, its idle timeout. The deadline of a reinsertion
+is given in section Sweeper.
 
 A new flow is inserted only after its bank has executed the new-flow
 operation, and its link write travels the same sweeper port as any later
 sweep read of the flow. A sweep read therefore cannot see a state before the
-record exists, or a link before it is written. New flows share the wheel with
-reinsertions. With the sweeper at full rate, new flows are inserted at about
-one per two cycles and wait in a short queue, which stalls ingress when full.
+record exists, or a link before it is written.
 
 Sweeper
 =======
 
-While ``CONTROL`` bit 0 is set, the sweeper follows the slot of ``time_now``.
-At each slot start it reads the head and tail of its slot, clears both, and
-walks the chain by links until it has handled the tail. Each step is a sweep
-read. The link returns into the next-handle register, and the next sweep read
-leaves on the following cycle, so a walk takes two cycles a flow. The link of
-a flow cannot change while its chain is walked, because an insertion writes
-only the link of the inserted flow.
+The sweeper keeps its position as the slot it started last. A core reset
+puts it at slot 0. While ``CONTROL`` bit 0 is set and its position differs
+from the slot of ``time_now``, it starts the next slot as soon as the walk of
+the previous one has ended. At each slot start it reads the head and tail of
+the slot, clears both, and walks the chain by links until it has handled the
+tail. Each step is a sweep read. The link returns into the next-handle
+register, and the next sweep read leaves on the following cycle, so a walk
+takes two cycles a flow. The link of a flow cannot change while its chain is
+walked, because an insertion writes only the link of the inserted flow. A
+flow whose state reads free during a walk is counted in ``FLOWS_SWEPT`` and
+dropped from the chain.
+
+After a core reset, after ``CONTROL`` bit 0 is set again, and after a change
+of ``TICK_SHIFT``, the sweeper starts behind ``time_now`` and catches up one
+slot at a time. An empty slot takes about seven cycles, so 255 slots take
+about 1,800 cycles plus the walks of the filled ones. The interface
+specification (section Expiry timing) gives the bounds that hold once it has
+caught up.
+
+Expiry test
+-----------
 
 Ages are taken in 32-bit modular arithmetic, ``idle age = time_now -
 last_seen`` and ``active age = time_now - first_seen``. An age with bit 31 set
 comes from a packet timestamp slightly ahead of ``time_now`` and counts as
-zero in both tests (second review case 6). A flow has expired when any of
-these holds:
+zero in both tests (design review S6). A flow has expired when any of these
+holds:
 
+* the count-limit bit of its state is set,
 * the idle age reaches the idle timeout of its profile, or the FIN-or-RST idle
   timeout once either flag has been seen,
-* the active age reaches the active timeout of its profile,
-* the count-limit bit of its state is set.
+* the active age reaches the active timeout of its profile.
 
-When several hold, the reason is chosen in the order count limit, then idle
-(or FIN-or-RST idle), then active. An expired flow is released and exported.
-Any other flow is reinserted at the slot of its earliest deadline, computed
-with the clamped ages. The distance in slots is at least one and is limited
-by three caps:
+The sweeper tests them in that order and reports the first that holds as the
+reason. The interface leaves the order of idle and active free, because the
+cycle of the decision cannot be seen at the ports. An expired flow is released and exported. Any other flow is
+reinserted with the deadline
 
-* the FIN-or-RST idle timeout while the flow has seen neither flag, so that a
-  FIN or RST arriving later still shortens its life,
-* ``REVISIT_LIMIT`` slots,
-* 255 slots.
+   ``time_now`` + min(idle time left, active time left, FIN-or-RST idle timeout)
 
-The same caps apply to the first insertion of a new flow. No flow is
-exported before its deadline, because each decision is taken on real ages.
-While the sweeper keeps pace, a flow is exported within one tick of its
-deadline, plus the walk of its slot.
+where the FIN-or-RST idle timeout takes part only while the flow has seen
+neither flag, so that a FIN or RST arriving later still shortens its life
+(design review R2). The wheel then caps the distance at ``REVISIT_LIMIT``
+slots and 255 slots. No flow is exported before its deadline, because each
+decision is taken on real ages.
 
 Time limits
 -----------
 
-Three rules keep the modular arithmetic and the counters sound. The block does
-not check them, and you must keep them when you program the registers. *L* is
-the longest time that the sweeper runs behind ``time_now``. It stays within
-one tick while the walk of a slot fits in a tick and the release and export
-ports are taken at rate. A walk takes at most 4,096 cycles (2,048 flows at two
-cycles), or 6,144 cycles when a whole chain sits in one bank.
+Packet timestamps and ``time_now`` count microseconds. Three rules keep the
+modular arithmetic and the counters sound. The block does not check them, and
+you must keep them when you program the registers. *L* is the longest time
+that the sweeper runs behind ``time_now``. It stays within one tick while the
+walk of a slot fits in a tick and the release and export ports are taken at
+rate. A walk takes at most 4,096 cycles (2,048 flows at two cycles), or 6,144
+cycles when a whole chain sits in one bank.
 
 1. ``TICK_SHIFT`` is at most 24. A 32-bit time then wraps after a whole number
    of wheel turns (2^32 / 2^24 = 256 slots), so the slot sequence stays
    continuous across the wrap.
-2. Real ages stay below 2^31. A flow passed its previous visit with ages below
-   its timeouts, so at the next visit an age is below the timeout plus the
-   revisit span. For each profile in use, the largest of its three timeouts,
-   plus ``REVISIT_LIMIT << TICK_SHIFT``, plus *L*, must stay below 2^31
-   timestamp units.
-3. Counters are visited before they wrap. From the count-limit mark to a wrap
-   a flow needs at least 2^23 more packets (or 2^39 bytes at most 65,535 a
-   packet), which at one update per cycle is 2^23 cycles, 9.32 ms. The span
-   ``REVISIT_LIMIT << TICK_SHIFT`` timestamp units, plus *L*, plus the
-   longest wait for ``rel_ready``, must stay below 9.32 ms.
+2. Real ages stay below 2^31 us (about 35.8 minutes). A flow passed its
+   previous visit with ages below its timeouts, so at the next visit an age is
+   below the timeout plus the revisit span. For each profile in use, the
+   largest of its three timeouts, plus ``REVISIT_LIMIT << TICK_SHIFT``, plus
+   *L*, must stay below 2^31 us.
+3. Counters are visited before they wrap. From the count-limit mark a flow
+   needs at least 2^23 more packets to wrap its packet count (its byte count
+   is then below 2^39 and needs more than 2^23 packets to wrap), which at one
+   update per cycle is 2^23 cycles, 9.32 ms. The span ``REVISIT_LIMIT <<
+   TICK_SHIFT`` us, plus *L*, plus the longest wait for ``rel_ready``, must
+   stay below 9.32 ms.
 
-The timestamp unit is set by the system that drives ``time_now``. With 1 ns
-units the reset values (255 x 1,024 units, 261 us) meet the third rule with a
-wide margin. With 1 us units you must keep ``REVISIT_LIMIT << TICK_SHIFT``
-below about 9,000.
+The reset values meet the third rule. ``REVISIT_LIMIT`` resets to 8 and
+``TICK_SHIFT`` to 10, so the span is 8 x 1,024 us = 8.19 ms, which leaves
+1.13 ms for *L* and the release wait. If you raise ``TICK_SHIFT``, lower
+``REVISIT_LIMIT`` so that the product stays below about 9,000 us.
 
 Release, close and export
 =========================
@@ -357,16 +438,23 @@ frees the state. A later update without the new-flow bit finds the state free
 and is dropped and counted. A later new flow for the handle starts a fresh
 record after the close.
 
-Before it raises ``rel_valid`` the sweeper reserves one of the 64 export slots
-and one token place, so a close does not wait for space. The release port holds
-at most one handle waiting behind the one on the port, and loads the next
-handle only in the cycle after a transfer, so each handle is offered once. A
-release always precedes its record on the stream. The slot is returned when
-beat 1 of the record leaves.
+Before it hands a flow to the release port, the sweeper reserves one of the
+64 export slots, so a close never waits for space, and the skid FIFO rule
+keeps a place for the close token. The release port holds at most one handle
+waiting behind the one on the port. ``rel_handle`` loads only while nothing is
+offered, so each handle is offered once and releases leave at most one every
+two cycles. A release always precedes its record on the stream. The slot is
+returned when beat 1 of the record leaves. While the stream is held, the
+queue fills with exactly 64 released records, and the sweeper then waits with
+the next expired flow.
 
-At one record per two cycles the two export macros run at full bandwidth,
-each taking one write and one read per record. An empty queue is bypassed,
-so a record can leave without waiting for a macro read.
+The export gather takes close records from the close registers of the banks,
+one record per cycle while the export queue is empty and one every two
+cycles while records pass through the macros. Beat 1 carries ``time_now`` as
+registered inside the block in the cycle the gather takes the record. At one
+record per two cycles the two export macros run at full bandwidth, each
+taking one write and one read per record. An empty queue is bypassed, so a
+record can leave without waiting for a macro read.
 
 Throughput
 ==========
@@ -391,7 +479,7 @@ Throughput
      - at most 7 cycles, acceptance to stored record
      - Six cycles by construction.
 
-The bench reports ``update_rate_pct`` and ``sweep_rate_pct`` from the run
+The testbench reports ``update_rate_pct`` and ``sweep_rate_pct`` from the run
 ``+test=workload``. The first is 100 times the accepted updates over the
 cycles of a window in which ``upd_valid`` is held high. The second is 200
 times ``FLOWS_SWEPT`` over ``WALK_CYCLES`` in the same window. The goals are
@@ -400,11 +488,13 @@ record macro ports about 38%.
 
 Two skewed cases are slower by design. With all updates going to one bank and
 to distinct flows, the bank completes one read-modify-write per two cycles, so
-the sustained rate is about 50%. A burst is taken at full rate until the queue
+the sustained rate is about 50%. At the delivered depth the testbench measures
+49.72% (``+test=skewed``). A burst is taken at full rate until the queue
 credits and the skid FIFO are used up. With a whole chain in one bank, a
-swept flow costs up to three state macro accesses and the sweep slows to
-about one flow per three cycles, paced by the write buffer. The bench measures
-both cases, and their figures go into the results of the verification plan.
+swept flow costs up to three state macro accesses, paced by the write buffer.
+The testbench measures 76.19% of the two-cycle sweep rate for a chain in bank
+0, about one flow per 2.6 cycles (``+test=wheel``). Updates spread over all
+banks still pass at full rate during such a walk.
 
 Clocks and resets
 =================
@@ -442,19 +532,34 @@ The synchronized core reset also gates ``upd_ready``, ``rel_valid`` and
 ``exp_tvalid`` after their flops, so none of them is high in a cycle in which
 the core logic is in reset. Because the synchronizer asserts asynchronously,
 the gate acts from the moment ``rst_core_n`` falls. ``upd_ready`` and
-``rel_valid`` also stay low for the 256 cycles of initialization. The
-synchronized fabric reset holds ``ahb_hreadyout`` low in the same way (second
-review case 3).
+``rel_valid`` also stay low for the 256 cycles of initialization (design
+review R7).
+
+While the synchronized fabric reset is asserted, the AHB slave holds
+``ahb_hreadyout`` and ``ahb_hresp`` low. When the reset releases, the slave
+gives a two-cycle ERROR response whether or not a transfer was in progress,
+so an access cut by the reset never ends with OKAY (design review S3). After a
+fabric reset, core register accesses wait 15 fabric cycles before they start,
+because a request cut by the reset can still reach the core and the held
+address must not change under it. That holds for any core clock faster than a
+third of the fabric clock.
 
 Only register traffic crosses between the domains. A fabric access to a core
 register raises a request level that a ``sync_bit`` brings into the core
 domain, and the core answers with an acknowledge level (four-phase). Address,
 write data and direction are held from request to acknowledge in registers
 without reset, and so is the read data of the core. Neither reset can then
-change them while the other side samples them. Only the request and acknowledge
-levels are reset. A third ``sync_bit`` carries the core reset status into the
-fabric domain. An access in flight when either reset asserts takes effect at
-most once, and its response is given in the interface specification.
+change them while the other side samples them. Only the request and
+acknowledge levels are reset (design review R8). A third ``sync_bit`` carries
+the core busy status (reset or initialization) into the fabric domain. A
+request that is high across a core reset is never carried out, because the
+fabric side answers it with ERROR, and the core takes the next request only
+after it has seen the request low. The responses are given in the interface
+specification.
+
+The counters are built as two 16-bit halves with a registered carry between
+them, to keep each add within a cycle. A read adds a pending carry back in,
+so the value read is exact.
 
 Floorplan
 =========
@@ -465,10 +570,9 @@ Outline
 The outline is a rectangle 1.5 times as tall as it is wide, with the long
 sides west and east. Utilization is the standard-cell area of the
 scan-inserted netlist, without padding, taps, fill and tree or repair
-buffers, plus the macro area, over the core area. It starts at 52%. The core
-fills the die, and die width and height are multiples of 0.256 um (four M6 or
-M7 tracks), so the reserved-track pattern continues across neighbouring
-slices.
+buffers, plus the macro area, over the core area. It is 52%. The core fills
+the die, and die width and height are multiples of 0.256 um (four M6 or M7
+tracks), so the reserved-track pattern continues across neighbouring slices.
 
 ========================  =====  ================  ==============
 Macro                     Count  Size (um)         Area (um2)
@@ -479,30 +583,43 @@ Macro                     Count  Size (um)         Area (um2)
 Total                     20                       28,967.4
 ========================  =====  ================  ==============
 
-With the planned 8,000 um2 of cells, the core is (28,967 + 8,000) / 0.52 =
-71,091 um2, which gives a width of 217.7 um and a height of 326.6 um. Rounded
-up to the track grid the die is 217.856 by 326.656 um at 51.9%. Each
-further 1,000 um2 of cells adds about 2.9 um of width and 4.4 um of height.
+The outline was fixed from the first synthesis at the delivered depth:
 
-The cell estimate is likely to grow. About 22,800 flops are expected (24
-chains of about 950), and an ``SDFHx1`` takes 0.3645 um2, so the flops alone
-take about 8,300 um2. At 12,000 um2 of cells the die would be 229.376 by
-343.808 um. The first synthesis fixes the figure, and the outline is frozen at
-RTL freeze as |TBD-outline|.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - Synthesized standard cells
+     - 12,218
+   * - Scan swap, 25,740 flops at 0.0729 um2 each
+     - 1,876
+   * - Scan output gates
+     - 2
+   * - Standard cells after scan insertion
+     - 14,097
+   * - Macros
+     - 28,967
+   * - Core at 52%, 43,065 / 0.52
+     - 82,816
+
+The width is sqrt(82,816 / 1.5) = 234.97 um, rounded up to a multiple of
+0.512 um so that both the width and the height (1.5 times the width) are
+multiples of 0.256 um. The die is **235.008 by 352.512 um**. The placed design
+measures 51.99% by the definition above.
 
 Regions
 -------
-
-The regions below are given for the planned outline. They scale with it.
 
 =============  ==============  ==============================================================
 Region         y (um)          Contents
 =============  ==============  ==============================================================
 South row      0 to 84         banks 0 to 3
-Spine          84 to 205       ingress and release at the west end, bank queues, wheel and
+Spine          84 to 230.5     ingress and release at the west end, bank queues, wheel and
                                sweeper at the centre, export at the east end
-North row      205 to 289      banks 4 to 7
-North band     289 to 327      AHB slave, fabric half of the handshake, ``time_now`` pin
+North row      230.5 to 314.5  banks 4 to 7
+North band     314.5 to 352.5  AHB slave, fabric half of the handshake, ``time_now`` pin
                                registers, clock entry
 =============  ==============  ==============================================================
 
@@ -510,20 +627,22 @@ Each row holds four record macros whose pins, all on one vertical M4 edge,
 face a vertical channel. From west to east a row holds the record of the
 first bank (pins east), channel A, the second record (pins west), the third
 record (pins east), channel B and the fourth record (pins west). The outer
-macros are flush with the west and east edges, so each channel is (W - 4 x
-33.25) / 2 wide, 42.4 um at the planned width. In N orientation the read data
-pins lie in the lower 37 um of the edge, the write data above them, and the
-address, enables and clock at the top. The north row uses N and MY and the
-south row MX and R180, so read data always faces the spine. Nothing is rotated
-by 90 degrees, because the pins are on horizontal M4.
+macros are flush with the west and east edges, so each channel is (235.008 -
+4 x 33.25) / 2 = 51.0 um wide. In N orientation the read data pins lie in the
+lower 37 um of the edge, the write data above them, and the address, enables
+and clock at the top. The north row uses N and MY and the south row MX and
+R180, so read data always faces the spine (design review R10). Nothing is
+rotated by 90 degrees, because the pins are on horizontal M4.
 
 Each channel holds the two bank engines that face it. On its centre line one
 8.36 um column holds the two state macros of the channel stacked, 84 um in
-all, each facing the engine it serves. That leaves 34 um of M1 to M4 open
-across the channel for the queue, sweeper and close buses (about 1,300 wires)
-and for the read-to-write loops that climb 40 um along each record pin edge.
-The vertical layers there (M3, M5 and the free three quarters of M7) give
-about 56 wires a micron, so the buses take about 70% of the mouth.
+all, each facing the engine it serves. That leaves about 42.6 um of M1 to M4
+open across the channel for the queue, sweeper and close buses (about 1,300
+wires) and for the read-to-write loops that climb 40 um along each record pin
+edge. The stacked state macros, and the two export macros, need a gap of a few
+M4 pitches between them, because a pin that ends at the seam cannot be reached
+without coming too close to the neighbouring macro (run record Channel mouths
+and the first routed pass).
 
 The data flow needs no 256-bit bus over a macro. Updates travel east along the
 spine and turn into the channels. Close records leave the channel mouths and
@@ -534,12 +653,9 @@ wheel macros face the sweeper at the spine centre.
 
 The bank engines are the densest logic. One engine holds roughly 1,500 flops
 (merge and write registers, a two-entry write buffer of 288-bit words, the
-close register) in a channel half of 17 by 84 um, which with its logic puts it
-near 70% local density before hold buffers. Leave room at the macro inputs for
-hold buffers, because the macros need about 50 ps of hold at all corners
-(about five buffers an input). If the first placement shows the channel halves
-overfull, widen the outline before it is frozen. Each micron of die width
-widens both channels by half a micron.
+insertion and close registers) in a channel half of about 21 by 84 um. Leave
+room at the macro inputs for hold buffers, because the macros need about 50
+ps of hold at all corners (about five buffers an input).
 
 Pins
 ----
@@ -602,11 +718,12 @@ west inputs go straight into flops.
 There is one exception on each stream edge. ``rel_ready`` and ``exp_tready``
 drive the load enables of their port output registers directly (13 and about
 260 loads), because ``rel_valid`` and ``exp_tvalid`` must drop in the cycle
-after a transfer and a registered ready would repeat the last handle or beat.
-Where the output registers sit behind a clock gate, the enable is checked
-against the earlier clock at the gate, so the gated branch delay comes off the
-budget. The ``exp_tready`` tree has 636 ps for that, and ``rel_ready`` with 13
-loads stays well inside 330 ps.
+after a transfer and a registered ready would repeat the last handle or beat
+(design review R1). These registers load through a multiplexer on their
+enable, not through a clock gate. An ICG enable is checked against the earlier
+clock at the gate, so a gated branch would take its delay off the port budget
+(design review S8). The ``exp_tready`` tree has 636 ps, and ``rel_ready`` with
+13 loads stays well inside 330 ps.
 
 Clock tree
 ==========
@@ -616,13 +733,13 @@ to the spine and branches on M6 and M7 to each channel and to the spine and
 north band regions. All levels from the root down to the last buffer above
 the leaf clusters are routed on M6 and M7 only. Macro clock pins hang on the
 leaf level of the register tree, not on a separate macro tree, to keep their
-arrival with the flops that feed them.
+arrival with the flops that feed them (run record SRAM clock pins on the
+register tree).
 
 The targets are a skew of at most 80 ps and an insertion delay of at most 350
 ps. The longest route from the root, to the south end of a south channel, is
-about 380 um. With trunk wires on M6 and M7 and large buffers the
-insertion is estimated at about 315 ps, which leaves 35 ps of margin. The
-fabric clock has a separate small tree in the north band.
+about 380 um, and the insertion was estimated at about 315 ps. The fabric
+clock has a separate small tree in the north band.
 
 Power grid and IR drop
 ======================
@@ -633,10 +750,19 @@ and M7 carry only via stacks or one-track straps placed between reserved
 tracks.
 
 Sign-off feeds each rail at the chip bumps over the slice. They are taken as
-a 50 um array for each rail, with the two rails interleaved, and each bump is
-modelled as the points on the M9 straps under its 16 um pad. That is neither
-every strap end, which flatters the figure, nor one point per bump, which no
-pad is.
+a 50 um array for each rail, and each bump is modelled as the points on the
+M9 straps under its 16 um pad. That is neither every strap end, which
+flatters the figure, nor one point per bump, which no pad is. The arrays are
+placed as follows:
+
+* The VDD bump nearest the die origin is centred at (42.504, 51.256) um, and
+  the VSS array is offset from the VDD array by -25 um in x and y, so the
+  nearest VSS bump is at (17.504, 26.256) um. The pair of arrays is centred
+  on the die, with 4 by 6 VDD bumps and 5 by 7 VSS bumps.
+* Under each pad runs a 12 um M9 strap of its rail, with its centre line
+  6 um west of the pad centre. A bump is the nine points of that strap at 5, 8 and 11 um east of
+  its west edge and 6 um apart along it, all inside the 8 um where strap and
+  pad overlap.
 
 The limit is 2.5% of the supply per rail, 15.75 mV at the slow corner (0.63
 V). The SRAM powers used for the analysis are 6 mW (256x256), 1.5 mW (256x32)
@@ -645,9 +771,9 @@ record macros in each row, 12 mW over 66.5 by 84 um, which is 2.15 W/mm2 from
 the SRAMs alone. The drop recorded for the kit with pad-footprint feeds on a
 50 um array is 1.3% at 1.6 W/mm2. Scaled to 2.15 W/mm2 this gives 1.75%, and
 the local drop of the logic below the mesh adds about 0.2%, so about 2.0% is
-expected against 2.5%. One source point per bump would give 3.6% and fail. The
-M8 and M9 mesh is sized for the hot spot, with M9 widened under the pads. The
-drop is derived again from the drawn grid.
+expected against 2.5%. One source point per bump would give 3.6% and fail
+(design review R9). The M8 and M9 mesh is sized for the hot spot, with M9
+widened under the pads. These figures rest on estimated SRAM powers.
 
 Manufacturability rules
 =======================
@@ -674,6 +800,11 @@ measured on the routed database with zero exceptions.
      - routing obstructions on tracks 0, 4, 8 and so on from the die origin
      - zero block shapes on those tracks
 
+A trunk net is a clock net from the root down to the last buffer level above
+the leaf clusters. A clock gate counts as a sink of a leaf cluster, so a net
+that feeds only clock gates is a leaf net and is not held to M6 and M7. The
+rule check and the routed tree do not yet agree on this (design review S10).
+
 Padding adds two sites (8%) to each scan flop, which pushes the real density
 of the flop-heavy channels well above the starting figure.
 
@@ -683,17 +814,18 @@ Test
 Full scan replaces all flops except the reset synchronizers with an ``SDFH``
 cell after the floorplan, and chains are stitched by location after global
 placement. A chain holds at most 1,000 flops, keeps to one clock domain and
-does not end on the first stage of a synchronizer. The block has
-|TBD-scan-chains| chains, about one per 950 flops. Clock gates are ``ICG``
-cells whose test enable is ``scan_en``. The scan ports are declared in the
-RTL, and scan outputs are held low outside test mode.
+does not end on the first stage of a synchronizer. The block has 28 chains
+for its 25,740 scanned flops: one fabric chain of 92 flops and 27 core chains
+of at most 964 flops. Clock gates are ``ICG`` cells whose test enable is
+``scan_en``. The scan ports are declared in the RTL, and scan outputs are
+held low outside test mode.
 
-Modelled protocol
-=================
+Protocol models
+===============
 
-The protocol between updates, releases and closes, the bank pipeline and the
-wheel commands are model-checked before their RTL is written. The models hold
-the block to these properties:
+The protocol between updates, releases and closes, and the bank pipeline,
+were model-checked before their RTL was written. The models hold the block to
+these properties:
 
 * A handle is owned either by the classifier or by exactly one live flow, and
   a released handle is offered once.
@@ -704,10 +836,11 @@ the block to these properties:
 * No state of the bank pipeline, wheel queue, insertion register and sweeper
   port can stall for good.
 
-Findings of the model runs and the choices their writer had to make are added
-to this section.
-
-.. |TBD-skid-depth| replace:: [TBD-skid-depth]
-.. |TBD-landing-entries| replace:: [TBD-landing-entries]
-.. |TBD-outline| replace:: [TBD-outline: die width by height]
-.. |TBD-scan-chains| replace:: [TBD-scan-chains]
+The rules they fixed are part of the sections above: the issue rule for new
+flows, the merge rules, the guaranteed queue read, the three landing entries
+(checked at a depth of 2), forwarding from the youngest entry, and one token
+place for each export slot. The pipeline model lets a close wait at E5 and
+needs the rule that the write buffer does not drain during that wait. The RTL
+never lets the merge stage wait, because a close issues only when its close
+register is free, so the rule holds without extra logic. The models, their
+sizes and their counterexamples are recorded in Protocol models.

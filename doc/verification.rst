@@ -4,22 +4,19 @@ Bowfin-FEX verification plan
 
 The block is verified against its specification and interface specification
 by a self-checking top-level testbench, written from those documents by
-someone other than the RTL author, and by a reference model written before the
-RTL. The bench runs in Verilator. The protocol between updates, releases and
-closes, the bank pipeline and the wheel commands are also model-checked.
-Sign-off (``signoff run signoff/fex.toml``) then checks the bench on the RTL
-and on both netlists, coverage, mutants, equivalence, crossings, timing,
-layout and the decks. Scripts of the project measure the targets that
-sign-off does not.
-
-No bench, model or layout run is recorded yet. Results go into the table at
-the end of this plan and into the run records as runs are made.
+someone other than the RTL author, and by a reference model written before
+the RTL. The handle protocol and the bank pipeline are also model-checked.
+Sign-off (``signoff run signoff/fex.toml``) checks the bench on the RTL and on
+the netlists, coverage, mutants, equivalence, crossings, timing, layout and
+the decks. The project checks below measure the targets that sign-off does
+not. Each figure in this plan names the run it came from, and everything
+without a figure has not been run.
 
 Testbench
 =========
 
-The bench instantiates ``fex`` once as ``dut`` and drives it through models
-of its neighbours:
+The bench (``tb/fex_tb.sv``) instantiates ``fex`` once as ``dut`` and drives
+it through models of its neighbours:
 
 * a classifier that owns the 2,048 handles, starts flows, sends updates with
   chosen spread and timestamps, and takes releases with a chosen
@@ -30,259 +27,360 @@ of its neighbours:
   specification,
 * a time source for ``time_now`` that the bench can advance fast, so wheel
   turns and timeouts are cheap to reach,
-* the reference model, which predicts each record, release, reason and
-  counter from the accepted transfers, with the free orders of the interface
-  specification accepted either way.
+* the reference model (``model/fex_model.sv``), which predicts each record,
+  release, reason and counter from the accepted transfers, with the free
+  orders of the interface specification accepted either way.
 
 The bench does not reach inside ``dut`` and overrides no parameter, so it runs
-at the delivered ``BANK_QUEUE_DEPTH``. It has a watchdog, prints its progress,
-and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. All runs together
-stay under 40 seconds, because gate-level simulation and the mutants repeat
-them many times.
+at the delivered ``BANK_QUEUE_DEPTH`` of 2. It has a watchdog, prints its
+progress, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Sign-off
+builds it with Verilator and runs the ten runs below, which are listed in
+``design.json`` with a budget of 40 seconds for all of them, because
+gate-level simulation and the mutants repeat them many times. You run them
+alone with ``signoff run signoff/fex.toml --only design,bench``.
+
+The bench applies the bounds of the interface specification (section Expiry
+timing). It checks that no flow stays active past its deadline by more than a
+grace set for each run plus 400 cycles. The grace is three ticks or more, which
+is looser than the bound of one tick. The profiles run checks the release tick
+of single flows against windows of two ticks. The reference model takes an
+accepted update as visible to the sweeper 64 cycles after acceptance, and
+2,048 cycles in the skewed run.
 
 Bench runs
 ==========
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 18 58 24
 
    * - Run
      - What it shows
-     - Covers
+     - Covers (design review)
    * - ``+test=workload``
      - One update per cycle with handles spread evenly across banks while the
-       sweeper walks a chain of 1,024 or more flows. Prints ``FIGURE
-       update_rate_pct`` and ``FIGURE sweep_rate_pct``. Reads counters over
-       AHB, so that the fabric domain also toggles, and gives the activity
-       for power.
+       sweeper walks a chain of 1,024 or more flows in one slot. Prints
+       ``FIGURE update_rate_pct`` and ``FIGURE sweep_rate_pct``. Reads
+       counters over AHB, so that the fabric domain also toggles, and gives
+       the activity for power.
      - throughput goals
-   * - Merges and hazards
-     - Back-to-back updates to one handle, updates to one flow spaced so
-       that they meet the merge stage and the write buffer, and merges that
-       stop at the field limit.
-     - second review case 5
-   * - Release ordering
-     - Updates in the release cycle and after it, stale updates, new flows
-       on reused and on active handles, and release, stale update and new
-       flow back to back on one handle while its bank is busy.
-     - R6, second review case 4
-   * - Back-pressure
-     - ``rel_ready`` and ``exp_tready`` held high for long runs, toggled
-       every cycle and held low, checking each handle and beat once. A full
-       export queue stalls the sweeper without loss.
-     - R1
-   * - Skewed spread
-     - All updates to one bank on distinct flows, and a chain of 64 or more
-       flows in bank 0, all reinserted and swept again at their next slot.
-       Measures the two skewed rates.
-     - R3, second review case 2
-   * - Wheel
-     - Wheel wrap, a sweeper forced late by a tick shorter than the walk,
-       reuse of a handle into the same slot 256 ticks later, changes of
-       ``TICK_SHIFT`` and ``REVISIT_LIMIT``, and bursts of new flows in one
-       bank while the insertion queue is full.
-     - R4, second review case 1
-   * - Profiles
-     - All eight profiles with idle, FIN, RST and active expiry, the reason
-       order, FIN at tick 5 with idle 60 ticks and FIN idle 1 tick, packet
-       timestamps ahead of ``time_now``, and ``CONTROL`` bit 0 cleared and set.
-     - R2, second review case 6
-   * - Registers
-     - Reset values, the whole map, writes to read-only registers, ``STATUS``
-       write 1 to clear, and each ERROR case.
-     -
-   * - Core reset
-     - ``rst_core_n`` asserted alone in mid-traffic at several phases,
-       including during an export record, a release offer and a core register
-       write and read. Checks that no handshake output is high in reset and
-       offers an update in the first cycle after initialization.
+   * - ``+test=merges``
+     - Back-to-back updates to one flow, bursts to one flow mixed with other
+       handles, updates spaced to meet the merge stage and the write buffer,
+       back-to-back updates to a handle that is free again, and updates while
+       the flow's chain is walked.
+     - S5, S7
+   * - ``+test=release``
+     - Releases under mixed ready patterns with updates before, at and after
+       *T*, both readies toggled every cycle, the stream held until 64
+       records wait, the release port held, and no release while
+       ``CONTROL`` bit 0 is clear.
+     - R1, S7, S8, S9
+   * - ``+test=reuse``
+     - Stale updates, a run of stale updates merging behind a busy bank,
+       duplicate new flows, a duplicate followed by an update, and release,
+       stale update and new flow back to back on one handle, also with the
+       update in the release cycle.
+     - R6, S4, S7
+   * - ``+test=skewed``
+     - All updates to one bank on distinct flows, and a 256-flow chain in bank
+       0 walked under spread updates. Prints ``skewed_update_rate_pct``,
+       ``chain_update_rate_pct`` and ``chain_longest_stall_cycles``.
+     - S2
+   * - ``+test=wheel``
+     - A late sweeper across the 32-bit time wrap, a 64-flow chain in bank 0
+       with every flow reinserted at its next slot (prints
+       ``bank0_sweep_rate_pct``), a handle reused into the same slot a wheel
+       turn later, new flows in every cycle after a core reset, and a burst of
+       new flows in one bank while insertions back up.
+     - R3, R4, S1
+   * - ``+test=profiles``
+     - All eight profiles with idle, FIN, RST and active expiry, the release
+       tick and reason of single flows, FIN and RST at tick 5 with an idle
+       timeout of 60 ticks and a FIN-or-RST idle timeout of 1 tick, packet
+       timestamps ahead of ``time_now``, and random traffic over all profiles.
+     - R2, S6
+   * - ``+test=core_reset``
+     - ``rst_core_n`` asserted alone at several phases of a cycle while
+       updates stream, between the beats of a record, during a release offer,
+       during initialization, and during register writes and reads. An update
+       and a register access wait for the first cycle after initialization.
      - R7, R8
-   * - Fabric reset
-     - ``rst_fabric_n`` asserted alone during an AHB write and a read of a
-       core register, and an access held in the reset tail and taken in the
-       first cycle after. Core traffic goes on throughout.
-     - R8, second review case 3
+   * - ``+test=fabric_reset``
+     - ``rst_fabric_n`` asserted alone while the core keeps working, at
+       several points of a write and of a read of a core register, and with
+       a write waiting at the port as the reset ends. The core traffic sees
+       none of it.
+     - R8, S3
+   * - ``+test=registers``
+     - Reset values, the whole map with field masks, writes to read-only
+       registers, ``STATUS`` write 1 to clear, each ERROR case, IDLE and BUSY
+       transfers, core registers during core reset and initialization, and the
+       counters after a little traffic.
+     - register map
 
 The workload figures are defined in the specification (section Throughput).
 The limits file names them ``bench_update_rate_pct`` and
 ``bench_sweep_rate_pct``, with goals of 100 and 99.
 
-The count-limit case of R5 needs 2^23 accepted updates, about 8.4 million
-cycles, which does not fit the time of the bench. It runs as a separate long
-simulation of the RTL outside CI, with the same reference model.
+Count-limit run
+---------------
+
+The count-limit case of design review R5 is the run ``+test=count_limit`` of
+the same bench. It sends 2^23 - 1 updates of 65,535 bytes to one flow with
+``REVISIT_LIMIT`` at 2, and expects the export with reason count limit and
+exact counts. It takes about 8.4 million cycles, far outside the bench
+budget, so it is not in ``design.json`` and has no make target yet. It has
+not been run.
 
 Protocol models
 ===============
 
-Three Murphi models are checked before the RTL they describe is written.
-``make model`` runs them outside CI with Rumur, and their C is compiled with
-``-O2 -mcx16``. Fields that are idle in a state are undefined, to keep the
-state count down. Each model must finish within five minutes. A model that
-does not is cut down, and this plan then says what it leaves out. Each
-counterexample becomes a bench case.
+Two Murphi models, the message model and the bank pipeline model, are
+checked with Rumur outside CI. ``make model`` runs the design in three
+configurations and must pass. ``make model-faults`` runs ten variants, each
+with one fault put back, and each must give a counterexample. The models,
+what they leave out and their results are recorded in Protocol models. The
+wheel's head cache is in neither model, and the insertion target is covered
+by the bench alone.
+
+Project checks
+==============
+
+Each check prints a line that begins with ``PASS`` or ``FAIL`` and its name,
+and fails when its input is missing. ``make checks`` runs all of them on the
+final layout, and ``make signoff`` runs them after sign-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 46 36
+   :widths: 20 50 30
 
-   * - Model
-     - Contents
-     - Size
-   * - Handle protocol
-     - Messages between classifier, ingress, bank queue, bank, sweeper,
-       release port and export: update, new flow, close token, release and
-       record. A message that a state does not expect is an error.
-     - two handles in one bank, queue depth 2 with one landing entry, one
-       export slot
-   * - Bank pipeline
-     - Cycle by cycle: queue, read, merge and write stages, two-entry write
-       buffer, forwarding, sweeper port with sweep reads and link writes,
-       insertion register, and the port priority with the eight-cycle rule.
-       Only the stalls and bypasses of the specification.
-     - one bank, two rows
-   * - Wheel commands
-     - Slot starts and insertions from one ordered queue, the last-insert
-       register, head and tail words, late sweeper.
-     - four slots, three handles
+   * - Target
+     - Method
+     - Pass
+   * - ``check-latency``
+     - Simulates the RTL with isolated updates to each of the eight banks and
+       counts ``clk_core`` edges from acceptance to the write of the record
+       macro.
+     - at most 7 cycles
+   * - ``check-reset-x``, ``check-reset-x-netlist``
+     - Four-state simulation of the RTL, and of the synthesized netlist, from
+       an unknown state with both resets asserted and released.
+     - ``upd_ready``, ``rel_valid``, ``exp_tvalid``, ``exp_tlast``,
+       ``ahb_hreadyout``, ``ahb_hresp`` and ``scan_out`` known after reset
+   * - ``check-scan``
+     - Writes the netlist of the stitched layout and shifts patterns through
+       every chain, checking each ``scan_out`` after the chain length.
+     - every chain, at most 1,000 flops
+   * - ``check-slvt``
+     - Counts SLVT instances of the final layout against all instances.
+     - at most 35%
+   * - ``check-utilization``
+     - Standard-cell area of the scan-inserted netlist, without padding,
+       taps, fill and tree or repair buffers, plus the macro area, over the
+       core area of the placed layout.
+     - at most 52.0%
+   * - ``check-rules``
+     - Measures the routed layout: trunk wires below M6 other than via stacks
+       to pins, block shapes on reserved M6 and M7 tracks, and a free site on
+       each side of every listed cell.
+     - zero exceptions
+   * - ``check-clock``
+     - Reads the core clock skew and insertion delay of the routed layout at
+       the slow and fast corners, extracting the wires where no SPEF is
+       given.
+     - at most 80 ps and 350 ps
 
-The models check ownership of handles, data (all updates accepted at or
-before the release is in the record and none after), order (release before
-record, close behind earlier updates) and freedom from deadlock. They leave
-out field widths, timer values (the expiry decision is a free choice), more
-than one bank in the protocol model, and the register port.
+``fex`` is one flat level, so the sign-off timing of the block is already
+flat and no separate flat timing check is needed.
+
+Failing inputs
+--------------
+
+``make check-cases`` runs each check on inputs kept in ``tests/cases/`` and
+passes only when each gives the expected verdict. It has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Case
+     - Check
+     - Input and expected verdict
+   * - ``rules_good``
+     - ``check-rules``
+     - clean layout, pass
+   * - ``rules_trunk``, ``rules_track``, ``rules_padding``
+     - ``check-rules``
+     - a trunk wire below M6, a shape on a reserved track, a listed cell
+       without padding, each fails
+   * - ``rules_missing``
+     - ``check-rules``
+     - no layout, fails
+   * - ``utilization_good``, ``utilization_dense``
+     - ``check-utilization``
+     - within and over 52%
+   * - ``clock_good``, ``clock_skewed``
+     - ``check-clock``
+     - within limits, and skew over 80 ps
+   * - ``slvt_good``, ``slvt_bad``
+     - ``check-slvt``
+     - within and over 35%
+   * - ``scan_good``, ``scan_broken``
+     - ``check-scan``
+     - a whole chain, and a broken chain 1
+   * - ``late_record``
+     - ``check-latency``
+     - RTL copy that writes the record one cycle late, fails with 8 cycles
+   * - ``unknown_tlast``
+     - ``check-reset-x``
+     - RTL copy that leaves ``exp_tlast`` unknown after reset, fails
+
+Equivalence
+===========
+
+``make equivalence`` proves the netlist of the placed layout equal to the RTL
+in functional mode, with ``scan_en`` held at 0 and the scan outputs left out,
+because the chains are stitched after the floorplan. It writes a reference
+from the RTL, synthesizes again to give the checker the register stages as
+hints, and has a budget of 600 seconds. Only a proof passes, and no answer
+within the budget fails. ``make equivalence-fails`` inverts one gate of the
+placed netlist and passes only when the checker finds it. Sign-off proves the
+final netlist equal to the RTL. None of these has been run.
+
+Placement gates
+===============
+
+``make check_stage_gates`` reads the functional constraints on the placed
+layout and fails on a constraint that matches nothing, an unconstrained
+endpoint, a macro that is not placed, lies outside the core, is off the
+manufacturing grid or overlaps another, and a supply pin on no supply net. ``make check_floorplan`` holds the placed layout and the
+flow settings to the floorplan and scan targets (utilization, keep-outs, pin
+sides and layers, macro orientation, chains and routing layers), and ``make
+check_floorplan_flipped`` passes only when that check rejects a placement with
+one macro flipped.
+
+CI
+==
+
+``make ci`` runs these steps on every landing, records a verdict for each, and
+fails when any step fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Step
+     - Content
+   * - ``ci-function``
+     - ``signoff run signoff/fex.toml --only lock,design,bench,mutants``
+   * - ``ci-place``
+     - synthesis, floorplan and placement, then ``check_stage_gates``
+   * - ``ci-floorplan-check``
+     - ``check_floorplan`` on the placed layout
+   * - ``ci-floorplan-check-fails``
+     - ``check_floorplan_flipped``
+   * - ``ci-equivalence``
+     - ``equivalence`` of the placed netlist with the RTL
+   * - ``ci-early``
+     - ``signoff run signoff/fex.toml --early`` on the placed layout
+
+Coverage joins the first step from RTL freeze on. ``make signoff`` rebuilds
+the block from a clean checkout to GDS and views, runs sign-off and then the
+project checks. The block is signed off when one such run gives ``SIGNOFF
+PASS`` and the checks pass. Until then each miss stands in
+``signoff/pending`` with its figure, and a miss of a project check uses a key
+without a colon.
 
 Coverage and mutants
 ====================
 
 All bench runs together must cover 90% of the RTL lines and branches. An
-exclusion names its module and text and gives a reason. Mutants come from the
-first landing whose bench passes. The bench must catch 26 of 30 mutants drawn
-over all modules and 14 of 20 more in control logic. A survivor is answered
-with a better test.
-
-Netlists
-========
-
-All bench runs pass on the synthesized netlist and on the final netlist, from
-three random starts and from all ones. Memories start random, and no output is
-judged before reset has acted. The macros use behavioural models written by
-the project in RTL, gate-level simulation and equivalence alike.
-
-The equivalence checker proves the final netlist equal to the synthesized one
-and to the RTL in functional mode, with ``scan_en`` held at 0 and the scan
-outputs left out, because the chains are stitched after the floorplan. CI
-proves the netlist of its flow run, which stops after global placement, equal
-to the RTL.
-
-Sign-off and CI
-===============
-
-CI runs on every landing in about 20 minutes:
-
-* ``signoff run signoff/fex.toml --only lock,design,bench``, with mutants from
-  the first landing whose bench passes and coverage from RTL freeze on,
-* the flow through global placement, which fails on an unconstrained
-  endpoint, a constraint that matches nothing, an illegal macro or an
-  unconnected supply,
-* equivalence of the netlist of that flow with the RTL,
-* ``signoff run signoff/fex.toml --early`` on the placed design,
-* the floorplan script of the next section.
-
-``make signoff`` rebuilds the block from a clean checkout to GDS and runs
-sign-off and the scripts below. The block is signed off when one such run
-gives ``SIGNOFF PASS`` and the scripts pass. Until then each miss stands in
-``signoff/pending`` with its figure, and a miss of one of the scripts below
-uses a key without a colon.
-
-Project scripts
-===============
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 52 30
-
-   * - Script
-     - Method
-     - Pass
-   * - Latency
-     - Simulates the RTL with isolated updates to each bank and counts
-       ``clk_core`` edges from acceptance to the write of the record macro of
-       the bank.
-     - at most 7 cycles (6 planned)
-   * - Utilization
-     - Standard-cell area of the scan-inserted netlist, without padding,
-       taps, fill and tree or repair buffers, plus the macro area, over the
-       core area of the placed design.
-     - 52% at the frozen outline
-   * - Floorplan (CI)
-     - Holds the placed design and the flow settings to utilization,
-       keep-outs, pin sides and layers, macro orientation (north N and MY,
-       south MX and R180, state macros stacked), chains and routing layers.
-     - all items as specified
-   * - Clock tree
-     - Reads the core clock insertion delay and skew at the slow corner from
-       the sign-off timing report.
-     - at most 350 ps and 80 ps
-   * - SLVT share
-     - Counts SLVT instances of the final netlist against all instances.
-     - at most 35%
-   * - Rule compliance
-     - Measures the routed database: trunk wires below M6 other than via
-       stacks to pins, block shapes on reserved M6 and M7 tracks, and a free
-       site on each side of every listed cell.
-     - zero exceptions
-   * - Scan shift
-     - Shifts patterns through every chain of the final netlist in the
-       simulator and checks each ``scan_out`` after the chain length,
-       allowing for inverting stages.
-     - each chain, at most 1,000 flops
-   * - Four-state reset
-     - Runs the final netlist from an unknown state in a four-state
-       simulation with both resets asserted and released.
-     - ``upd_ready``, ``rel_valid``, ``exp_tvalid``, ``ahb_hreadyout``,
-       ``ahb_hresp`` and ``scan_out`` known after reset
-   * - Count limit
-     - The long simulation of R5.
-     - exact counts, reason count limit
-
-``fex`` is one flat level, so the sign-off timing of the block is already
-flat and no separate flat timing script is needed.
+exclusion names its module and text and gives a reason. The bench must catch
+26 of 30 mutants drawn over all modules and 14 of 20 more in control logic.
+A survivor is answered with a better test.
 
 Results
 =======
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 20 22 24
 
    * - Figure
      - Target
      - Measured
+     - Source
    * - ``update_rate_pct``
      - 100
-     - not run
+     - 100.00
+     - ``+test=workload``
    * - ``sweep_rate_pct``
      - 99
-     - not run
-   * - Update rate, all updates to one bank, distinct flows
+     - 99.67
+     - ``+test=workload``
+   * - Update rate, all updates to one bank (``skewed_update_rate_pct``)
      - stated, about 50% planned
-     - not run
-   * - Sweep rate, whole chain in one bank
-     - stated, about one flow per three cycles planned
-     - not run
+     - 49.72
+     - ``+test=skewed``
+   * - Update rate during a 256-flow walk in bank 0
+       (``chain_update_rate_pct``), longest run of ``upd_ready`` low
+     - stated
+     - 100.00, 0 cycles
+     - ``+test=skewed``
+   * - Sweep rate, 64-flow chain in bank 0 (``bank0_sweep_rate_pct``)
+     - stated
+     - 76.19
+     - ``+test=wheel``
    * - Update latency
      - at most 7 cycles
-     - not run
-   * - Utilization
-     - 52%
-     - not run
-   * - Clock skew and insertion delay
-     - at most 80 ps and 350 ps
-     - not run
+     - 6 cycles, all 8 banks
+     - ``check-latency`` on RTL
+   * - Cells after synthesis
+     - about 49,000 planned
+     - 75,476
+     - synthesis report
    * - SLVT share
      - at most 35%
-     - not run
+     - about 2.5%
+     - synthesis report, ``check-slvt`` not run
+   * - Utilization
+     - 52%
+     - 51.99%
+     - ``check-utilization`` on the placed layout
+   * - Setup at SS, ``func``, placed
+     - WNS 0 or better
+     - +77 ps, TNS 0
+     - flow placement report
+   * - Core clock skew and insertion delay at SS
+     - at most 80 ps and 350 ps
+     - 40.9 ps, 308.8 ps
+     - ``check-clock`` on the first routed layout, extracted
+   * - Core clock skew and insertion delay at FF
+     - at most 80 ps and 350 ps
+     - 28.2 ps, 205.9 ps
+     - ``check-clock`` on the first routed layout, extracted
+   * - Rule compliance
+     - zero exceptions
+     - 236 trunk wire pieces on 88 nets (design review S10)
+     - ``check-rules`` on the first routed layout
    * - Static IR drop per rail
      - at most 2.5%
      - not run
+     -
+   * - Count-limit run
+     - exact counts, reason count limit
+     - not run
+     - ``+test=count_limit``
+
+The limiting paths at placement are the ingress transport to the bank queue
+entries (+77 ps), the 32-bit deadline adds of the sweeper and the wheel (+94
+and +99 ps), and the reset gating after the west pin flops (+127 ps).
+
+No result is recorded yet for a pass of all ten bench runs under sign-off,
+coverage, mutants, gate-level bench runs, ``check-reset-x``, ``check-scan``,
+``check-slvt`` on the final layout, ``check-cases``, equivalence, the
+placement gates, the floorplan check, sign-off timing with extracted
+parasitics in both modes, IR drop, DRC and LVS. These count as not run. A
+figure that rests on the estimated SRAM powers or on the abstract SRAM models
+is an estimate.
