@@ -39,7 +39,7 @@ module bank
   output logic [HANDLE_WIDTH-1:0] cl_handle,
   output logic [1:0]              cl_reason,
 
-  output logic                    ev_update_stale,
+  output logic [PACKETS_WIDTH-1:0] ev_update_stale_count,
   output logic                    ev_new_flow,
   output logic                    ev_new_flow_duplicate
 );
@@ -340,14 +340,15 @@ module bank
   assign sr_last_seen = forward_record[REC_LAST_LSB +: 32];
   assign sr_state = forward_state;
 
-  // report outcomes
+  // Report a dropped update entry with its packet delta, because an entry
+  // holds one packet for each update merged into it.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ev_update_stale <= 1'b0;
+      ev_update_stale_count <= '0;
       ev_new_flow <= 1'b0;
       ev_new_flow_duplicate <= 1'b0;
     end else begin
-      ev_update_stale <= rs_update && !flow_active;
+      ev_update_stale_count <= (rs_update && !flow_active) ? op_packets : '0;
       ev_new_flow <= new_flow_write;
       ev_new_flow_duplicate <= rs_new_flow && flow_active;
     end

@@ -26,7 +26,7 @@ module core_registers
 
   input  logic                       ev_update_accepted,
   input  logic [BANKS-1:0]           ev_update_merged,
-  input  logic [BANKS-1:0]           ev_update_stale,
+  input  logic [PACKETS_WIDTH-1:0]   ev_update_stale_count [BANKS],
   input  logic [BANKS-1:0]           ev_new_flow,
   input  logic [BANKS-1:0]           ev_new_flow_duplicate,
   input  logic                       ev_released,
@@ -39,6 +39,10 @@ module core_registers
 
   localparam int COUNTERS = 11;
   localparam int INCREMENT_WIDTH = 4;
+  localparam int STALE_INDEX = 2;
+  localparam int STALE_PAIR_WIDTH = PACKETS_WIDTH + 1;
+  localparam int STALE_QUAD_WIDTH = PACKETS_WIDTH + 2;
+  localparam int STALE_WIDTH = PACKETS_WIDTH + 3;
 
   localparam logic [REG_INDEX_WIDTH-1:0] INDEX_CONTROL = REG_CONTROL[REG_INDEX_WIDTH+1:2];
   localparam logic [REG_INDEX_WIDTH-1:0] INDEX_TICK_SHIFT = REG_TICK_SHIFT[REG_INDEX_WIDTH+1:2];
@@ -79,8 +83,10 @@ module core_registers
   logic reset_seen;
   logic revisit_clk;
 
-  logic [INCREMENT_WIDTH-1:0] increment_next [COUNTERS];
-  logic [INCREMENT_WIDTH-1:0] increment [COUNTERS];
+  logic [STALE_PAIR_WIDTH-1:0] stale_pair [4];
+  logic [STALE_QUAD_WIDTH-1:0] stale_quad [2];
+
+  logic [31:0] increment_next [COUNTERS];
   logic [31:0] counter [COUNTERS];
 
   logic [31:0] profile [PROFILES][3];
@@ -212,37 +218,62 @@ module core_registers
     assign cfg_active[number] = profile[number][2];
   end
 
-  // sum event pulses
-  assign increment_next[0] = INCREMENT_WIDTH'(ev_update_accepted);
-  assign increment_next[1] = count_ones(ev_update_merged);
-  assign increment_next[2] = count_ones(ev_update_stale);
-  assign increment_next[3] = count_ones(ev_new_flow);
-  assign increment_next[4] = count_ones(ev_new_flow_duplicate);
-  assign increment_next[5] = INCREMENT_WIDTH'(ev_released);
-  assign increment_next[6] = INCREMENT_WIDTH'(ev_exported);
-  assign increment_next[7] = INCREMENT_WIDTH'(ev_flow_swept);
-  assign increment_next[8] = INCREMENT_WIDTH'(ev_walk_cycle);
-  assign increment_next[9] = INCREMENT_WIDTH'(ev_slot_started);
-  assign increment_next[10] = INCREMENT_WIDTH'(ev_count_limit_export);
+  // Add the stale counts one level per cycle, because each can reach 2^23 and
+  // arrives from a bank channel. Each pair is the two banks of one channel, so
+  // the first add can be placed at the channel mouth.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale_pair <= '{default: '0};
+      stale_quad <= '{default: '0};
+    end else begin
+      for (int pair = 0; pair < 4; pair++) begin
+        stale_pair[pair] <= STALE_PAIR_WIDTH'(ev_update_stale_count[2 * pair])
+                          + STALE_PAIR_WIDTH'(ev_update_stale_count[2 * pair + 1]);
+      end
+      for (int quad = 0; quad < 2; quad++) begin
+        stale_quad[quad] <= STALE_QUAD_WIDTH'(stale_pair[2 * quad])
+                          + STALE_QUAD_WIDTH'(stale_pair[2 * quad + 1]);
+      end
+    end
+  end
+
+  // sum the events of each counter
+  assign increment_next[0] = 32'(ev_update_accepted);
+  assign increment_next[1] = 32'(count_ones(ev_update_merged));
+  assign increment_next[2] = 32'(stale_quad[0]) + 32'(stale_quad[1]);
+  assign increment_next[3] = 32'(count_ones(ev_new_flow));
+  assign increment_next[4] = 32'(count_ones(ev_new_flow_duplicate));
+  assign increment_next[5] = 32'(ev_released);
+  assign increment_next[6] = 32'(ev_exported);
+  assign increment_next[7] = 32'(ev_flow_swept);
+  assign increment_next[8] = 32'(ev_walk_cycle);
+  assign increment_next[9] = 32'(ev_slot_started);
+  assign increment_next[10] = 32'(ev_count_limit_export);
 
   // count events
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    localparam int WIDTH = (index == STALE_INDEX) ? STALE_WIDTH : INCREMENT_WIDTH;
+
     logic counter_clk;
+    logic [WIDTH-1:0] increment;
+    logic [31:0] step;
     logic [15:0] count_low;
     logic [15:0] count_high;
     logic carry;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        increment[index] <= '0;
+        increment <= '0;
       end else begin
-        increment[index] <= increment_next[index];
+        increment <= increment_next[index][WIDTH-1:0];
       end
     end
 
+    assign step = 32'(increment);
+
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (increment[index] != '0 || carry || rst),
+      .enable      (increment != '0 || carry || rst),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );
@@ -255,8 +286,8 @@ module core_registers
         count_high <= '0;
         carry <= 1'b0;
       end else begin
-        {carry, count_low} <= {1'b0, count_low} + 17'(increment[index]);
-        count_high <= count_high + 16'(carry);
+        {carry, count_low} <= {1'b0, count_low} + {1'b0, step[15:0]};
+        count_high <= count_high + step[31:16] + 16'(carry);
       end
     end
 

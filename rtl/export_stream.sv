@@ -22,7 +22,6 @@ module export_stream (
   logic [255:0] out_data_q;
   logic         out_last_q;
   logic         out_load;
-  logic         out_clk;
   logic         next_valid_q;
   logic [255:0] next_data_q;
   logic         next_last_q;
@@ -50,17 +49,13 @@ module export_stream (
     end
   end
 
-  // output register
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_data_q <= next_valid_q ? next_data_q : beat_data;
-    out_last_q <= next_valid_q ? next_last_q : beat_last;
+  // The output register takes a mux enable and no clock gate, because a gate
+  // enable is checked against the earlier gate clock and exp_tready arrives late.
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_data_q <= next_valid_q ? next_data_q : beat_data;
+      out_last_q <= next_valid_q ? next_last_q : beat_last;
+    end
   end
 
   // prefetch register

@@ -68,7 +68,7 @@ module fex
 
   logic                        ev_update_accepted;
   logic [BANKS-1:0]            ev_update_merged;
-  logic [BANKS-1:0]            ev_update_stale;
+  logic [PACKETS_WIDTH-1:0]    ev_update_stale_count [BANKS];
   logic [BANKS-1:0]            ev_new_flow;
   logic [BANKS-1:0]            ev_new_flow_duplicate;
   logic                        ev_released;
@@ -219,7 +219,7 @@ module fex
 
     .ev_update_accepted    (ev_update_accepted),
     .ev_update_merged      (ev_update_merged),
-    .ev_update_stale       (ev_update_stale),
+    .ev_update_stale_count (ev_update_stale_count),
     .ev_new_flow           (ev_new_flow),
     .ev_new_flow_duplicate (ev_new_flow_duplicate),
     .ev_released           (ev_released),
@@ -490,7 +490,7 @@ module fex
     .cl_handle             (cl_handle[0]),
     .cl_reason             (cl_reason[0]),
 
-    .ev_update_stale       (ev_update_stale[0]),
+    .ev_update_stale_count (ev_update_stale_count[0]),
     .ev_new_flow           (ev_new_flow[0]),
     .ev_new_flow_duplicate (ev_new_flow_duplicate[0])
   );
@@ -532,7 +532,7 @@ module fex
     .cl_handle             (cl_handle[1]),
     .cl_reason             (cl_reason[1]),
 
-    .ev_update_stale       (ev_update_stale[1]),
+    .ev_update_stale_count (ev_update_stale_count[1]),
     .ev_new_flow           (ev_new_flow[1]),
     .ev_new_flow_duplicate (ev_new_flow_duplicate[1])
   );
@@ -574,7 +574,7 @@ module fex
     .cl_handle             (cl_handle[2]),
     .cl_reason             (cl_reason[2]),
 
-    .ev_update_stale       (ev_update_stale[2]),
+    .ev_update_stale_count (ev_update_stale_count[2]),
     .ev_new_flow           (ev_new_flow[2]),
     .ev_new_flow_duplicate (ev_new_flow_duplicate[2])
   );
@@ -616,7 +616,7 @@ module fex
     .cl_handle             (cl_handle[3]),
     .cl_reason             (cl_reason[3]),
 
-    .ev_update_stale       (ev_update_stale[3]),
+    .ev_update_stale_count (ev_update_stale_count[3]),
     .ev_new_flow           (ev_new_flow[3]),
     .ev_new_flow_duplicate (ev_new_flow_duplicate[3])
   );
@@ -658,7 +658,7 @@ module fex
     .cl_handle             (cl_handle[4]),
     .cl_reason             (cl_reason[4]),
 
-    .ev_update_stale       (ev_update_stale[4]),
+    .ev_update_stale_count (ev_update_stale_count[4]),
     .ev_new_flow           (ev_new_flow[4]),
     .ev_new_flow_duplicate (ev_new_flow_duplicate[4])
   );
@@ -700,7 +700,7 @@ module fex
     .cl_handle             (cl_handle[5]),
     .cl_reason             (cl_reason[5]),
 
-    .ev_update_stale       (ev_update_stale[5]),
+    .ev_update_stale_count (ev_update_stale_count[5]),
     .ev_new_flow           (ev_new_flow[5]),
     .ev_new_flow_duplicate (ev_new_flow_duplicate[5])
   );
@@ -742,7 +742,7 @@ module fex
     .cl_handle             (cl_handle[6]),
     .cl_reason             (cl_reason[6]),
 
-    .ev_update_stale       (ev_update_stale[6]),
+    .ev_update_stale_count (ev_update_stale_count[6]),
     .ev_new_flow           (ev_new_flow[6]),
     .ev_new_flow_duplicate (ev_new_flow_duplicate[6])
   );
@@ -784,7 +784,7 @@ module fex
     .cl_handle             (cl_handle[7]),
     .cl_reason             (cl_reason[7]),
 
-    .ev_update_stale       (ev_update_stale[7]),
+    .ev_update_stale_count (ev_update_stale_count[7]),
     .ev_new_flow           (ev_new_flow[7]),
     .ev_new_flow_duplicate (ev_new_flow_duplicate[7])
   );
