@@ -240,11 +240,11 @@ module ingress
     if (rst) begin
       upd_ready_q <= 1'b0;
     end else begin
-      upd_ready_q <= token_room;
+      upd_ready_q <= token_room && !init_active;
     end
   end
 
-  // hold ready low in reset and initialization
-  assign upd_ready = upd_ready_q && !rst && !init_active;
+  // Hold ready low from the first instant of a reset, before the flop can see it.
+  assign upd_ready = upd_ready_q && !rst;
 
 endmodule

@@ -46,7 +46,7 @@ module release_port
   // Offer the waiting handle only while the ingress holds a place for its token.
   // The offer register loads only while nothing is offered, so a handle is never
   // replaced in the cycle of its own transfer.
-  assign move = !offer_valid && waiting_valid && token_room;
+  assign move = !offer_valid && waiting_valid && token_room && !init_active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -93,7 +93,7 @@ module release_port
     offer_reason <= waiting_reason;
   end
 
-  assign rel_valid = offer_valid && !rst && !init_active;
+  assign rel_valid = offer_valid && !rst;
   assign rel_handle = offer_handle;
   assign release_offered = offer_valid;
 
