@@ -20,7 +20,7 @@ proc buffered_root {net} {
   return ""
 }
 
-# ungated nets of each tree, by the place of their driver
+# collect ungated tree nets
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set tree_nets {}
 foreach inst [$block getInsts] {
@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
   dict lappend tree_nets $port [list $x $y $arrival $net]
 }
 
-# mean register latency of each clock at the slow corner
+# measure mean register latency
 set latency {}
 foreach port [dict keys $tree_nets] {
   set total 0.0
@@ -81,7 +81,7 @@ foreach entry $::macro_clock_pins {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  # choose the nearest feeding net early enough for the branch
+  # choose the feeding net
   set best ""
   foreach candidate [dict get $tree_nets $port] {
     lassign $candidate x y arrival net
@@ -100,7 +100,7 @@ foreach entry $::macro_clock_pins {
     insert_clock_buffer $pin $branch_master [expr {($best_x + $pin_x) / 2}] [expr {($best_y + $pin_y) / 2}]
   }
 
-  # add buffers beside the pin edge until the pin is within 8 ps of the registers
+  # add buffers until within 8 ps
   set macro_box [$macro getBBox]
   if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
     set chain_x [expr {[$macro_box xMin] - 2 * $dbu}]
@@ -156,51 +156,86 @@ foreach name {u_reset_sync_fabric.first_stage u_reset_sync_fabric.second_stage} 
 insert_chain $reset_pins [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] 4 fabric_reset_delay
 puts "cts: [llength $reset_pins] fabric reset synchronizer pins delayed"
 
-# Buffer the output ports that the scan stitching left driven straight from logic.
+# Buffer the ports that the scan stitching left wired straight to logic.
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
   set net [$bterm getNet]
-  set driver ""
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set unbuffered 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+    if {[$bterm getIoType] eq "INPUT" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
   }
-  if {$driver eq "" || [string match BUF* [$driver getName]]} continue
+  if {!$unbuffered || [$bterm getName] in {clk_core clk_fabric}} continue
   set name [string map {[ _ ] {}} [$bterm getName]]
-  set buffer [odb::dbInst_create $block $port_master output_buffer_$name]
+  set buffer [odb::dbInst_create $block $port_master port_buffer_$name]
   set pin_box [$bterm getBBox]
   $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2 * $dbu}]
   $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block output_net_$name]
+  set port_net [odb::dbNet_create $block port_net_$name]
   $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  puts "cts: buffer added at output [$bterm getName]"
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  }
+  puts "cts: buffer added at port [$bterm getName]"
 }
 global_connect
 
 # Keep the buffers placed here, which timing repair would otherwise take out again.
-set_dont_touch [get_cells {macro_clock_buffer_* fabric_reset_delay_buffer_* output_buffer_*}]
+set_dont_touch [get_cells {macro_clock_buffer_* fabric_reset_delay_buffer_* port_buffer_*}]
 
-# constraints against the built tree
+# read constraints against the tree
 set ::clock_tree_built 1
 source $::env(FEX_SDC)
 
 # Leave scan_en free in the flow, so that hold repair also covers the shift paths into the scan inputs.
 unset_case_analysis [get_ports scan_en]
 
+# Give each scan input its shift-mode hold budget on the clock of its chain, so that hold repair reaches the first flop.
+unset_case_analysis [get_ports {scan_in[*]}]
+proc first_register {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} { return [$inst getName] }
+    if {[string match BUF* $master]} {
+      set found [first_register [[$inst findITerm Y] getNet]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return ""
+}
+set fabric_registers [lmap cell [all_registers -cells -clock clk_fabric] {get_full_name $cell}]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  set chain_clock $core_clock
+  if {[first_register [$bterm getNet]] in $fabric_registers} {
+    set chain_clock $fabric_clock
+  }
+  set_input_delay {*}$chain_clock -min 0 [get_ports [$bterm getName]]
+}
+
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
 # repair setup and hold at both corners
-# The shift paths into the scan inputs alone take about 15,000 hold buffers, more than the default cap of 20% of the instances.
+# Raise the buffer cap, because the hold buffers of the shift paths alone pass the default of 20% of the instances.
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# report the tree and the slack after repair
+# report tree and slack
 report_clock_skew -setup
 report_clock_skew -hold
 report_tns

@@ -7,7 +7,6 @@ set block [ord::get_db_block]
 # pad wide cells, scan flops and clock gates
 source $::env(RULES_TCL)
 apply_padding_rule
-source $::env(FEX_FLOW_DIR)/finish.tcl
 
 # time the routed wires
 set_propagated_clock [all_clocks]
@@ -20,13 +19,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# note every cell with its master and place
+# note cells, masters and places
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repair on the routed parasitics
+# repair on routed parasitics
 remove_fillers
 global_route -start_incremental
 repair_timing_helper
@@ -64,6 +63,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# hand the result to the final report
+# hand result to final report
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

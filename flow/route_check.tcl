@@ -38,7 +38,7 @@ proc gcell_load {x_min y_min x_max y_max} {
   return $load
 }
 
-# overflow over the whole die
+# sum overflow over the die
 set die [$block getDieArea]
 set whole [gcell_load [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set overflow 0
@@ -46,7 +46,7 @@ dict for {direction figures} $whole {
   set overflow [expr {$overflow + [lindex $figures 2]}]
 }
 
-# record macros of each row, west to east
+# find record macros by row
 set rows {}
 foreach inst [$block getInsts] {
   if {[regexp {u_bank_([0-9]+).u_record} [$inst getName] -> bank]} {
@@ -82,13 +82,13 @@ foreach row {0 1} {
 }
 close $report
 
-# slack after repair on global routes
+# read slack after repair
 with_output_to_variable setup_text {report_worst_slack -max}
 with_output_to_variable hold_text {report_worst_slack -min}
 regexp {worst slack max\s+(\S+)} $setup_text -> setup
 regexp {worst slack min\s+(\S+)} $hold_text -> hold
 
-# summary for the detailed routing step
+# write summary for detailed routing
 set summary [open $::env(REPORTS_DIR)/global_route_summary.txt w]
 puts $summary [list overflow $overflow setup_ps $setup hold_ps $hold]
 close $summary

@@ -1,0 +1,105 @@
+# Clock tree, routing, finishing and sign-off
+
+include tools/backend.mk
+
+BACKEND_DIR := $(CURDIR)/build/backend
+BACKEND_RESULTS := $(BACKEND_DIR)/results/asap7/fex/base
+BACKEND_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/backend.mk \
+	WORK_HOME=$(BACKEND_DIR) NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_VARIABLES) $(LAYOUT_BACKEND_VARIABLES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+BACKEND_SETTINGS := flow/config.mk flow/backend.mk tools/backend.mk
+
+.PHONY: cts route final gds views eco signoff
+
+# placed design from the main flow
+$(BACKEND_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
+	mkdir -p $(@D)
+	cp $(RESULTS)/3_place.sdc $(BACKEND_RESULTS)/3_place.sdc
+	cp $< $@
+
+# clock tree and timing repair
+cts: $(BACKEND_RESULTS)/4_cts.odb
+
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(BACKEND_SETTINGS) constraints/func.sdc \
+		flow/cts.tcl flow/cts_repair.tcl
+	$(BACKEND_FLOW) do-cts
+
+# global and detailed routing
+route: $(BACKEND_RESULTS)/5_route.odb
+
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/route.tcl flow/route_check.tcl
+	$(BACKEND_FLOW) do-5_1_grt
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb flow/detail_route.tcl
+	$(BACKEND_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist and parasitics
+final: $(BACKEND_RESULTS)/6_final.def
+
+$(BACKEND_RESULTS)/6_final.def: $(BACKEND_RESULTS)/5_route.odb flow/finish.tcl
+	$(BACKEND_FLOW) do-finish
+
+# layout, merged with the cells' GDS
+gds: $(BACKEND_RESULTS)/6_final.gds
+
+$(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.def
+	$(BACKEND_FLOW) do-gds
+
+# hand-off views
+VIEWS_DIR := $(BACKEND_DIR)/views
+VIEWS_CORNERS := SS TT FF
+VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fex_$(corner).lib)
+VIEWS_SESSION = PLATFORM_DIR=$(RUN_PLATFORM) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(BACKEND_RESULTS)/6_final.odb \
+	VIEWS_SDC=$(VIEWS_DIR)/fex_views.sdc VIEWS_SPEF=$(BACKEND_RESULTS)/6_final.spef $(LAYOUT_TOOL) -no_init -exit
+
+views: $(VIEWS_LIBERTY) $(VIEWS_DIR)/fex.lef $(VIEWS_DIR)/fex.gds $(VIEWS_DIR)/fex.v $(VIEWS_DIR)/fex.spef \
+	$(VIEWS_DIR)/fex_func.sdc $(VIEWS_DIR)/fex_shift.sdc
+
+# The views are timed without the drivers of the ports, which name the slow library.
+$(VIEWS_DIR)/fex_views.sdc: constraints/func.sdc
+	mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS_DIR)/fex_%.lib: $(BACKEND_RESULTS)/6_final.def $(VIEWS_DIR)/fex_views.sdc flow/views.tcl
+	VIEWS_CORNER=$* $(VIEWS_SESSION) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$*.log
+
+$(VIEWS_DIR)/fex.lef: $(BACKEND_RESULTS)/6_final.def $(VIEWS_DIR)/fex_views.sdc flow/views.tcl
+	VIEWS_CORNER=TT VIEWS_LEF=$@ $(VIEWS_SESSION) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_lef.log
+
+$(VIEWS_DIR)/fex.gds: $(BACKEND_RESULTS)/6_final.gds
+	cp $< $@
+
+$(VIEWS_DIR)/fex.v: $(BACKEND_RESULTS)/6_final.def
+	cp $(BACKEND_RESULTS)/6_final.v $@
+
+$(VIEWS_DIR)/fex.spef: $(BACKEND_RESULTS)/6_final.def
+	cp $(BACKEND_RESULTS)/6_final.spef $@
+
+$(VIEWS_DIR)/fex_%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# whole sign-off and the project's own checks, from the synthesized netlist on
+SIGNOFF_DIR := build/signoff/full
+
+signoff:
+	$(MAKE) place
+	$(MAKE) gds views
+	mkdir -p $(dir $(SIGNOFF_DIR))
+	status=0; \
+	signoff run signoff/fex.toml --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log || status=1; \
+	$(MAKE) -f mk/checks.mk checks FINAL_LAYOUT=$(BACKEND_RESULTS)/6_final.def || status=1; \
+	exit $$status
+
+# timing ECO on the routed design
+ECO_RESULTS := $(BACKEND_DIR)/results/asap7/fex/eco
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(BACKEND_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_final.def
+
+$(ECO_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_1_fill.odb flow/eco.tcl
+	$(BACKEND_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(BACKEND_FLOW) FLOW_VARIANT=eco do-6_report do-gds

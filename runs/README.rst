@@ -1,0 +1,25 @@
+Layout runs
+===========
+
+Each row is one run of the clock tree, routing and finishing stages on the
+placed design of the main flow. Slack is in ps, over the slow and fast
+corners, at the last stage reached, and is the flow's own figure except where
+the stage is sign-off. For route-first, hold is the worst of all checks, the
+removal of the fabric reset synchronizer in shift mode. Overflow is in
+global-routing edges, DRC is the detailed router's count of markers, and area
+is the design area that the flow reports.
+
+======================  ===============  =====  =====  =====  ========  =====  ==========  ==============================
+Run                     Stage reached    WNS    TNS    Hold   Overflow  DRC    Area (um2)  Record
+======================  ===============  =====  =====  =====  ========  =====  ==========  ==============================
+cts-nearest-leaf        clock tree       n/a    n/a    n/a    n/a       n/a    45,924      `cts_macro_clocks.rst`_
+cts-chain               clock tree       11.8   0      -119   n/a       n/a    n/a         `cts_macro_clocks.rst`_
+cts-branch              clock tree       49.0   0      4.3    n/a       n/a    n/a         `cts_macro_clocks.rst`_
+route-gate              global route     47.6   0      7.3    6         n/a    n/a         `route_channel_mouths.rst`_
+route-first             sign-off         62     0      -32    0         7      46,301      `signoff_first.rst`_
+route-fixes             final            86.3   0      7.4    0         7      46,318      `signoff_first.rst`_
+======================  ===============  =====  =====  =====  ========  =====  ==========  ==============================
+
+.. _cts_macro_clocks.rst: cts_macro_clocks.rst
+.. _route_channel_mouths.rst: route_channel_mouths.rst
+.. _signoff_first.rst: signoff_first.rst
