@@ -176,14 +176,18 @@ foreach bterm [$block getBTerms] {
   set pin_box [$bterm getBBox]
   $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2 * $dbu}]
   $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block port_net_$name]
-  $bterm connect $port_net
+  # The port keeps its net, so that the netlist names it as before, and the logic moves to the new net.
+  set inner_net [odb::dbNet_create $block port_net_$name]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
   if {[$bterm getIoType] eq "OUTPUT"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-  } else {
-    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm A] connect $inner_net
     [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner_net
   }
   puts "cts: buffer added at port [$bterm getName]"
 }
