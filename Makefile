@@ -61,6 +61,12 @@ picture: $(RESULTS)/3_place.def
 	PLATFORM_DIR=$(RUN_PLATFORM) RESULTS_DIR=$(RESULTS) PICTURE=$(BUILD_DIR)/place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
+# small picture of the routed layout for the README
+picture_routed:
+	PLATFORM_DIR=$(RUN_PLATFORM) RESULTS_DIR=$(RESULTS) PICTURE=runs/layout.png PICTURE_RESOLUTION=0.5 \
+	  PICTURE_DEF=$(CURDIR)/build/backend/results/asap7/fex/base/6_final.def \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
 check_floorplan: $(RESULTS)/3_place.def
 	$(CHECK_VARIABLES) CHECK_DEF=$< openroad -no_splash -exit flow/check_floorplan.tcl
 
