@@ -30,7 +30,24 @@ KEEP_NETLIST := -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 # synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl
+# Content stamps: a stamp is rewritten only when the content of its inputs changes, so a stage is
+# redone for a changed input and not for a newer date.
+STAMPS := $(BUILD_DIR)/stamps
+
+define content_stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo "$(3)"; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call content_stamp,synth,$(RTL) constraints/func.sdc tools/synth.tcl,depth $(BANK_QUEUE_DEPTH)))
+$(eval $(call content_stamp,netlist,$(NETLIST) constraints/func.sdc flow/rules.tcl flow/config.mk,))
+
+$(NETLIST): $(STAMPS)/synth.sum
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_SOURCES="$(RTL)" PLATFORM_DIR=$(KIT_PLATFORM) \
 	  $(SYNTHESIZE) $(SYNTH_DIR) $(BANK_QUEUE_DEPTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
@@ -43,7 +60,7 @@ $(RUN_PLATFORM)/rules.tcl: flow/rules.tcl
 
 # floorplan, macros, pins, taps and power grid
 # The flow takes the netlist and a copy of the SDC here, so a change to either starts it again.
-$(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/func.sdc $(RUN_PLATFORM)/rules.tcl flow/config.mk
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sum $(RUN_PLATFORM)/rules.tcl
 	rm -f $(RESULTS)/1_*
 	$(FLOW) synth
 
@@ -80,7 +97,7 @@ check_floorplan_flipped: $(RESULTS)/3_place.def
 	  echo "check_floorplan passed a flipped macro"; exit 1; \
 	else echo "check_floorplan failed the flipped macro, as it must"; fi
 
-$(RESULTS)/3_place.def: place
+$(RESULTS)/3_place.def $(RESULTS)/3_place.odb: place
 
 clean_layout:
 	rm -rf $(BUILD_DIR)/results $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/objects
