@@ -10,6 +10,9 @@ module fex_tb;
   localparam int INIT_CYCLES = 256;
   localparam int ERROR_LIMIT = 20;
 
+  // Allow for the entries of the deepest bank queue and the writes in flight.
+  localparam int MERGE_MARGIN = 12;
+
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_TOGGLE = 2;
@@ -637,6 +640,9 @@ module fex_tb;
       int handle;
       int chain[$];
       longint unsigned visit_time;
+      bit [31:0] merged_before;
+      bit [31:0] merged_after;
+      int burst;
 
       configure(8, 8);
       set_profile(0, 40 << 8, 40 << 8, NEVER);
@@ -738,6 +744,40 @@ module fex_tb;
       wait_updates_sent();
       time_step = 4;
       drain(60000);
+      check_counters();
+
+      // back-to-back updates to one flow in every bank
+      begin_phase("one flow per bank");
+      time_step = 1;
+      burst = 160;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        handle = handle_of(bank, 220);
+        send_new_flow(handle, 0, random_length(), FLAG_SYN);
+        wait_updates_sent();
+        reg_read(REG_UPDATES_MERGED, merged_before);
+        for (int i = 0; i < burst; i++) begin
+          send_update(handle, random_length(), random_plain_flags());
+        end
+        start_measure();
+        wait_updates_sent();
+        measure_updates = 0;
+        wait_cycles(16);
+        reg_read(REG_UPDATES_MERGED, merged_after);
+        progress($sformatf("bank %0d: %0d of %0d cycles accepted, %0d of %0d updates merged", bank,
+                           measure_accepted, measure_valid_cycles, merged_after - merged_before, burst));
+        if (measure_accepted != measure_valid_cycles) begin
+          fail($sformatf("back-to-back updates to one flow in bank %0d not taken at full rate (%0d of %0d cycles)",
+                         bank, measure_accepted, measure_valid_cycles));
+        end
+
+        // At most one read-modify-write per two cycles leaves at least half of the burst to merge.
+        if (merged_after - merged_before < burst / 2 - MERGE_MARGIN) begin
+          fail($sformatf("only %0d of %0d back-to-back updates to one flow in bank %0d merged", merged_after - merged_before,
+                         burst, bank));
+        end
+      end
+      time_step = 4;
+      drain(20000);
       check_counters();
     endtask
 
@@ -972,7 +1012,15 @@ module fex_tb;
     static task test_skewed();
       int handles[$];
       int chain_handles[$];
+      int bank_handles[BANKS][$];
       longint unsigned visit_time;
+      longint unsigned slot_time;
+      bit [31:0] swept_before;
+      bit [31:0] swept_after;
+      bit [31:0] slots_before;
+      bit [31:0] slots_after;
+      bit [31:0] walk_before;
+      bit [31:0] walk_after;
       real skewed;
 
       configure(10, 8);
@@ -1047,6 +1095,50 @@ module fex_tb;
       end
       wait_updates_sent();
       time_abs += 101 << 10;
+      drain(30000);
+      check_counters();
+
+      // chain walks with one bank saturated
+      begin_phase("busy bank");
+      configure(9, 1);
+      set_profile(1, 200 << 9, 200 << 9, NEVER);
+      settle_sweeper();
+      time_step = 0;
+      for (int i = 0; i < 16 * BANKS; i++) begin
+        bank_handles[i % BANKS].push_back(handle_of(i % BANKS, 100 + i / BANKS));
+        send_new_flow(handle_of(i % BANKS, 100 + i / BANKS), 1, random_length(), FLAG_SYN);
+      end
+      wait_updates_sent();
+      time_step = 1;
+      visit_time = ((time_abs >> 9) + 1) << 9;
+      wait_time(visit_time + 380);
+      reg_read(REG_SLOTS_STARTED, slots_before);
+      reg_read(REG_FLOWS_SWEPT, swept_before);
+      reg_read(REG_WALK_CYCLES, walk_before);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        slot_time = visit_time + ((bank + 1) << 9);
+        wait_time(slot_time - 40);
+        generator_handles = bank_handles[bank];
+        generator_remaining = -1;
+        wait_time(slot_time + 360);
+        reg_read(REG_SLOTS_STARTED, slots_after);
+        reg_read(REG_FLOWS_SWEPT, swept_after);
+        reg_read(REG_WALK_CYCLES, walk_after);
+        stop_generator();
+        progress($sformatf("bank %0d saturated: %0d slot started, %0d flows swept in %0d walk cycles", bank,
+                           slots_after - slots_before, swept_after - swept_before, walk_after - walk_before));
+
+        // The sweeper port goes ahead of the bank queue, and the walk must end inside the tick.
+        if (slots_after - slots_before != 1 || swept_after - swept_before != 16 * BANKS) begin
+          fail($sformatf("with bank %0d saturated, %0d slots started and %0d flows swept in a tick, expected 1 and %0d",
+                         bank, slots_after - slots_before, swept_after - swept_before, 16 * BANKS));
+        end
+        slots_before = slots_after;
+        swept_before = swept_after;
+        walk_before = walk_after;
+      end
+      wait_updates_sent();
+      time_abs += 201 << 9;
       drain(30000);
       check_counters();
     endtask
