@@ -23,9 +23,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# lock, design, bench and mutants
+# lock, design, bench, coverage and mutants
 ci-function:
-	signoff run signoff/fex.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run signoff/fex.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 # synthesis, floorplan and placement, with the stage gates
 ci-place: place
