@@ -22,7 +22,10 @@ export POST_CTS_TCL = $(FEX_FLOW_DIR)/cts_repair.tcl
 # Hold is repaired 5 ps beyond the derated check to cover the step from estimated to extracted wires.
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 10
-export TNS_END_PERCENT = 100
+
+# Keep 10% from the Liberty slew and capacitance limits, which extracted wires passed by up to 12 ps.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FEX_FLOW_DIR)/route.tcl

@@ -204,6 +204,7 @@ source $::env(FEX_SDC)
 unset_case_analysis [get_ports scan_en]
 
 # Give each scan input its shift-mode hold budget on the clock of its chain, so that hold repair reaches the first flop.
+# The budget is taken 20 ps early, because sign-off measures the mean clock arrival in shift mode and read these paths about 12 ps worse.
 unset_case_analysis [get_ports {scan_in[*]}]
 proc first_register {net} {
   foreach iterm [$net getITerms] {
@@ -225,7 +226,7 @@ foreach bterm [$block getBTerms] {
   if {[first_register [$bterm getNet]] in $fabric_registers} {
     set chain_clock $fabric_clock
   }
-  set_input_delay {*}$chain_clock -min 0 [get_ports [$bterm getName]]
+  set_input_delay {*}$chain_clock -min -20 [get_ports [$bterm getName]]
 }
 
 estimate_parasitics -placement

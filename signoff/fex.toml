@@ -86,70 +86,69 @@ reason = "the slave takes a transfer on ahb_htrans[1] alone, so NONSEQ and SEQ a
 
 # IR drop, fed at the chip bumps over the slice
 # Each rail has a 50 um bump array, VSS offset from VDD by -25 um in x and y and the pair centred on the die
-# (VDD bump nearest the origin at 42.504, 51.256). A bump is the nine points of its rail's 12 um M9 strap under
-# its 16 um pad: 5, 8 and 11 um east of the strap's west edge, and 6 um apart along it. The strap lies 6 um west
-# of the pad centre, so all nine points fall in the 8 um where strap and pad overlap.
+# (VDD bump nearest the origin at 42.504, 51.256). A bump is the nine points of its rail's 12 um M9 strap that
+# lie under its 16 um pad, 4 um apart across the strap and 6 um apart along it.
 [power]
 sources.VDD = [
-  ["M9", 35.504, 45.256], ["M9", 38.504, 45.256], ["M9", 41.504, 45.256], ["M9", 35.504, 51.256], ["M9", 38.504, 51.256], ["M9", 41.504, 51.256], ["M9", 35.504, 57.256], ["M9", 38.504, 57.256], ["M9", 41.504, 57.256],
-  ["M9", 85.504, 45.256], ["M9", 88.504, 45.256], ["M9", 91.504, 45.256], ["M9", 85.504, 51.256], ["M9", 88.504, 51.256], ["M9", 91.504, 51.256], ["M9", 85.504, 57.256], ["M9", 88.504, 57.256], ["M9", 91.504, 57.256],
-  ["M9", 135.504, 45.256], ["M9", 138.504, 45.256], ["M9", 141.504, 45.256], ["M9", 135.504, 51.256], ["M9", 138.504, 51.256], ["M9", 141.504, 51.256], ["M9", 135.504, 57.256], ["M9", 138.504, 57.256], ["M9", 141.504, 57.256],
-  ["M9", 185.504, 45.256], ["M9", 188.504, 45.256], ["M9", 191.504, 45.256], ["M9", 185.504, 51.256], ["M9", 188.504, 51.256], ["M9", 191.504, 51.256], ["M9", 185.504, 57.256], ["M9", 188.504, 57.256], ["M9", 191.504, 57.256],
-  ["M9", 35.504, 95.256], ["M9", 38.504, 95.256], ["M9", 41.504, 95.256], ["M9", 35.504, 101.256], ["M9", 38.504, 101.256], ["M9", 41.504, 101.256], ["M9", 35.504, 107.256], ["M9", 38.504, 107.256], ["M9", 41.504, 107.256],
-  ["M9", 85.504, 95.256], ["M9", 88.504, 95.256], ["M9", 91.504, 95.256], ["M9", 85.504, 101.256], ["M9", 88.504, 101.256], ["M9", 91.504, 101.256], ["M9", 85.504, 107.256], ["M9", 88.504, 107.256], ["M9", 91.504, 107.256],
-  ["M9", 135.504, 95.256], ["M9", 138.504, 95.256], ["M9", 141.504, 95.256], ["M9", 135.504, 101.256], ["M9", 138.504, 101.256], ["M9", 141.504, 101.256], ["M9", 135.504, 107.256], ["M9", 138.504, 107.256], ["M9", 141.504, 107.256],
-  ["M9", 185.504, 95.256], ["M9", 188.504, 95.256], ["M9", 191.504, 95.256], ["M9", 185.504, 101.256], ["M9", 188.504, 101.256], ["M9", 191.504, 101.256], ["M9", 185.504, 107.256], ["M9", 188.504, 107.256], ["M9", 191.504, 107.256],
-  ["M9", 35.504, 145.256], ["M9", 38.504, 145.256], ["M9", 41.504, 145.256], ["M9", 35.504, 151.256], ["M9", 38.504, 151.256], ["M9", 41.504, 151.256], ["M9", 35.504, 157.256], ["M9", 38.504, 157.256], ["M9", 41.504, 157.256],
-  ["M9", 85.504, 145.256], ["M9", 88.504, 145.256], ["M9", 91.504, 145.256], ["M9", 85.504, 151.256], ["M9", 88.504, 151.256], ["M9", 91.504, 151.256], ["M9", 85.504, 157.256], ["M9", 88.504, 157.256], ["M9", 91.504, 157.256],
-  ["M9", 135.504, 145.256], ["M9", 138.504, 145.256], ["M9", 141.504, 145.256], ["M9", 135.504, 151.256], ["M9", 138.504, 151.256], ["M9", 141.504, 151.256], ["M9", 135.504, 157.256], ["M9", 138.504, 157.256], ["M9", 141.504, 157.256],
-  ["M9", 185.504, 145.256], ["M9", 188.504, 145.256], ["M9", 191.504, 145.256], ["M9", 185.504, 151.256], ["M9", 188.504, 151.256], ["M9", 191.504, 151.256], ["M9", 185.504, 157.256], ["M9", 188.504, 157.256], ["M9", 191.504, 157.256],
-  ["M9", 35.504, 195.256], ["M9", 38.504, 195.256], ["M9", 41.504, 195.256], ["M9", 35.504, 201.256], ["M9", 38.504, 201.256], ["M9", 41.504, 201.256], ["M9", 35.504, 207.256], ["M9", 38.504, 207.256], ["M9", 41.504, 207.256],
-  ["M9", 85.504, 195.256], ["M9", 88.504, 195.256], ["M9", 91.504, 195.256], ["M9", 85.504, 201.256], ["M9", 88.504, 201.256], ["M9", 91.504, 201.256], ["M9", 85.504, 207.256], ["M9", 88.504, 207.256], ["M9", 91.504, 207.256],
-  ["M9", 135.504, 195.256], ["M9", 138.504, 195.256], ["M9", 141.504, 195.256], ["M9", 135.504, 201.256], ["M9", 138.504, 201.256], ["M9", 141.504, 201.256], ["M9", 135.504, 207.256], ["M9", 138.504, 207.256], ["M9", 141.504, 207.256],
-  ["M9", 185.504, 195.256], ["M9", 188.504, 195.256], ["M9", 191.504, 195.256], ["M9", 185.504, 201.256], ["M9", 188.504, 201.256], ["M9", 191.504, 201.256], ["M9", 185.504, 207.256], ["M9", 188.504, 207.256], ["M9", 191.504, 207.256],
-  ["M9", 35.504, 245.256], ["M9", 38.504, 245.256], ["M9", 41.504, 245.256], ["M9", 35.504, 251.256], ["M9", 38.504, 251.256], ["M9", 41.504, 251.256], ["M9", 35.504, 257.256], ["M9", 38.504, 257.256], ["M9", 41.504, 257.256],
-  ["M9", 85.504, 245.256], ["M9", 88.504, 245.256], ["M9", 91.504, 245.256], ["M9", 85.504, 251.256], ["M9", 88.504, 251.256], ["M9", 91.504, 251.256], ["M9", 85.504, 257.256], ["M9", 88.504, 257.256], ["M9", 91.504, 257.256],
-  ["M9", 135.504, 245.256], ["M9", 138.504, 245.256], ["M9", 141.504, 245.256], ["M9", 135.504, 251.256], ["M9", 138.504, 251.256], ["M9", 141.504, 251.256], ["M9", 135.504, 257.256], ["M9", 138.504, 257.256], ["M9", 141.504, 257.256],
-  ["M9", 185.504, 245.256], ["M9", 188.504, 245.256], ["M9", 191.504, 245.256], ["M9", 185.504, 251.256], ["M9", 188.504, 251.256], ["M9", 191.504, 251.256], ["M9", 185.504, 257.256], ["M9", 188.504, 257.256], ["M9", 191.504, 257.256],
-  ["M9", 35.504, 295.256], ["M9", 38.504, 295.256], ["M9", 41.504, 295.256], ["M9", 35.504, 301.256], ["M9", 38.504, 301.256], ["M9", 41.504, 301.256], ["M9", 35.504, 307.256], ["M9", 38.504, 307.256], ["M9", 41.504, 307.256],
-  ["M9", 85.504, 295.256], ["M9", 88.504, 295.256], ["M9", 91.504, 295.256], ["M9", 85.504, 301.256], ["M9", 88.504, 301.256], ["M9", 91.504, 301.256], ["M9", 85.504, 307.256], ["M9", 88.504, 307.256], ["M9", 91.504, 307.256],
-  ["M9", 135.504, 295.256], ["M9", 138.504, 295.256], ["M9", 141.504, 295.256], ["M9", 135.504, 301.256], ["M9", 138.504, 301.256], ["M9", 141.504, 301.256], ["M9", 135.504, 307.256], ["M9", 138.504, 307.256], ["M9", 141.504, 307.256],
-  ["M9", 185.504, 295.256], ["M9", 188.504, 295.256], ["M9", 191.504, 295.256], ["M9", 185.504, 301.256], ["M9", 188.504, 301.256], ["M9", 191.504, 301.256], ["M9", 185.504, 307.256], ["M9", 188.504, 307.256], ["M9", 191.504, 307.256],
+  ["M9", 38.504, 45.256], ["M9", 42.504, 45.256], ["M9", 46.504, 45.256], ["M9", 38.504, 51.256], ["M9", 42.504, 51.256], ["M9", 46.504, 51.256], ["M9", 38.504, 57.256], ["M9", 42.504, 57.256], ["M9", 46.504, 57.256],
+  ["M9", 88.504, 45.256], ["M9", 92.504, 45.256], ["M9", 96.504, 45.256], ["M9", 88.504, 51.256], ["M9", 92.504, 51.256], ["M9", 96.504, 51.256], ["M9", 88.504, 57.256], ["M9", 92.504, 57.256], ["M9", 96.504, 57.256],
+  ["M9", 138.504, 45.256], ["M9", 142.504, 45.256], ["M9", 146.504, 45.256], ["M9", 138.504, 51.256], ["M9", 142.504, 51.256], ["M9", 146.504, 51.256], ["M9", 138.504, 57.256], ["M9", 142.504, 57.256], ["M9", 146.504, 57.256],
+  ["M9", 188.504, 45.256], ["M9", 192.504, 45.256], ["M9", 196.504, 45.256], ["M9", 188.504, 51.256], ["M9", 192.504, 51.256], ["M9", 196.504, 51.256], ["M9", 188.504, 57.256], ["M9", 192.504, 57.256], ["M9", 196.504, 57.256],
+  ["M9", 38.504, 95.256], ["M9", 42.504, 95.256], ["M9", 46.504, 95.256], ["M9", 38.504, 101.256], ["M9", 42.504, 101.256], ["M9", 46.504, 101.256], ["M9", 38.504, 107.256], ["M9", 42.504, 107.256], ["M9", 46.504, 107.256],
+  ["M9", 88.504, 95.256], ["M9", 92.504, 95.256], ["M9", 96.504, 95.256], ["M9", 88.504, 101.256], ["M9", 92.504, 101.256], ["M9", 96.504, 101.256], ["M9", 88.504, 107.256], ["M9", 92.504, 107.256], ["M9", 96.504, 107.256],
+  ["M9", 138.504, 95.256], ["M9", 142.504, 95.256], ["M9", 146.504, 95.256], ["M9", 138.504, 101.256], ["M9", 142.504, 101.256], ["M9", 146.504, 101.256], ["M9", 138.504, 107.256], ["M9", 142.504, 107.256], ["M9", 146.504, 107.256],
+  ["M9", 188.504, 95.256], ["M9", 192.504, 95.256], ["M9", 196.504, 95.256], ["M9", 188.504, 101.256], ["M9", 192.504, 101.256], ["M9", 196.504, 101.256], ["M9", 188.504, 107.256], ["M9", 192.504, 107.256], ["M9", 196.504, 107.256],
+  ["M9", 38.504, 145.256], ["M9", 42.504, 145.256], ["M9", 46.504, 145.256], ["M9", 38.504, 151.256], ["M9", 42.504, 151.256], ["M9", 46.504, 151.256], ["M9", 38.504, 157.256], ["M9", 42.504, 157.256], ["M9", 46.504, 157.256],
+  ["M9", 88.504, 145.256], ["M9", 92.504, 145.256], ["M9", 96.504, 145.256], ["M9", 88.504, 151.256], ["M9", 92.504, 151.256], ["M9", 96.504, 151.256], ["M9", 88.504, 157.256], ["M9", 92.504, 157.256], ["M9", 96.504, 157.256],
+  ["M9", 138.504, 145.256], ["M9", 142.504, 145.256], ["M9", 146.504, 145.256], ["M9", 138.504, 151.256], ["M9", 142.504, 151.256], ["M9", 146.504, 151.256], ["M9", 138.504, 157.256], ["M9", 142.504, 157.256], ["M9", 146.504, 157.256],
+  ["M9", 188.504, 145.256], ["M9", 192.504, 145.256], ["M9", 196.504, 145.256], ["M9", 188.504, 151.256], ["M9", 192.504, 151.256], ["M9", 196.504, 151.256], ["M9", 188.504, 157.256], ["M9", 192.504, 157.256], ["M9", 196.504, 157.256],
+  ["M9", 38.504, 195.256], ["M9", 42.504, 195.256], ["M9", 46.504, 195.256], ["M9", 38.504, 201.256], ["M9", 42.504, 201.256], ["M9", 46.504, 201.256], ["M9", 38.504, 207.256], ["M9", 42.504, 207.256], ["M9", 46.504, 207.256],
+  ["M9", 88.504, 195.256], ["M9", 92.504, 195.256], ["M9", 96.504, 195.256], ["M9", 88.504, 201.256], ["M9", 92.504, 201.256], ["M9", 96.504, 201.256], ["M9", 88.504, 207.256], ["M9", 92.504, 207.256], ["M9", 96.504, 207.256],
+  ["M9", 138.504, 195.256], ["M9", 142.504, 195.256], ["M9", 146.504, 195.256], ["M9", 138.504, 201.256], ["M9", 142.504, 201.256], ["M9", 146.504, 201.256], ["M9", 138.504, 207.256], ["M9", 142.504, 207.256], ["M9", 146.504, 207.256],
+  ["M9", 188.504, 195.256], ["M9", 192.504, 195.256], ["M9", 196.504, 195.256], ["M9", 188.504, 201.256], ["M9", 192.504, 201.256], ["M9", 196.504, 201.256], ["M9", 188.504, 207.256], ["M9", 192.504, 207.256], ["M9", 196.504, 207.256],
+  ["M9", 38.504, 245.256], ["M9", 42.504, 245.256], ["M9", 46.504, 245.256], ["M9", 38.504, 251.256], ["M9", 42.504, 251.256], ["M9", 46.504, 251.256], ["M9", 38.504, 257.256], ["M9", 42.504, 257.256], ["M9", 46.504, 257.256],
+  ["M9", 88.504, 245.256], ["M9", 92.504, 245.256], ["M9", 96.504, 245.256], ["M9", 88.504, 251.256], ["M9", 92.504, 251.256], ["M9", 96.504, 251.256], ["M9", 88.504, 257.256], ["M9", 92.504, 257.256], ["M9", 96.504, 257.256],
+  ["M9", 138.504, 245.256], ["M9", 142.504, 245.256], ["M9", 146.504, 245.256], ["M9", 138.504, 251.256], ["M9", 142.504, 251.256], ["M9", 146.504, 251.256], ["M9", 138.504, 257.256], ["M9", 142.504, 257.256], ["M9", 146.504, 257.256],
+  ["M9", 188.504, 245.256], ["M9", 192.504, 245.256], ["M9", 196.504, 245.256], ["M9", 188.504, 251.256], ["M9", 192.504, 251.256], ["M9", 196.504, 251.256], ["M9", 188.504, 257.256], ["M9", 192.504, 257.256], ["M9", 196.504, 257.256],
+  ["M9", 38.504, 295.256], ["M9", 42.504, 295.256], ["M9", 46.504, 295.256], ["M9", 38.504, 301.256], ["M9", 42.504, 301.256], ["M9", 46.504, 301.256], ["M9", 38.504, 307.256], ["M9", 42.504, 307.256], ["M9", 46.504, 307.256],
+  ["M9", 88.504, 295.256], ["M9", 92.504, 295.256], ["M9", 96.504, 295.256], ["M9", 88.504, 301.256], ["M9", 92.504, 301.256], ["M9", 96.504, 301.256], ["M9", 88.504, 307.256], ["M9", 92.504, 307.256], ["M9", 96.504, 307.256],
+  ["M9", 138.504, 295.256], ["M9", 142.504, 295.256], ["M9", 146.504, 295.256], ["M9", 138.504, 301.256], ["M9", 142.504, 301.256], ["M9", 146.504, 301.256], ["M9", 138.504, 307.256], ["M9", 142.504, 307.256], ["M9", 146.504, 307.256],
+  ["M9", 188.504, 295.256], ["M9", 192.504, 295.256], ["M9", 196.504, 295.256], ["M9", 188.504, 301.256], ["M9", 192.504, 301.256], ["M9", 196.504, 301.256], ["M9", 188.504, 307.256], ["M9", 192.504, 307.256], ["M9", 196.504, 307.256],
 ]
 sources.VSS = [
-  ["M9", 10.504, 20.256], ["M9", 13.504, 20.256], ["M9", 16.504, 20.256], ["M9", 10.504, 26.256], ["M9", 13.504, 26.256], ["M9", 16.504, 26.256], ["M9", 10.504, 32.256], ["M9", 13.504, 32.256], ["M9", 16.504, 32.256],
-  ["M9", 60.504, 20.256], ["M9", 63.504, 20.256], ["M9", 66.504, 20.256], ["M9", 60.504, 26.256], ["M9", 63.504, 26.256], ["M9", 66.504, 26.256], ["M9", 60.504, 32.256], ["M9", 63.504, 32.256], ["M9", 66.504, 32.256],
-  ["M9", 110.504, 20.256], ["M9", 113.504, 20.256], ["M9", 116.504, 20.256], ["M9", 110.504, 26.256], ["M9", 113.504, 26.256], ["M9", 116.504, 26.256], ["M9", 110.504, 32.256], ["M9", 113.504, 32.256], ["M9", 116.504, 32.256],
-  ["M9", 160.504, 20.256], ["M9", 163.504, 20.256], ["M9", 166.504, 20.256], ["M9", 160.504, 26.256], ["M9", 163.504, 26.256], ["M9", 166.504, 26.256], ["M9", 160.504, 32.256], ["M9", 163.504, 32.256], ["M9", 166.504, 32.256],
-  ["M9", 210.504, 20.256], ["M9", 213.504, 20.256], ["M9", 216.504, 20.256], ["M9", 210.504, 26.256], ["M9", 213.504, 26.256], ["M9", 216.504, 26.256], ["M9", 210.504, 32.256], ["M9", 213.504, 32.256], ["M9", 216.504, 32.256],
-  ["M9", 10.504, 70.256], ["M9", 13.504, 70.256], ["M9", 16.504, 70.256], ["M9", 10.504, 76.256], ["M9", 13.504, 76.256], ["M9", 16.504, 76.256], ["M9", 10.504, 82.256], ["M9", 13.504, 82.256], ["M9", 16.504, 82.256],
-  ["M9", 60.504, 70.256], ["M9", 63.504, 70.256], ["M9", 66.504, 70.256], ["M9", 60.504, 76.256], ["M9", 63.504, 76.256], ["M9", 66.504, 76.256], ["M9", 60.504, 82.256], ["M9", 63.504, 82.256], ["M9", 66.504, 82.256],
-  ["M9", 110.504, 70.256], ["M9", 113.504, 70.256], ["M9", 116.504, 70.256], ["M9", 110.504, 76.256], ["M9", 113.504, 76.256], ["M9", 116.504, 76.256], ["M9", 110.504, 82.256], ["M9", 113.504, 82.256], ["M9", 116.504, 82.256],
-  ["M9", 160.504, 70.256], ["M9", 163.504, 70.256], ["M9", 166.504, 70.256], ["M9", 160.504, 76.256], ["M9", 163.504, 76.256], ["M9", 166.504, 76.256], ["M9", 160.504, 82.256], ["M9", 163.504, 82.256], ["M9", 166.504, 82.256],
-  ["M9", 210.504, 70.256], ["M9", 213.504, 70.256], ["M9", 216.504, 70.256], ["M9", 210.504, 76.256], ["M9", 213.504, 76.256], ["M9", 216.504, 76.256], ["M9", 210.504, 82.256], ["M9", 213.504, 82.256], ["M9", 216.504, 82.256],
-  ["M9", 10.504, 120.256], ["M9", 13.504, 120.256], ["M9", 16.504, 120.256], ["M9", 10.504, 126.256], ["M9", 13.504, 126.256], ["M9", 16.504, 126.256], ["M9", 10.504, 132.256], ["M9", 13.504, 132.256], ["M9", 16.504, 132.256],
-  ["M9", 60.504, 120.256], ["M9", 63.504, 120.256], ["M9", 66.504, 120.256], ["M9", 60.504, 126.256], ["M9", 63.504, 126.256], ["M9", 66.504, 126.256], ["M9", 60.504, 132.256], ["M9", 63.504, 132.256], ["M9", 66.504, 132.256],
-  ["M9", 110.504, 120.256], ["M9", 113.504, 120.256], ["M9", 116.504, 120.256], ["M9", 110.504, 126.256], ["M9", 113.504, 126.256], ["M9", 116.504, 126.256], ["M9", 110.504, 132.256], ["M9", 113.504, 132.256], ["M9", 116.504, 132.256],
-  ["M9", 160.504, 120.256], ["M9", 163.504, 120.256], ["M9", 166.504, 120.256], ["M9", 160.504, 126.256], ["M9", 163.504, 126.256], ["M9", 166.504, 126.256], ["M9", 160.504, 132.256], ["M9", 163.504, 132.256], ["M9", 166.504, 132.256],
-  ["M9", 210.504, 120.256], ["M9", 213.504, 120.256], ["M9", 216.504, 120.256], ["M9", 210.504, 126.256], ["M9", 213.504, 126.256], ["M9", 216.504, 126.256], ["M9", 210.504, 132.256], ["M9", 213.504, 132.256], ["M9", 216.504, 132.256],
-  ["M9", 10.504, 170.256], ["M9", 13.504, 170.256], ["M9", 16.504, 170.256], ["M9", 10.504, 176.256], ["M9", 13.504, 176.256], ["M9", 16.504, 176.256], ["M9", 10.504, 182.256], ["M9", 13.504, 182.256], ["M9", 16.504, 182.256],
-  ["M9", 60.504, 170.256], ["M9", 63.504, 170.256], ["M9", 66.504, 170.256], ["M9", 60.504, 176.256], ["M9", 63.504, 176.256], ["M9", 66.504, 176.256], ["M9", 60.504, 182.256], ["M9", 63.504, 182.256], ["M9", 66.504, 182.256],
-  ["M9", 110.504, 170.256], ["M9", 113.504, 170.256], ["M9", 116.504, 170.256], ["M9", 110.504, 176.256], ["M9", 113.504, 176.256], ["M9", 116.504, 176.256], ["M9", 110.504, 182.256], ["M9", 113.504, 182.256], ["M9", 116.504, 182.256],
-  ["M9", 160.504, 170.256], ["M9", 163.504, 170.256], ["M9", 166.504, 170.256], ["M9", 160.504, 176.256], ["M9", 163.504, 176.256], ["M9", 166.504, 176.256], ["M9", 160.504, 182.256], ["M9", 163.504, 182.256], ["M9", 166.504, 182.256],
-  ["M9", 210.504, 170.256], ["M9", 213.504, 170.256], ["M9", 216.504, 170.256], ["M9", 210.504, 176.256], ["M9", 213.504, 176.256], ["M9", 216.504, 176.256], ["M9", 210.504, 182.256], ["M9", 213.504, 182.256], ["M9", 216.504, 182.256],
-  ["M9", 10.504, 220.256], ["M9", 13.504, 220.256], ["M9", 16.504, 220.256], ["M9", 10.504, 226.256], ["M9", 13.504, 226.256], ["M9", 16.504, 226.256], ["M9", 10.504, 232.256], ["M9", 13.504, 232.256], ["M9", 16.504, 232.256],
-  ["M9", 60.504, 220.256], ["M9", 63.504, 220.256], ["M9", 66.504, 220.256], ["M9", 60.504, 226.256], ["M9", 63.504, 226.256], ["M9", 66.504, 226.256], ["M9", 60.504, 232.256], ["M9", 63.504, 232.256], ["M9", 66.504, 232.256],
-  ["M9", 110.504, 220.256], ["M9", 113.504, 220.256], ["M9", 116.504, 220.256], ["M9", 110.504, 226.256], ["M9", 113.504, 226.256], ["M9", 116.504, 226.256], ["M9", 110.504, 232.256], ["M9", 113.504, 232.256], ["M9", 116.504, 232.256],
-  ["M9", 160.504, 220.256], ["M9", 163.504, 220.256], ["M9", 166.504, 220.256], ["M9", 160.504, 226.256], ["M9", 163.504, 226.256], ["M9", 166.504, 226.256], ["M9", 160.504, 232.256], ["M9", 163.504, 232.256], ["M9", 166.504, 232.256],
-  ["M9", 210.504, 220.256], ["M9", 213.504, 220.256], ["M9", 216.504, 220.256], ["M9", 210.504, 226.256], ["M9", 213.504, 226.256], ["M9", 216.504, 226.256], ["M9", 210.504, 232.256], ["M9", 213.504, 232.256], ["M9", 216.504, 232.256],
-  ["M9", 10.504, 270.256], ["M9", 13.504, 270.256], ["M9", 16.504, 270.256], ["M9", 10.504, 276.256], ["M9", 13.504, 276.256], ["M9", 16.504, 276.256], ["M9", 10.504, 282.256], ["M9", 13.504, 282.256], ["M9", 16.504, 282.256],
-  ["M9", 60.504, 270.256], ["M9", 63.504, 270.256], ["M9", 66.504, 270.256], ["M9", 60.504, 276.256], ["M9", 63.504, 276.256], ["M9", 66.504, 276.256], ["M9", 60.504, 282.256], ["M9", 63.504, 282.256], ["M9", 66.504, 282.256],
-  ["M9", 110.504, 270.256], ["M9", 113.504, 270.256], ["M9", 116.504, 270.256], ["M9", 110.504, 276.256], ["M9", 113.504, 276.256], ["M9", 116.504, 276.256], ["M9", 110.504, 282.256], ["M9", 113.504, 282.256], ["M9", 116.504, 282.256],
-  ["M9", 160.504, 270.256], ["M9", 163.504, 270.256], ["M9", 166.504, 270.256], ["M9", 160.504, 276.256], ["M9", 163.504, 276.256], ["M9", 166.504, 276.256], ["M9", 160.504, 282.256], ["M9", 163.504, 282.256], ["M9", 166.504, 282.256],
-  ["M9", 210.504, 270.256], ["M9", 213.504, 270.256], ["M9", 216.504, 270.256], ["M9", 210.504, 276.256], ["M9", 213.504, 276.256], ["M9", 216.504, 276.256], ["M9", 210.504, 282.256], ["M9", 213.504, 282.256], ["M9", 216.504, 282.256],
-  ["M9", 10.504, 320.256], ["M9", 13.504, 320.256], ["M9", 16.504, 320.256], ["M9", 10.504, 326.256], ["M9", 13.504, 326.256], ["M9", 16.504, 326.256], ["M9", 10.504, 332.256], ["M9", 13.504, 332.256], ["M9", 16.504, 332.256],
-  ["M9", 60.504, 320.256], ["M9", 63.504, 320.256], ["M9", 66.504, 320.256], ["M9", 60.504, 326.256], ["M9", 63.504, 326.256], ["M9", 66.504, 326.256], ["M9", 60.504, 332.256], ["M9", 63.504, 332.256], ["M9", 66.504, 332.256],
-  ["M9", 110.504, 320.256], ["M9", 113.504, 320.256], ["M9", 116.504, 320.256], ["M9", 110.504, 326.256], ["M9", 113.504, 326.256], ["M9", 116.504, 326.256], ["M9", 110.504, 332.256], ["M9", 113.504, 332.256], ["M9", 116.504, 332.256],
-  ["M9", 160.504, 320.256], ["M9", 163.504, 320.256], ["M9", 166.504, 320.256], ["M9", 160.504, 326.256], ["M9", 163.504, 326.256], ["M9", 166.504, 326.256], ["M9", 160.504, 332.256], ["M9", 163.504, 332.256], ["M9", 166.504, 332.256],
-  ["M9", 210.504, 320.256], ["M9", 213.504, 320.256], ["M9", 216.504, 320.256], ["M9", 210.504, 326.256], ["M9", 213.504, 326.256], ["M9", 216.504, 326.256], ["M9", 210.504, 332.256], ["M9", 213.504, 332.256], ["M9", 216.504, 332.256],
+  ["M9", 13.504, 20.256], ["M9", 17.504, 20.256], ["M9", 21.504, 20.256], ["M9", 13.504, 26.256], ["M9", 17.504, 26.256], ["M9", 21.504, 26.256], ["M9", 13.504, 32.256], ["M9", 17.504, 32.256], ["M9", 21.504, 32.256],
+  ["M9", 63.504, 20.256], ["M9", 67.504, 20.256], ["M9", 71.504, 20.256], ["M9", 63.504, 26.256], ["M9", 67.504, 26.256], ["M9", 71.504, 26.256], ["M9", 63.504, 32.256], ["M9", 67.504, 32.256], ["M9", 71.504, 32.256],
+  ["M9", 113.504, 20.256], ["M9", 117.504, 20.256], ["M9", 121.504, 20.256], ["M9", 113.504, 26.256], ["M9", 117.504, 26.256], ["M9", 121.504, 26.256], ["M9", 113.504, 32.256], ["M9", 117.504, 32.256], ["M9", 121.504, 32.256],
+  ["M9", 163.504, 20.256], ["M9", 167.504, 20.256], ["M9", 171.504, 20.256], ["M9", 163.504, 26.256], ["M9", 167.504, 26.256], ["M9", 171.504, 26.256], ["M9", 163.504, 32.256], ["M9", 167.504, 32.256], ["M9", 171.504, 32.256],
+  ["M9", 213.504, 20.256], ["M9", 217.504, 20.256], ["M9", 221.504, 20.256], ["M9", 213.504, 26.256], ["M9", 217.504, 26.256], ["M9", 221.504, 26.256], ["M9", 213.504, 32.256], ["M9", 217.504, 32.256], ["M9", 221.504, 32.256],
+  ["M9", 13.504, 70.256], ["M9", 17.504, 70.256], ["M9", 21.504, 70.256], ["M9", 13.504, 76.256], ["M9", 17.504, 76.256], ["M9", 21.504, 76.256], ["M9", 13.504, 82.256], ["M9", 17.504, 82.256], ["M9", 21.504, 82.256],
+  ["M9", 63.504, 70.256], ["M9", 67.504, 70.256], ["M9", 71.504, 70.256], ["M9", 63.504, 76.256], ["M9", 67.504, 76.256], ["M9", 71.504, 76.256], ["M9", 63.504, 82.256], ["M9", 67.504, 82.256], ["M9", 71.504, 82.256],
+  ["M9", 113.504, 70.256], ["M9", 117.504, 70.256], ["M9", 121.504, 70.256], ["M9", 113.504, 76.256], ["M9", 117.504, 76.256], ["M9", 121.504, 76.256], ["M9", 113.504, 82.256], ["M9", 117.504, 82.256], ["M9", 121.504, 82.256],
+  ["M9", 163.504, 70.256], ["M9", 167.504, 70.256], ["M9", 171.504, 70.256], ["M9", 163.504, 76.256], ["M9", 167.504, 76.256], ["M9", 171.504, 76.256], ["M9", 163.504, 82.256], ["M9", 167.504, 82.256], ["M9", 171.504, 82.256],
+  ["M9", 213.504, 70.256], ["M9", 217.504, 70.256], ["M9", 221.504, 70.256], ["M9", 213.504, 76.256], ["M9", 217.504, 76.256], ["M9", 221.504, 76.256], ["M9", 213.504, 82.256], ["M9", 217.504, 82.256], ["M9", 221.504, 82.256],
+  ["M9", 13.504, 120.256], ["M9", 17.504, 120.256], ["M9", 21.504, 120.256], ["M9", 13.504, 126.256], ["M9", 17.504, 126.256], ["M9", 21.504, 126.256], ["M9", 13.504, 132.256], ["M9", 17.504, 132.256], ["M9", 21.504, 132.256],
+  ["M9", 63.504, 120.256], ["M9", 67.504, 120.256], ["M9", 71.504, 120.256], ["M9", 63.504, 126.256], ["M9", 67.504, 126.256], ["M9", 71.504, 126.256], ["M9", 63.504, 132.256], ["M9", 67.504, 132.256], ["M9", 71.504, 132.256],
+  ["M9", 113.504, 120.256], ["M9", 117.504, 120.256], ["M9", 121.504, 120.256], ["M9", 113.504, 126.256], ["M9", 117.504, 126.256], ["M9", 121.504, 126.256], ["M9", 113.504, 132.256], ["M9", 117.504, 132.256], ["M9", 121.504, 132.256],
+  ["M9", 163.504, 120.256], ["M9", 167.504, 120.256], ["M9", 171.504, 120.256], ["M9", 163.504, 126.256], ["M9", 167.504, 126.256], ["M9", 171.504, 126.256], ["M9", 163.504, 132.256], ["M9", 167.504, 132.256], ["M9", 171.504, 132.256],
+  ["M9", 213.504, 120.256], ["M9", 217.504, 120.256], ["M9", 221.504, 120.256], ["M9", 213.504, 126.256], ["M9", 217.504, 126.256], ["M9", 221.504, 126.256], ["M9", 213.504, 132.256], ["M9", 217.504, 132.256], ["M9", 221.504, 132.256],
+  ["M9", 13.504, 170.256], ["M9", 17.504, 170.256], ["M9", 21.504, 170.256], ["M9", 13.504, 176.256], ["M9", 17.504, 176.256], ["M9", 21.504, 176.256], ["M9", 13.504, 182.256], ["M9", 17.504, 182.256], ["M9", 21.504, 182.256],
+  ["M9", 63.504, 170.256], ["M9", 67.504, 170.256], ["M9", 71.504, 170.256], ["M9", 63.504, 176.256], ["M9", 67.504, 176.256], ["M9", 71.504, 176.256], ["M9", 63.504, 182.256], ["M9", 67.504, 182.256], ["M9", 71.504, 182.256],
+  ["M9", 113.504, 170.256], ["M9", 117.504, 170.256], ["M9", 121.504, 170.256], ["M9", 113.504, 176.256], ["M9", 117.504, 176.256], ["M9", 121.504, 176.256], ["M9", 113.504, 182.256], ["M9", 117.504, 182.256], ["M9", 121.504, 182.256],
+  ["M9", 163.504, 170.256], ["M9", 167.504, 170.256], ["M9", 171.504, 170.256], ["M9", 163.504, 176.256], ["M9", 167.504, 176.256], ["M9", 171.504, 176.256], ["M9", 163.504, 182.256], ["M9", 167.504, 182.256], ["M9", 171.504, 182.256],
+  ["M9", 213.504, 170.256], ["M9", 217.504, 170.256], ["M9", 221.504, 170.256], ["M9", 213.504, 176.256], ["M9", 217.504, 176.256], ["M9", 221.504, 176.256], ["M9", 213.504, 182.256], ["M9", 217.504, 182.256], ["M9", 221.504, 182.256],
+  ["M9", 13.504, 220.256], ["M9", 17.504, 220.256], ["M9", 21.504, 220.256], ["M9", 13.504, 226.256], ["M9", 17.504, 226.256], ["M9", 21.504, 226.256], ["M9", 13.504, 232.256], ["M9", 17.504, 232.256], ["M9", 21.504, 232.256],
+  ["M9", 63.504, 220.256], ["M9", 67.504, 220.256], ["M9", 71.504, 220.256], ["M9", 63.504, 226.256], ["M9", 67.504, 226.256], ["M9", 71.504, 226.256], ["M9", 63.504, 232.256], ["M9", 67.504, 232.256], ["M9", 71.504, 232.256],
+  ["M9", 113.504, 220.256], ["M9", 117.504, 220.256], ["M9", 121.504, 220.256], ["M9", 113.504, 226.256], ["M9", 117.504, 226.256], ["M9", 121.504, 226.256], ["M9", 113.504, 232.256], ["M9", 117.504, 232.256], ["M9", 121.504, 232.256],
+  ["M9", 163.504, 220.256], ["M9", 167.504, 220.256], ["M9", 171.504, 220.256], ["M9", 163.504, 226.256], ["M9", 167.504, 226.256], ["M9", 171.504, 226.256], ["M9", 163.504, 232.256], ["M9", 167.504, 232.256], ["M9", 171.504, 232.256],
+  ["M9", 213.504, 220.256], ["M9", 217.504, 220.256], ["M9", 221.504, 220.256], ["M9", 213.504, 226.256], ["M9", 217.504, 226.256], ["M9", 221.504, 226.256], ["M9", 213.504, 232.256], ["M9", 217.504, 232.256], ["M9", 221.504, 232.256],
+  ["M9", 13.504, 270.256], ["M9", 17.504, 270.256], ["M9", 21.504, 270.256], ["M9", 13.504, 276.256], ["M9", 17.504, 276.256], ["M9", 21.504, 276.256], ["M9", 13.504, 282.256], ["M9", 17.504, 282.256], ["M9", 21.504, 282.256],
+  ["M9", 63.504, 270.256], ["M9", 67.504, 270.256], ["M9", 71.504, 270.256], ["M9", 63.504, 276.256], ["M9", 67.504, 276.256], ["M9", 71.504, 276.256], ["M9", 63.504, 282.256], ["M9", 67.504, 282.256], ["M9", 71.504, 282.256],
+  ["M9", 113.504, 270.256], ["M9", 117.504, 270.256], ["M9", 121.504, 270.256], ["M9", 113.504, 276.256], ["M9", 117.504, 276.256], ["M9", 121.504, 276.256], ["M9", 113.504, 282.256], ["M9", 117.504, 282.256], ["M9", 121.504, 282.256],
+  ["M9", 163.504, 270.256], ["M9", 167.504, 270.256], ["M9", 171.504, 270.256], ["M9", 163.504, 276.256], ["M9", 167.504, 276.256], ["M9", 171.504, 276.256], ["M9", 163.504, 282.256], ["M9", 167.504, 282.256], ["M9", 171.504, 282.256],
+  ["M9", 213.504, 270.256], ["M9", 217.504, 270.256], ["M9", 221.504, 270.256], ["M9", 213.504, 276.256], ["M9", 217.504, 276.256], ["M9", 221.504, 276.256], ["M9", 213.504, 282.256], ["M9", 217.504, 282.256], ["M9", 221.504, 282.256],
+  ["M9", 13.504, 320.256], ["M9", 17.504, 320.256], ["M9", 21.504, 320.256], ["M9", 13.504, 326.256], ["M9", 17.504, 326.256], ["M9", 21.504, 326.256], ["M9", 13.504, 332.256], ["M9", 17.504, 332.256], ["M9", 21.504, 332.256],
+  ["M9", 63.504, 320.256], ["M9", 67.504, 320.256], ["M9", 71.504, 320.256], ["M9", 63.504, 326.256], ["M9", 67.504, 326.256], ["M9", 71.504, 326.256], ["M9", 63.504, 332.256], ["M9", 67.504, 332.256], ["M9", 71.504, 332.256],
+  ["M9", 113.504, 320.256], ["M9", 117.504, 320.256], ["M9", 121.504, 320.256], ["M9", 113.504, 326.256], ["M9", 117.504, 326.256], ["M9", 121.504, 326.256], ["M9", 113.504, 332.256], ["M9", 117.504, 332.256], ["M9", 121.504, 332.256],
+  ["M9", 163.504, 320.256], ["M9", 167.504, 320.256], ["M9", 171.504, 320.256], ["M9", 163.504, 326.256], ["M9", 167.504, 326.256], ["M9", 171.504, 326.256], ["M9", 163.504, 332.256], ["M9", 167.504, 332.256], ["M9", 171.504, 332.256],
+  ["M9", 213.504, 320.256], ["M9", 217.504, 320.256], ["M9", 221.504, 320.256], ["M9", 213.504, 326.256], ["M9", 217.504, 326.256], ["M9", 221.504, 326.256], ["M9", 213.504, 332.256], ["M9", 217.504, 332.256], ["M9", 221.504, 332.256],
 ]
