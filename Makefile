@@ -64,11 +64,24 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sum $(RUN_PLATFORM)/rules.tcl
 	rm -f $(RESULTS)/1_*
 	$(FLOW) synth
 
-floorplan: $(RESULTS)/1_2_yosys.v
+FLOORPLAN_SETTINGS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+	flow/pdn_finish.tcl flow/scan_swap.tcl
+PLACE_SETTINGS := flow/config.mk flow/place.tcl flow/scan_stitch.tcl flow/placed.tcl
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_SETTINGS),))
+$(eval $(call content_stamp,place,$(PLACE_SETTINGS),))
+
+# The flow tracks its own stages by date, so a changed hook clears the stage's results first.
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/floorplan.sum
+	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
 	$(FLOW) $(KEEP_NETLIST) floorplan
 
 # placement with scan stitching
-place: floorplan
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
+	rm -f $(RESULTS)/3_*
 	$(FLOW) $(KEEP_NETLIST) place
 
 # layout picture and floorplan check
@@ -97,7 +110,7 @@ check_floorplan_flipped: $(RESULTS)/3_place.def
 	  echo "check_floorplan passed a flipped macro"; exit 1; \
 	else echo "check_floorplan failed the flipped macro, as it must"; fi
 
-$(RESULTS)/3_place.def $(RESULTS)/3_place.odb: place
+$(RESULTS)/3_place.def $(RESULTS)/3_place.sdc: $(RESULTS)/3_place.odb
 
 clean_layout:
 	rm -rf $(BUILD_DIR)/results $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/objects
