@@ -67,8 +67,10 @@ Bench runs
    * - ``+test=merges``
      - Back-to-back updates to one flow, bursts to one flow mixed with other
        handles, updates spaced to meet the merge stage and the write buffer,
-       back-to-back updates to a handle that is free again, and updates while
-       the flow's chain is walked.
+       back-to-back updates to a handle that is free again, updates while
+       the flow's chain is walked, and a burst of 160 updates to one flow in
+       every bank, checked for full rate and for the merges that the rate
+       needs.
      - S5, S7
    * - ``+test=release``
      - Releases under mixed ready patterns with updates before, at and after
@@ -84,8 +86,10 @@ Bench runs
      - R6, S4, S7
    * - ``+test=skewed``
      - All updates to one bank on distinct flows, and a 256-flow chain in bank
-       0 walked under spread updates. Prints ``skewed_update_rate_pct``,
-       ``chain_update_rate_pct`` and ``chain_longest_stall_cycles``.
+       0 walked under spread updates, and each bank saturated in turn while a
+       128-flow chain is walked every tick, with every flow swept in its tick.
+       Prints ``skewed_update_rate_pct``, ``chain_update_rate_pct`` and
+       ``chain_longest_stall_cycles``.
      - S2
    * - ``+test=wheel``
      - A late sweeper across the 32-bit time wrap, a 64-flow chain in bank 0
