@@ -18,8 +18,10 @@ cts-branch              clock tree       49.0   0      4.3    n/a       n/a    n
 route-gate              global route     47.6   0      7.3    6         n/a    n/a         `route_channel_mouths.rst`_
 route-first             sign-off         62     0      -32    0         7      46,301      `signoff_first.rst`_
 route-fixes             final            86.3   0      7.4    0         7      46,318      `signoff_first.rst`_
+route-ports             sign-off         79     0      -6.8   0         7      46,325      `signoff_second.rst`_
 ======================  ===============  =====  =====  =====  ========  =====  ==========  ==============================
 
 .. _cts_macro_clocks.rst: cts_macro_clocks.rst
 .. _route_channel_mouths.rst: route_channel_mouths.rst
 .. _signoff_first.rst: signoff_first.rst
+.. _signoff_second.rst: signoff_second.rst
