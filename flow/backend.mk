@@ -33,6 +33,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FEX_FLOW_DIR)/route_check.tcl
 
 # detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(FEX_FLOW_DIR)/detail_route.tcl
+
+# The kit has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

@@ -211,7 +211,8 @@ proc first_register {net} {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} { return [$inst getName] }
+    # compare names as the timer writes them, without escapes
+    if {[string match SDF* $master]} { return [string map {\\ {}} [$inst getName]] }
     if {[string match BUF* $master]} {
       set found [first_register [[$inst findITerm Y] getNet]]
       if {$found ne ""} { return $found }

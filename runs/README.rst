@@ -19,9 +19,12 @@ route-gate              global route     47.6   0      7.3    6         n/a    n
 route-first             sign-off         62     0      -32    0         7      46,301      `signoff_first.rst`_
 route-fixes             final            86.3   0      7.4    0         7      46,318      `signoff_first.rst`_
 route-ports             sign-off         79     0      -6.8   0         7      46,325      `signoff_second.rst`_
+route-netnames          sign-off         57     0      -6.8   0         7      46,647      `signoff_third.rst`_
+route-scan-clock        sign-off         91     0      1.5    0         7      46,686      `signoff_third.rst`_
 ======================  ===============  =====  =====  =====  ========  =====  ==========  ==============================
 
 .. _cts_macro_clocks.rst: cts_macro_clocks.rst
 .. _route_channel_mouths.rst: route_channel_mouths.rst
 .. _signoff_first.rst: signoff_first.rst
 .. _signoff_second.rst: signoff_second.rst
+.. _signoff_third.rst: signoff_third.rst

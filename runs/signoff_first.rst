@@ -1,5 +1,5 @@
 First sign-off of the routed layout
-==================================
+===================================
 
 The whole sign-off ran on the layout of the run route-first, with both modes
 and three corners. It took 73 minutes on a shared machine, most of it in the
@@ -34,22 +34,24 @@ corner. The check ``clocks`` passed all 16 items.
 Failures by class
 -----------------
 
-=============  ===============================================================  ===================================
-Class          Finding                                                          Action
-=============  ===============================================================  ===================================
-bench and the  the testbench does not compile in Verilator (``shuffle_handles``  testbench, outside the layout
-checks on it   with a queue argument), so coverage, mutants, gatesim, power,
-               ir and goals could not run
-structure      10 unread inputs, ``upd_data[79:71]`` and ``ahb_htrans[0]``      listed under ``[[allow]]``
-crossings      2,992 crossings had no ``[[crossing]]`` entry                    six entries written
-routing        7 markers on M4 at the seam of the stacked state macros and of   macro placement needs a gap
-               the stacked export macros
-drc            M9.W.5 (M9 at most 2 um wide) on all 9 of the 12 um M9 straps    power grid needs split straps
-slack          shift-mode removal at the fabric reset synchronizer, -32 ps     4 buffers ahead of its SETN pins
-electrical     28 ``scan_out`` ports driven straight from logic                 a buffer at each output port
-sdc            ``scan_in`` had input delays in functional mode                  constraints, since changed
-record         ``runs/signoff.csv`` has no row yet                              needs a ``--record`` run
-=============  ===============================================================  ===================================
+==============  =========================================================  ================================
+Class           Finding                                                    Action
+==============  =========================================================  ================================
+bench           the testbench did not compile, so coverage, mutants,       testbench, outside the layout
+                gatesim, power, ir and goals could not run
+structure       10 unread inputs, ``upd_data[79:71]`` and                  listed under ``[[allow]]``
+                ``ahb_htrans[0]``
+crossings       2,992 crossings had no ``[[crossing]]`` entry              six entries written
+routing         7 markers on M4 at the seams of the stacked state macros   macro placement needs a gap
+                and of the stacked export macros
+drc             M9.W.5 (M9 at most 2 um wide) on all 9 of the 12 um        power grid needs split straps
+                M9 straps
+slack           shift-mode removal at the fabric reset synchronizer,       4 buffers ahead of its SETN pins
+                -32 ps
+electrical      28 ``scan_out`` ports driven straight from logic           a buffer at each output port
+sdc             ``scan_in`` had input delays in functional mode            constraints, since changed
+record          ``runs/signoff.csv`` has no row yet                        needs a ``--record`` run
+==============  =========================================================  ================================
 
 IR drop was not judged, because the workload could not run. The flow's own
 grid analysis, with its default feed and without the SRAM powers, gave
