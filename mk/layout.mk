@@ -88,7 +88,7 @@ signoff:
 	mkdir -p $(dir $(SIGNOFF_DIR))
 	status=0; \
 	signoff run signoff/fex.toml --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log || status=1; \
-	$(MAKE) -f mk/checks.mk checks FINAL_LAYOUT=$(BACKEND_RESULTS)/6_final.def || status=1; \
+	$(MAKE) -k checks FINAL_LAYOUT=$(BACKEND_RESULTS)/6_final.def || status=1; \
 	exit $$status
 
 # timing ECO on the routed design
