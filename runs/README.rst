@@ -21,7 +21,7 @@ route-fixes             final            86.3   0      7.4    0         7      4
 route-ports             sign-off         79     0      -6.8   0         7      46,325      `signoff_second.rst`_
 route-netnames          sign-off         57     0      -6.8   0         7      46,647      `signoff_third.rst`_
 route-scan-clock        sign-off         91     0      1.5    0         7      46,686      `signoff_third.rst`_
-clean-92db7fd           sign-off         57.1   0      -6.8   0         7      46,347      `signoff_clean.rst`_
+clean-92db7fd           sign-off         57.1   0      -6.8   0         7      46,647      `signoff_clean.rst`_
 ======================  ===============  =====  =====  =====  ========  =====  ==========  ==============================
 
 .. _cts_macro_clocks.rst: cts_macro_clocks.rst
