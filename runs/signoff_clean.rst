@@ -67,6 +67,12 @@ check-slvt             2.53% of instances                            PASS
 check-utilization      52.36% against the 52% of the outline         FAIL
 =====================  ============================================  =======
 
-The checks stopped at the first failure in that run, so check-rules and check-clock ran afterwards
-on the same layout; their results are added below once they end. The signoff target now runs
-every check whatever the earlier ones give.
+The checks stopped at the first failure in that run, so check-rules and check-clock were run
+afterwards on the same layout with ``make -k``. The signoff target now runs every check whatever the
+earlier ones give. check-rules found no shape of the 185,880 on M6 and M7 across a reserved track and
+a free site on each side of all 43,928 listed cells, but 177 clock wire pieces below M6 on nets that
+it counts as trunk, 158 of them on nets that feed clock gates::
+
+   PASS track: none of 185880 shapes on M6 and M7 crosses a reserved track
+   PASS padding: 43928 cells with a free site on each side
+   FAIL trunk: 177 trunk wires below M6 (158 on nets that feed clock gates), 0 trunk nets without wiring
