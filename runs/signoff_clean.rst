@@ -76,3 +76,12 @@ it counts as trunk, 158 of them on nets that feed clock gates::
    PASS track: none of 185880 shapes on M6 and M7 crosses a reserved track
    PASS padding: 43928 cells with a free site on each side
    FAIL trunk: 177 trunk wires below M6 (158 on nets that feed clock gates), 0 trunk nets without wiring
+
+check-clock passed at both corners, with the macros' clock pins counted among the sinks:
+
+======  ==========  ===============
+Corner  Skew (ps)   Insertion (ps)
+======  ==========  ===============
+SS      46.8        321.1
+FF      22.6        212.9
+======  ==========  ===============
