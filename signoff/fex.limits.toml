@@ -104,3 +104,15 @@ min = 100
 [[goal]]
 figure = "bench_sweep_rate_pct"
 min = 99
+
+# outline fixed at RTL freeze: 236.032 by 354.048 um, the smallest 1.5:1 outline
+# on the 0.512 um grid at which the frozen netlist is at most 52% utilized
+[[goal]]
+figure = "die_area_um2"
+min = 83560
+max = 83575
+
+[[goal]]
+figure = "die_width_um"
+min = 236.0
+max = 236.064
