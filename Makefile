@@ -37,8 +37,8 @@ STAMPS := $(BUILD_DIR)/stamps
 define content_stamp
 $(STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo "$(3)"; sha256sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $(1): inputs changed"; fi
+	@new=$$@.$$$$.new; { echo "$(3)"; sha256sum $(2); } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp $(1): inputs changed"; fi
 endef
 
 .PHONY: FORCE
@@ -63,6 +63,7 @@ $(RUN_PLATFORM)/rules.tcl: flow/rules.tcl
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sum $(RUN_PLATFORM)/rules.tcl
 	rm -f $(RESULTS)/1_*
 	$(FLOW) synth
+	touch $@
 
 FLOORPLAN_SETTINGS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
 	flow/pdn_finish.tcl flow/scan_swap.tcl
