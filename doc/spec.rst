@@ -583,31 +583,29 @@ Macro                     Count  Size (um)         Area (um2)
 Total                     20                       28,967.4
 ========================  =====  ================  ==============
 
-The outline was fixed from the first synthesis at the delivered depth:
+The outline is fixed at RTL freeze from the frozen netlist. The cell area is
+the scan-inserted netlist as ``check-utilization`` measures it on the placed
+design of the clean run (clean-92db7fd), without taps and the buffers that
+placement adds.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
+=================================================  ==============
+Item                                               Area (um2)
+=================================================  ==============
+Standard cells after scan insertion                14,387.1
+Macros                                             28,967.4
+Cells and macros                                   43,354.5
+Core at 52%, 43,354.5 / 0.52                       83,374.0
+=================================================  ==============
 
-   * - Item
-     - Area (um2)
-   * - Synthesized standard cells
-     - 12,218
-   * - Scan swap, 25,740 flops at 0.0729 um2 each
-     - 1,876
-   * - Scan output gates
-     - 2
-   * - Standard cells after scan insertion
-     - 14,097
-   * - Macros
-     - 28,967
-   * - Core at 52%, 43,065 / 0.52
-     - 82,816
-
-The width is sqrt(82,816 / 1.5) = 234.97 um, rounded up to a multiple of
+The width is sqrt(83,374.0 / 1.5) = 235.76 um, rounded up to a multiple of
 0.512 um so that both the width and the height (1.5 times the width) are
-multiples of 0.256 um. The die is **235.008 by 352.512 um**. The placed design
-measures 51.99% by the definition above.
+multiples of 0.256 um. The die is **236.032 by 354.048 um** (83,566.7 um2),
+and the frozen netlist fills 51.88% of it. ``check-utilization`` divides by
+the area of the placement rows, which is slightly smaller than the die.
+
+An earlier outline, 235.008 by 352.512 um, was derived from the first
+synthesis before the last RTL fixes. The frozen netlist measured 52.36% in
+it, so it was replaced.
 
 Regions
 -------
@@ -616,10 +614,10 @@ Regions
 Region         y (um)          Contents
 =============  ==============  ==============================================================
 South row      0 to 84         banks 0 to 3
-Spine          84 to 230.5     ingress and release at the west end, bank queues, wheel and
+Spine          84 to 232       ingress and release at the west end, bank queues, wheel and
                                sweeper at the centre, export at the east end
-North row      230.5 to 314.5  banks 4 to 7
-North band     314.5 to 352.5  AHB slave, fabric half of the handshake, ``time_now`` pin
+North row      232 to 316      banks 4 to 7
+North band     316 to 354      AHB slave, fabric half of the handshake, ``time_now`` pin
                                registers, clock entry
 =============  ==============  ==============================================================
 
@@ -627,22 +625,24 @@ Each row holds four record macros whose pins, all on one vertical M4 edge,
 face a vertical channel. From west to east a row holds the record of the
 first bank (pins east), channel A, the second record (pins west), the third
 record (pins east), channel B and the fourth record (pins west). The outer
-macros are flush with the west and east edges, so each channel is (235.008 -
-4 x 33.25) / 2 = 51.0 um wide. In N orientation the read data pins lie in the
+macros are flush with the west and east edges, so each channel is (236.032 -
+4 x 33.25) / 2 = 51.516 um wide. In N orientation the read data pins lie in the
 lower 37 um of the edge, the write data above them, and the address, enables
 and clock at the top. The north row uses N and MY and the south row MX and
 R180, so read data always faces the spine (design review R10). Nothing is
 rotated by 90 degrees, because the pins are on horizontal M4.
 
 Each channel holds the two bank engines that face it. On its centre line one
-8.36 um column holds the two state macros of the channel stacked, 84 um in
+8.36 um column holds the two state macros of the channel stacked, 84.2 um in
 all, each facing the engine it serves. That leaves about 42.6 um of M1 to M4
 open across the channel for the queue, sweeper and close buses (about 1,300
 wires) and for the read-to-write loops that climb 40 um along each record pin
-edge. The stacked state macros, and the two export macros, need a gap of a few
-M4 pitches between them, because a pin that ends at the seam cannot be reached
-without coming too close to the neighbouring macro (run record Channel mouths
-and the first routed pass).
+edge. The stacked state macros, and the two export macros, stand 0.192 um (four
+M4 tracks) apart. Where two macros abutted, the router left a marker at every
+pin that ends at the seam (run record Channel mouths), because the access wire
+on the pin's track must keep 0.048 um from the other macro at its corner (the
+kit's M4 corner spacing) besides its own half width of 0.012 um. Two tracks
+cover that, and the other two leave room for the access via.
 
 The data flow needs no 256-bit bus over a macro. Updates travel east along the
 spine and turn into the channels. Close records leave the channel mouths and

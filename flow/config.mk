@@ -27,8 +27,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # floorplan
-export DIE_AREA = 0 0 235.008 352.512
-export CORE_AREA = 0 0 235.008 352.512
+export DIE_AREA = 0 0 236.032 354.048
+export CORE_AREA = 0 0 236.032 354.048
 export POST_FLOORPLAN_TCL = $(FEX_FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FEX_FLOW_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -exclude bottom:* -min_distance 0.5

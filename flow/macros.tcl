@@ -84,12 +84,14 @@ for {set column 0} {$column < 4} {incr column} {
 
 # state macros, one column on each channel's centre line
 # The engine of the lower-numbered bank of a pair gets the state macro next to the spine.
+# Stacked macros stand four M4 tracks apart, because a pin that ends at the seam cannot be reached without coming too close to the other macro.
+set seam_gap [expr {4 * $track}]
 foreach {west east channel_x} [list 0 1 $record_width 2 3 [expr {3 * $record_width + $channel_width}]] {
   set x [expr {round(($channel_x + ($channel_width - $state_width) / 2) / $track) * $track}]
-  place [dict get $state $west] $x [expr {$south_y + $state_height}] MX
+  place [dict get $state $west] $x [expr {$south_y + $state_height + $seam_gap}] MX
   place [dict get $state $east] $x $south_y R180
   place [dict get $state [expr {$west + 4}]] $x $north_y R0
-  place [dict get $state [expr {$east + 4}]] $x [expr {$north_y + $state_height}] MY
+  place [dict get $state [expr {$east + 4}]] $x [expr {$north_y + $state_height + $seam_gap}] MY
 }
 
 # wheel macros facing the sweeper at the spine centre
@@ -102,9 +104,9 @@ place [dict get $wheel b] [expr {$die_width / 2 + $sweeper_gap / 2}] $wheel_y R0
 # A strip is left along the east edge for the stream pin registers.
 set east_strip 10.0
 set export_x [expr {$die_width - $east_strip - $export_width}]
-set export_y [expr {round((($spine_bottom + $spine_top) / 2 - $export_height) / $track) * $track}]
+set export_y [expr {round((($spine_bottom + $spine_top - $seam_gap) / 2 - $export_height) / $track) * $track}]
 place [dict get $export 0] $export_x $export_y R0
-place [dict get $export 1] $export_x [expr {$export_y + $export_height}] R0
+place [dict get $export 1] $export_x [expr {$export_y + $export_height + $seam_gap}] R0
 
 # channel mouths
 # Keep global placement out of the mouths beside each record macro's read-data end, where the spine buses meet the read-to-write loops. The blockages are soft, so detailed placement may still use them.
