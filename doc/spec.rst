@@ -744,36 +744,113 @@ clock has a separate small tree in the north band.
 Power grid and IR drop
 ======================
 
-The supplies are VDD and VSS. Rails are on M1 and M2, straps on M5, also over
-the macros where they join the M4 macro pins, and the mesh on M8 and M9. M6
-and M7 carry only via stacks or one-track straps placed between reserved
-tracks.
+The supplies are VDD and VSS. The grid is sized from the current that each
+region draws at the workload and from a share of the drop limit for each
+part of the path from the bumps to the cells. The limit is 2.5% of the supply
+per rail, 15.75 mV at the slow corner (0.63 V). The SRAM powers that the
+analysis uses are estimates, so every figure in this section is an estimate
+too.
 
-Sign-off feeds each rail at the chip bumps over the slice. They are taken as
-a 50 um array for each rail, and each bump is modelled as the points on the
-M9 straps under its 16 um pad. That is neither every strap end, which
-flatters the figure, nor one point per bump, which no pad is. The arrays are
-placed as follows:
+Feed
+----
 
-* The VDD bump nearest the die origin is centred at (42.504, 51.256) um, and
-  the VSS array is offset from the VDD array by -25 um in x and y, so the
-  nearest VSS bump is at (17.504, 26.256) um. The pair of arrays is centred
-  on the die, with 4 by 6 VDD bumps and 5 by 7 VSS bumps.
-* Under each pad runs a 12 um M9 strap of its rail, with its centre line
-  6 um west of the pad centre. A bump is the nine points of that strap at 5, 8 and 11 um east of
-  its west edge and 6 um apart along it, all inside the 8 um where strap and
-  pad overlap.
+Sign-off feeds each rail at the chip bumps over the slice. Each rail has a
+50 um bump array, and the two arrays are interleaved by 25 um. The pad
+columns stand 25 um apart with the middle one on the die centre line, and
+the pad rows likewise, with VSS on the middle column and row. In the
+236.032 by 354.048 um die that gives 24 VDD bumps (4 columns by 6 rows) and
+35 VSS bumps (5 by 7). The nearest VSS bump to the origin is centred at
+(18.016, 27.024) um and the nearest VDD bump at (43.016, 52.024) um.
 
-The limit is 2.5% of the supply per rail, 15.75 mV at the slow corner (0.63
-V). The SRAM powers used for the analysis are 6 mW (256x256), 1.5 mW (256x32)
-and 3 mW (64x256), 69 mW in all. The hot spot is the back-to-back pair of
-record macros in each row, 12 mW over 66.5 by 84 um, which is 2.15 W/mm2 from
-the SRAMs alone. The drop recorded for the kit with pad-footprint feeds on a
-50 um array is 1.3% at 1.6 W/mm2. Scaled to 2.15 W/mm2 this gives 1.75%, and
-the local drop of the logic below the mesh adds about 0.2%, so about 2.0% is
-expected against 2.5%. One source point per bump would give 3.6% and fail
-(design review R9). The M8 and M9 mesh is sized for the hot spot, with M9
-widened under the pads. These figures rest on estimated SRAM powers.
+Each bump has a 16 um pad. Under it run four M9 straps of its rail, 2 um
+wide at a 4 um pitch, because the kit allows M9 no wider than 2 um. A bump
+is modelled as three points on each of those straps, 6 um apart along it
+and all under the pad, twelve points in all. That is neither every strap
+end, which flatters the figure, nor one point per bump, which no pad is.
+``scripts/power_sources.py`` writes the points into the sign-off
+configuration from the die size.
+
+Current by region
+-----------------
+
+The currents below are the sign-off power of the clean run (clean-92db7fd)
+at the slow corner, divided by 0.63 V. Each SRAM draws the estimated power
+of the specification plus about 2.6 mW that the power analysis takes from
+its Liberty view.
+
+=========================  ==============  ===========  ==================
+Region                     Area (um)       Current      Density (uA/um2)
+=========================  ==============  ===========  ==================
+Record macro pair          66.5 x 84       27.2 mA      4.9
+State macro column         8.36 x 84.2     12.9 mA      18.2
+Wheel macro                8.36 x 42       6.4 mA       18.3
+Export macro               33.25 x 46.8    8.8 mA       5.7
+Logic, whole block         about 54,000    18.3 mA      0.34 (about 1.5
+                           um2                          in the channels)
+Whole block, each rail                     209 mA       2.5
+=========================  ==============  ===========  ==================
+
+The state and wheel macros draw almost four times the density of the record
+macros over a column only 8.36 um wide, so they set the lower layers of the
+grid. The record macros, with the most current, set the M8 and M9 mesh.
+
+Budget
+------
+
+==============================  =============  ======================================================
+Part of the path                Share (mV)     What it sets
+==============================  =============  ======================================================
+M9 straps, bump to mesh         4.0            four 2 um straps per pad column
+M8 mesh                         3.0            1.6 um straps at 5 um per rail pair
+M7 and M6 straps and vias       2.0            one-track straps every 16 tracks over each macro
+M5 straps and V5                1.5            0.12 um straps at 1.08 um per rail pair over each macro
+V4 and the macro M4 pins        1.0            a V4 cut wherever an M5 strap crosses an M4 pin
+M1 and M2 rails (logic only)    1.0            rails in every row, fed every 5.4 um
+Margin                          3.25
+Total                           15.75
+==============================  =============  ======================================================
+
+The resistances are the kit's as sign-off uses them: 0.401 ohm per square on
+M7, M8 and M9, 0.38 on M6, 0.463 on M5, 0.487 on M4, 0.832 on M2 and 1.268 on
+M1, and per cut 11.8 ohm for V4 and V5, 8.2 for V6 and V7 and 6.3 for V8.
+
+The figures behind each share, per rail, at the state macro column, which is
+the worst case for every layer from M8 down:
+
+* M9. The four straps of a pad column give 8 um of M9, 0.050 ohm for each
+  um along the column. A bump serves a 50 by 50 um cell, about 12 mA where
+  it covers record macros, and the current runs up to 25 um each way along
+  the column. With the load spread along it, the drop is 6 mA x 0.050 ohm/um
+  x 25 um / 2 = 3.8 mV.
+* M8. Straps of 1.6 um (0.25 ohm/um) every 5 um cross the state column
+  about 17 times. Each carries 0.77 mA over the 11 um from the nearest M9
+  strap of its rail, 2.1 mV.
+* M7 and M6. Over every macro a one-track strap of each rail runs on the
+  middle track of every fourth group of four tracks, that is every 1.024 um
+  on M6 and on M7. An M7 strap meets each M8 strap of its rail with twelve
+  V7 cuts (0.005 ohm for the column) and carries about 0.1 mA over each
+  5 um between M8 straps (12.5 ohm/um), about 0.8 mV. Each M6 to M7
+  crossing takes 19 uA through one V6 cut, 0.16 mV.
+* M5. Over every macro the M5 straps of each rail stand 1.08 um apart, and
+  every crossing of an M5 and an M6 strap has two V5 cuts, 20 uA and 0.12 mV.
+* V4. A state macro has 56 M4 pins of each rail at a 0.768 um pitch, so
+  about 430 V4 cuts feed it, 0.18 mV.
+* Logic. Rails of 0.018 um on M1 and M2 together have 28 ohm/um. At 1.5
+  uA/um2 a rail carries 0.8 uA/um and is fed every 5.4 um, 0.1 mV, and its
+  V2 to V4 stack about 0.2 mV. Across the logic the M5, M6 and M7 straps of
+  the core grid (5.4, 5.12 and 5.12 um) add about 1.5 mV.
+
+The sum at the state column is about 7.5 mV (1.2%), and in the logic about
+8 mV at the far corner of a bump cell, against 15.75 mV. M6 and M7 keep
+only one-track straps and the vias between them off the reserved tracks.
+Over the macros the straps take two tracks of every sixteen, so together
+with the four reserved tracks ten of every sixteen stay free for signals
+that cross a macro. M8 and M9 carry power only.
+
+The clean run (clean-92db7fd) had a single M5 strap or two across each
+state column and one-track M6 and M7 straps only every 5.12 um, so the state
+macros were fed through a few V5 cuts of 11.8 ohm each. It measured 5.27%
+(VDD) and 4.87% (VSS), both at a state macro.
 
 Manufacturability rules
 =======================

@@ -23,16 +23,24 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 
 # M6 and M7 one-track straps
 # Each strap takes the middle track of a group of four (0.064 um pitch from 0.016), so tracks 0, 4, 8 and so on stay reserved.
+# The macros get denser one-track straps of their own after the grid is built.
 add_pdn_stripe -grid core -layer M6 -width 0.032 -spacing 2.528 -pitch 5.12 -offset 0.144
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 2.528 -pitch 5.12 -offset 0.144
 
 # M8 mesh
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 1.0
 
 # M9 straps under the bump columns
-# Bumps form a 50 um array for each rail, the rails interleaved by 25 um and the array centred on the die. Each 16 um pad column gets one 12 um strap of its own rail, centred under it (the offset names the strap's centre line).
-set bump_x0 [expr {($die_width - 200.0) / 2}]
-add_pdn_stripe -grid core -layer M9 -width 12.0 -spacing 13.0 -pitch 50.0 -offset $bump_x0
+# Pad columns stand 25 um apart with the middle one on the die centre line, VSS on the middle one and the rails alternating.
+# Each 16 um pad gets four 2 um straps of its rail at 4 um pitch, since the kit allows M9 no wider than 2 um.
+set pad_columns [expr {int(floor(($die_width / 2 - 8.0) / 25.0))}]
+set first_column [expr {$die_width / 2 - 25.0 * $pad_columns}]
+foreach {net parity} {VSS 0 VDD 1} {
+  set column_x [expr {$first_column + 25.0 * (($pad_columns + $parity) % 2)}]
+  foreach strap {-6.0 -2.0 2.0 6.0} {
+    add_pdn_stripe -grid core -layer M9 -nets $net -width 2.0 -pitch 50.0 -offset [expr {$column_x + $strap}]
+  }
+}
 
 # vias
 # M5 to M6 vias are added after the grid is built. The cut pitches keep the V6 and V8 arrays at the kit's spacing.
@@ -42,6 +50,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM supply pins on M4
+# SRAM supply pins on M4, with M5 straps at 1.08 um over each macro
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_.*} -halo {0 0 0 0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
