@@ -6,22 +6,38 @@ CI_STEPS := function place floorplan-check floorplan-check-fails equivalence ear
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 # Run every step, record each verdict, and print one summary line.
+# The function step runs beside the layout steps, and the four steps on the placed design run side by side.
+# Each step keeps its own pinned thread count, so a run repeats whatever else the machine is doing.
+CI_AFTER_PLACE := floorplan-check floorplan-check-fails equivalence early
+
+define ci_step
+echo "ci: step $(1) started"; \
+if $(MAKE) --no-print-directory ci-$(1) > $(CI_DIR)/$(1).log 2>&1; then \
+  echo "PASS ci-$(1)" | tee $(CI_DIR)/$(1).verdict; \
+else \
+  tail -n 30 $(CI_DIR)/$(1).log; \
+  echo "FAIL ci-$(1), log in $(CI_DIR)/$(1).log" | tee $(CI_DIR)/$(1).verdict; \
+fi
+endef
+
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.verdict
-	@for step in $(CI_STEPS); do \
-	  echo "ci: step $$step"; \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
-	    echo "PASS ci-$$step" | tee $(CI_DIR)/$$step.verdict; \
-	  else \
-	    tail -n 30 $(CI_DIR)/$$step.log; \
-	    echo "FAIL ci-$$step, log in $(CI_DIR)/$$step.log" | tee $(CI_DIR)/$$step.verdict; \
-	  fi; \
-	done
+	@start=$$(date +%s); \
+	{ $(call ci_step,function); } & \
+	$(call ci_step,place); \
+	if grep -q '^PASS' $(CI_DIR)/place.verdict; then \
+	  $(foreach step,$(CI_AFTER_PLACE),{ $(call ci_step,$(step)); } &) \
+	  true; \
+	else \
+	  for step in $(CI_AFTER_PLACE); do echo "FAIL ci-$$step, not run because placement failed" | tee $(CI_DIR)/$$step.verdict; done; \
+	fi; \
+	wait; \
+	echo "ci: finished in $$(( $$(date +%s) - start )) s"
 	@passed=$$(grep -l '^PASS' $(CI_DIR)/*.verdict | wc -l); \
 	failed=$$(grep -l '^FAIL' $(CI_DIR)/*.verdict | wc -l); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$passed -eq $(words $(CI_STEPS)) && test $$failed -eq 0
 
 # lock, design, bench, coverage and mutants
 ci-function:
