@@ -1,99 +1,295 @@
-===============================
+============================
 Bowfin-FEX integration notes
-===============================
+============================
 
-``fex`` is one flat block, placed 16 times on the chip, once per slice. Its
-outline is a rectangle of 235.008 by 352.512 um, with the long sides west and
-east. The classifier sits two slices to the west, and the packetizer is the
-neighbour on the east. These notes give what the chip must provide and
-respect around each copy. Port behaviour is described in the interface
+``fex`` is one flat block, and the chip places 16 copies of it, one for each
+slice. Each copy keeps 2,048 flows, takes updates from the classifier two
+slices to the west, returns released handles to it, and streams expired
+records to the packetizer that abuts it on the east. Software reaches it over
+AHB-Lite on the fabric clock. These notes give what the chip must provide
+around each copy and what it may rely on. The behaviour at the ports is
+specified in the interface specification, and the design itself in the
 specification.
+
+Outline
+=======
+
+The block is a rectangle 1.5 times as tall as it is wide, with its long sides
+west and east. The outline locked at RTL freeze is **236.032 by 354.048 um**.
+Width and height are multiples of 0.256 um, four M6 or M7 tracks, so the
+reserved-track pattern continues across abutting slices (section Routing over
+the block). The layouts recorded up to and including the run clean-92db7fd
+used the earlier outline of 235.008 by 352.512 um, and the figures quoted
+below from those runs belong to that outline.
+
+Pins
+====
+
+Pins lie on three edges. The south edge has none, and no pin is on M6 or M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 44 8 32
+
+   * - Side
+     - Layer
+     - Ports
+     - Pins
+     - Placement
+   * - West
+     - M4
+     - ``upd_valid``, ``upd_ready``, ``upd_data[207:0]``, ``rel_valid``,
+       ``rel_ready``, ``rel_handle[10:0]``
+     - 223
+     - spread along the spine
+   * - East
+     - M4
+     - ``exp_tvalid``, ``exp_tready``, ``exp_tdata[255:0]``, ``exp_tlast``
+     - 259
+     - spread along the spine
+   * - North
+     - M5
+     - ``clk_core``
+     - 1
+     - within 1 um of the middle of the edge
+   * - North
+     - M5
+     - ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``, ``ahb_*`` (86),
+       ``time_now[31:0]``, ``scan_en``, ``test_mode``, ``scan_in[27:0]``,
+       ``scan_out[27:0]``
+     - 177
+     - anywhere along the edge
+
+The spine is the band between the two rows of record macros. West and east
+pins lie between 86 um from the south edge and 124 um from the north edge.
+The pin placer keeps at least 0.5 um between pins and chooses their order, so
+take the exact positions from the LEF of the release and not from an earlier
+run.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 22 40
+   :widths: 14 24 18 20 24
 
    * - Clock
-     - Function
+     - Function mode
      - Shift mode
-     - Uncertainty budgeted in the block (setup / hold)
+     - Uncertainty in the block (setup / hold)
+     - Entry
    * - ``clk_core``
      - 900 MHz (1.111 ns)
      - 100 MHz (10 ns)
      - 30 / 8 ps
+     - middle of the north edge
    * - ``clk_fabric``
      - 400 MHz (2.5 ns), asynchronous to ``clk_core``
      - 100 MHz (10 ns)
      - 75 / 8 ps
+     - north edge, placed by the pin placer
 
-Both clock pins are at the middle of the north edge. Inside the block the
-core clock has at most 350 ps of insertion delay and at most 80 ps of skew.
-All ports are timed against ``clk_core`` or ``clk_fabric`` as delivered at
-these pins, and the block uses no divided or generated clock at its boundary.
-Port budgets count from the mean clock arrival at the port registers, which
-stay within 30 ps of that mean. Budget the classifier, packetizer and fabric
-side of each path against the same mean arrival, which the timing views of the
-block give.
+The block uses no divided or generated clock, and every port is timed against
+``clk_core`` or ``clk_fabric`` as it arrives at the pin. Inside the block the
+core clock tree is held to 80 ps of skew and 350 ps of insertion delay. The
+fabric clock has a short tree of its own.
+
+The chip balances its clock to each copy against the insertion delay of the
+block. The last measured figures are from the layout of the run
+clean-92db7fd (run record Whole sign-off from a clean checkout), with the
+20 SRAM clock pins counted among the sinks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - ``clk_core`` figure
+     - SS
+     - FF
+     - Source
+   * - Mean arrival at the registers
+     - 302 ps
+     - not recorded
+     - sign-off, slack
+   * - Latest arrival (insertion delay)
+     - 321.1 ps
+     - 212.9 ps
+     - check-clock
+   * - Skew, latest less earliest
+     - 46.8 ps
+     - 22.6 ps
+     - check-clock
+
+The figures of the release run will replace these. The insertion delay of
+``clk_fabric`` has not been recorded in any run yet, and the release run will
+give it too. Use the mean arrival of each clock at the release, not the
+latest, when you balance the chip, because the port budgets below count from
+it.
+
+Port budgets
+============
+
+Every budget counts from the mean arrival of the clock at the registers of the
+block, for the corner being timed. You may therefore take each port register
+as clocked at the pin arrival plus that mean, and spend the budget below
+outside the block, in the neighbour's register, the wire and the buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 36
+
+   * - Interface
+     - Clock
+     - Outside the block, input and output
+     - Neighbour
+   * - Update ingress and handle release (west)
+     - ``clk_core``
+     - 722 ps
+     - classifier, two slices away
+   * - Export stream (east)
+     - ``clk_core``
+     - 445 ps
+     - packetizer, adjacent
+   * - ``time_now`` (north)
+     - ``clk_core``
+     - 555 ps, input
+     - chip time base
+   * - AHB-Lite (north)
+     - ``clk_fabric``
+     - 1.1 ns
+     - fabric interconnect
+   * - Resets (north)
+     - own domain
+     - asynchronous, bounded at 1.111 ns to the synchronizer
+     -
+   * - All ports in ``shift`` mode
+     - clock of the port, or of its chain
+     - 3.0 ns
+     - tester
+
+The block is timed with a ``BUFx4`` driving each input and a 5 fF load on each
+output, so put a buffer of at least that strength beside each pin. Hold is
+checked with a minimum delay of zero outside the block on every input and
+output, counted from the same mean arrival.
 
 Resets
 ======
 
-Both resets are asynchronous, low active inputs. Each is released inside the
-block through a two-flop synchronizer in its own domain, so the chip needs no
-synchronous release. The path from each pin to its synchronizer is bounded at
-1.111 ns.
+Both resets are asynchronous and active low. Each is released inside the block
+through a two-flop synchronizer in its own domain, so the chip needs no
+synchronous release. Both must be asserted at power-up, and they may be
+released in either order. Each domain can be reset alone.
 
-Core domain
------------
+What you see at the ports
+-------------------------
 
-A core reset frees all 2,048 handles of the slice and drops all flows without
-export, and it may cut a record on the stream after beat 0. The classifier
-handle pool for this slice and the packetizer must therefore be reset with
-``rst_core_n``. Drive them from the same reset, or from one that is asserted
-whenever ``rst_core_n`` is. ``upd_ready``, ``rel_valid`` and ``exp_tvalid``
-are low from the moment ``rst_core_n`` falls until initialization ends, about
-260 core cycles after it rises. Software sees that a core reset happened in
-``STATUS`` bit 1, and must program the block again.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
 
-Fabric domain
--------------
+   * - Ports
+     - ``rst_core_n`` alone
+     - ``rst_fabric_n`` alone
+   * - ``upd_ready``
+     - Low from the instant the pin falls until initialization ends, about
+       260 core cycles after the pin rises. No update is accepted.
+     - Unaffected.
+   * - ``rel_valid``, ``rel_handle``
+     - ``rel_valid`` low from the instant the pin falls. An offer in
+       progress is withdrawn, and the handle is not offered again.
+       ``rel_valid`` stays low until a flow expires after the reset.
+     - Unaffected.
+   * - ``exp_tvalid``, ``exp_tdata``, ``exp_tlast``
+     - ``exp_tvalid`` low from the instant the pin falls. A record on the
+       stream may end after beat 0, and the records waiting in the block are
+       lost.
+     - Unaffected.
+   * - ``upd_valid``, ``upd_data``, ``rel_ready``, ``exp_tready``
+     - Ignored while the outputs above are low.
+     - Unaffected.
+   * - ``time_now``
+     - Sampled throughout.
+     - Unaffected.
+   * - AHB-Lite
+     - The ID register answers OKAY. Every core register access is answered
+       ERROR from three ``clk_fabric`` cycles after the pin falls until
+       initialization has ended and its end has reached the fabric side.
+     - See below.
+   * - ``scan_out``
+     - Low outside test mode.
+     - Low outside test mode.
 
-``rst_fabric_n`` must be the reset of the AHB-Lite master and interconnect
-that reach the block. An access in its data phase when the fabric reset
-asserts takes effect at most once and is answered with ERROR after the reset,
-so a master outside that reset could not tell whether it took effect.
+A core reset frees all 2,048 handles of the slice and drops every flow without
+export, and all core registers return to their reset values. The handle pool
+of the classifier for this slice and the packetizer must therefore be reset
+with the core domain: drive them from ``rst_core_n``, or from a reset that is
+asserted whenever ``rst_core_n`` is. Software sees that a core reset happened
+in ``STATUS`` bit 1 and must program the block again before it sets
+``CONTROL`` bit 0.
 
-``ahb_hreadyout`` is low while the synchronized fabric reset is asserted,
-which includes two or three ``clk_fabric`` cycles after ``rst_fabric_n``
-rises, and for one cycle more. The block then ends the reset with a two-cycle
-ERROR response (``ahb_hresp`` high in both cycles) whether or not a transfer
-was in progress, so an access cut by the reset never ends with OKAY. Because
-the interconnect is reset with the block, it has no data phase outstanding
-then and must ignore that response. Until ``ahb_hreadyout`` rises the block
-does not see address phases. The interconnect must therefore not present an
-address phase to the block while its ``ahb_hreadyout`` is low. It holds such a transfer, either in the address
-phase of the master or in a register of its own, presents it to the block
-with ``ahb_hready`` high once ``ahb_hreadyout`` has risen, and keeps the
-``HREADY`` of the master low until the block answers. A standard AHB-Lite
-multiplexor routes ``HREADYOUT`` only in the data phase and is not enough. It
-would let the address phase complete unseen, and the access would then end
-with OKAY and no effect. Holding the transfer in a register avoids extending
-the data phase of the previous slave, which a low ``HREADY`` in the address
-phase would also do.
+Fabric reset and the interconnect
+---------------------------------
+
+``rst_fabric_n`` must also reset the AHB-Lite master and the interconnect that
+reach the block. A transfer in its data phase when the fabric reset asserts
+takes effect at most once, and its master could not tell whether it did.
+
+The synchronized fabric reset is asserted from the instant the pin falls until
+two ``clk_fabric`` edges after it rises (three if the first stage resolves
+late). The block answers as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 14 30
+
+   * - Cycle
+     - ``ahb_hreadyout``
+     - ``ahb_hresp``
+     - Address phase taken
+   * - Synchronized fabric reset asserted
+     - 0
+     - 0
+     - no
+   * - First cycle after it releases
+     - 0
+     - 1
+     - no
+   * - Second cycle after it releases
+     - 1
+     - 1
+     - yes
+   * - Then
+     - normal
+     - normal
+     - yes
+
+So ``ahb_hreadyout`` is low while the synchronized reset is asserted and for
+one cycle after, and the two cycles after the release form an ERROR response
+whether or not a transfer was in progress. The interconnect, which is reset
+with the block, has no data phase outstanding then and must ignore that
+response.
+
+The interconnect must not complete an address phase to the block while the
+block's ``ahb_hreadyout`` is low after a reset. Hold such a transfer, in the
+master's address phase or in a register of the interconnect, present it with
+``ahb_hready`` high once ``ahb_hreadyout`` has risen, and keep the master's
+``HREADY`` low until the block answers. A standard AHB-Lite multiplexor is
+not enough, because it routes ``HREADYOUT`` only in the data phase. With it an
+address phase can complete while the block takes none. That transfer then has
+no effect, and its data phase ends with ``ahb_hresp`` high, in a single cycle
+when its address phase fell in the first cycle after the release.
 
 After a fabric reset the block starts core register accesses only after 15
-``clk_fabric`` cycles. This protects the core from a request cut by the reset
-for any ``clk_core`` faster than a third of ``clk_fabric``, which holds in
-functional mode.
+``clk_fabric`` cycles and holds an access taken earlier in wait states until
+then. This keeps a request cut by the reset from reaching the core with a
+changed address, for any ``clk_core`` faster than a third of ``clk_fabric``,
+which holds in function mode.
 
-Flow control
-============
+Flow control and time
+=====================
 
 ``rel_ready`` and ``exp_tready`` may be held low, but a stall on either holds
-up the sweeper, and while it waits, counters of busy flows keep growing. The
+up the sweeper, and while it waits the counters of busy flows keep growing. The
 longest stall that the system allows counts against the time limits of the
 specification (section Time limits), which keep it, together with the revisit
 span and the lateness of the sweeper, below 2^23 core cycles (9.32 ms). With
@@ -106,115 +302,165 @@ must stay below about 1.1 ms. Software that needs longer stalls must lower
 same time base as the packet timestamps that the classifier puts into
 ``upd_data``.
 
-Pins and port budgets
-=====================
+Power feed and IR drop
+======================
+
+The block has one supply pair, VDD and VSS, and is fed from the chip's bumps
+over the slice straight onto its M9 straps. The static IR drop of the block is
+analysed with this feed:
+
+* Each rail has its bumps on a 50 um square array.
+* The two rails are interleaved, the VSS array offset from the VDD array by
+  25 um in x and in y.
+* Each bump is a 16 um square pad. The M9 of its rail under the pad is drawn as
+  several straps of at most 2 um each, the widest M9 that the kit allows.
+* The feed points of a bump are points on those M9 straps that lie under its
+  pad. A bump is neither every strap end, which flatters the figure, nor a
+  single point, which no pad is.
+
+The feed points of the release run are listed in the power section of the
+sign-off configuration (``signoff/fex.toml``). The M9 straps lie under the
+modelled pads, so the chip's bump map must give each slice at least this
+density at the same positions. A different map needs a new IR run.
+
+The block takes 2.5% of the supply on each rail as its share of the chip's
+static drop, 15.75 mV at the slow corner (0.63 V), counted from the feed points
+on M9 down to the cells. The drop in the package, the bumps and the chip's
+layers above M9 belongs to the chip level and adds to it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 10 40 10 30
+   :widths: 36 34 30
 
-   * - Side
-     - Layer
-     - Ports
-     - Pins
-     - Budget outside the block, input and output
-   * - West
-     - M4
-     - ``upd_valid``, ``upd_ready``, ``upd_data[207:0]``, ``rel_valid``,
-       ``rel_ready``, ``rel_handle[10:0]``
-     - 223
-     - 722 ps, ``clk_core``
-   * - East
-     - M4
-     - ``exp_tvalid``, ``exp_tready``, ``exp_tdata[255:0]``, ``exp_tlast``
-     - 259
-     - 445 ps, ``clk_core``
-   * - North
-     - M5
-     - ``ahb_*``
-     - 86
-     - 1.1 ns, ``clk_fabric``
-   * - North
-     - M5
-     - ``time_now[31:0]``
-     - 32
-     - 555 ps input, ``clk_core``
-   * - North
-     - M5
-     - ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``
-     - 4
-     - resets asynchronous
-   * - North
-     - M5
-     - ``scan_en``, ``test_mode``, ``scan_in[27:0]``, ``scan_out[27:0]``
-     - 58
-     - 3.0 ns in ``shift`` mode
-   * - South
-     -
-     - none
-     - 0
-     -
+   * - Figure
+     - Value
+     - Run
+   * - Static IR drop, VDD and VSS
+     - measured in the release run, see the README table
+     - release run
+   * - Worst drop location
+     - measured in the release run
+     - release run
+   * - Block power, workload activity (estimate)
+     - 131.7 mW, 120.2 mW of it in the SRAMs
+     - clean-92db7fd
+   * - Static IR drop, VDD and VSS, on the earlier grid (estimate)
+     - 5.27% and 4.87%
+     - clean-92db7fd
 
-West and east pins are spread along the spine, the middle band of the block
-between the two rows of record macros. No pin is on M6 or M7. All ports in
-``shift`` mode have 3.0 ns outside the block. The block is timed with a
-``BUFx4`` driving each input and a 5 fF load on each output, so the chip
-should place a buffer of at least that strength next to each pin.
+The clean-92db7fd grid drew M9 12 um wide under each pad, beyond the kit's
+2 um limit, and crossed each state macro column with only one or two M5
+straps, so its drop does not describe the release grid. Every power and IR
+figure of the block is an estimate, because it rests on the estimated SRAM
+powers (section SRAM models).
 
 Routing over the block
 ======================
 
-Signals inside the block use M1 to M7, and M8 and M9 carry power only. Every
-fourth M6 and M7 track, tracks 0, 4, 8 and so on counted from the die origin,
-is reserved for the chip timer and status routes over the slices. The block
-puts no shape on those tracks. Die width and height are multiples of 0.256 um,
-so the pattern continues across abutting slices. The chip may route over the
-block on the reserved tracks only, and on no layer above M7.
+Signals inside the block use M1 to M7. M8 and M9 carry the block's power mesh
+only. Every fourth M6 and M7 track across the block is reserved for the chip's
+timer and status routes over the slices. These are tracks 0, 4, 8 and so on of
+each layer's track grid counted from the die origin. The tracks are 0.064 um
+apart and the first lies 0.016 um from the origin, so the reserved tracks lie
+every 0.256 um from there, and the pattern continues across abutting slices.
 
-Power feed and IR drop
-======================
+The block puts no shape on a reserved track: no signal or clock wire, no
+power strap or via stack, and no pin. check-rules measures this on the routed
+database, and in clean-92db7fd none of 185,880 shapes on M6 and M7 crossed a
+reserved track. The chip may route over the block on the reserved tracks
+only, and on no other track of M1 to M9.
 
-The block has VDD and VSS and is fed directly from the chip bumps over the
-slice. Sign-off takes the bump array as follows:
-
-* Each rail has its bumps on a 50 um square array.
-* The two rails are interleaved, with the VSS array offset from the VDD array
-  by -25 um in x and in y.
-* Each bump is modelled as the points on the M9 straps of its rail that lie
-  under its 16 um square pad.
-* The VDD bump nearest the die origin is centred at (42.504, 51.256) um, so
-  the nearest VSS bump is at (17.504, 26.256) um, and the pair of arrays is
-  centred on the die (4 by 6 VDD and 5 by 7 VSS bumps over the block).
-* M9 is widened under each pad to a 12 um strap of its rail, whose centre
-  line lies 6 um west of the pad centre.
-
-The bump map of the chip must give at least this density over each slice, at
-the same positions, because the widened M9 lies under the modelled pads. A
-different map needs a new IR run.
-
-The static IR-drop share of this level is 2.5% of the supply on each rail,
-15.75 mV at the slow corner (0.63 V), counted from the bump points down to the
-cells. Drops above the bumps, in the package and the bumps themselves, belong
-to the chip level and add to it. About 2.0% is expected at the hot spot, the
-back-to-back record macros, so the block leaves about 0.5% of its share
-unused there. That figure is an estimate from the estimated SRAM powers, and
-the IR analysis of the routed block has not been run yet.
+Note that the abstract written by ``make views`` does not show the reserved
+tracks as free. It obstructs every layer from M1 to M9 over the whole block,
+so a router that reads it will not use them. Until the abstract leaves them
+open, the chip must open the reserved tracks in its own copy of it.
 
 Scan
 ====
 
-The block has 28 scan chains, each in one clock domain: one fabric chain of
-92 flops and 27 core chains of at most 964 flops. ``scan_en`` shifts the
-chains and opens the clock gates.
-``test_mode`` routes the reset pins straight to the synchronized resets, so
-the tester controls both domain resets directly. The two flops of each reset
-synchronizer are not on a chain. ``scan_out`` is held low outside test mode,
-and ``scan_en`` and ``test_mode`` must be tied or driven to 0 in functional
-mode. The chains shift at 100 MHz with both clocks applied.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
 
-Hand-off
-========
+   * - Port
+     - Use
+   * - ``scan_en``
+     - Shifts every chain and opens every clock gate through its test enable.
+   * - ``test_mode``
+     - Drives both synchronized resets straight from their pins, so the tester
+       controls each domain reset directly.
+   * - ``scan_in[27:0]``, ``scan_out[27:0]``
+     - 28 chains. Chain 0 holds the fabric domain's flops and is clocked by
+       ``clk_fabric``. Chains 1 to 27 hold the core domain's flops and are
+       clocked by ``clk_core``. ``scan_out`` is gated with ``test_mode`` and
+       is low outside test mode.
 
-Each release of the block provides the GDS, LEF, Liberty views for the slow,
-typical and fast corners, the final netlist, its SPEF, and the SDC of the
-``func`` and ``shift`` modes.
+Each chain keeps to one clock domain and holds at most 1,000 flops. The two
+flops of each reset synchronizer are not on a chain. In the placement of the
+frozen RTL, also used by clean-92db7fd, the fabric chain holds 92 flops and
+the 27 core chains at most 964 each. The chains are stitched again in every
+layout, so take their lengths and order from the release.
+
+In shift mode both clocks run at 100 MHz (10 ns), and ``scan_en`` and
+``test_mode`` are 1. Every scan port has 3.0 ns outside the block on the clock
+of its chain. In function mode ``scan_en``, ``test_mode`` and ``scan_in``
+must be held at 0.
+
+SRAM models
+===========
+
+The block holds 20 kit macros: eight ``fakeram7_256x256``, ten
+``fakeram7_256x32`` and two ``fakeram7_64x256``. Their timing and power views
+are typical only, and the project writes its own behavioural models for them.
+Three kinds of figures rest on these views and are estimates:
+
+* the timing of every path into, out of or through a macro, which is taken
+  from the typical view at all three corners with 10% of derate each way,
+  so the setup and hold slack of the block is an estimate wherever its worst
+  path meets a macro,
+* the power of the block, and
+* the static IR drop, which assumes 6 mW for each 256x256 macro, 1.5 mW for
+  each 256x32 and 3 mW for each 64x256 (69 mW in all).
+
+The Liberty views of the block have no arc through a macro, because every port
+is registered inside the block.
+
+Rebuilding the views
+====================
+
+From a checkout, with the tools named in the repository's README, run::
+
+   make views
+
+It runs synthesis, floorplan, scan, placement, clock tree, routing and
+finishing as needed, and then writes the hand-off views to
+``build/backend/views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``fex.gds``
+     - layout, merged with the cells' GDS
+   * - ``fex.lef``
+     - abstract with signal and power pins, obstructing M1 to M9 over the
+       whole block
+   * - ``fex_SS.lib``, ``fex_TT.lib``, ``fex_FF.lib``
+     - timing model of each corner, from the routed design, its parasitics
+       and the function-mode constraints without the port drivers
+   * - ``fex.v``
+     - final netlist
+   * - ``fex.spef``
+     - parasitics of the routed design, one extraction
+   * - ``fex_func.sdc``, ``fex_shift.sdc``
+     - constraints of the two modes
+
+Three views are not yet in their hand-off form. The abstract closes the
+reserved tracks (section Routing over the block). ``make views`` writes one SPEF
+and not one for each corner. The two SDC files are copies of the block's
+constraints, which set each port budget against the mean clock arrival
+through a helper of the sign-off command, so they do not yet carry the
+resolved budgets. Until they do, read them where that helper is installed, or
+set the budgets against the mean arrival that the release run gives.
