@@ -133,16 +133,19 @@ Ports
 ``upd_ready``, ``rel_valid``, ``rel_handle``, ``exp_tvalid``, ``exp_tdata``
 and ``exp_tlast`` come from flops. ``upd_ready``, ``rel_valid`` and
 ``exp_tvalid`` are also gated by the synchronized core reset after their
-flops.
+flops. ``rel_handle`` has a meaning only while ``rel_valid`` is high, and
+``exp_tdata`` and ``exp_tlast`` only while ``exp_tvalid`` is high.
 
 Update ingress
 ==============
 
 An update is accepted at each rising edge of ``clk_core`` at which
-``upd_valid`` and ``upd_ready`` are both high. ``upd_ready`` does not depend
-on ``upd_valid``, and the block places no other rule on ``upd_valid`` or
-``upd_data``. ``upd_ready`` falls a few cycles after a bank queue fills and
-while the core domain is in reset or initializing.
+``upd_valid`` and ``upd_ready`` are both high, and ``upd_data`` is sampled
+at that edge only. ``upd_ready`` does not depend on ``upd_valid``, and the
+block places no other rule on ``upd_valid`` or ``upd_data``, so the
+classifier may drop ``upd_valid`` or change ``upd_data`` without a transfer.
+``upd_ready`` falls a few cycles after a bank queue fills and while the core
+domain is in reset or initializing.
 
 =========  ========================================================================
 Bits       ``upd_data`` field
@@ -187,8 +190,9 @@ edge at which ``rel_valid`` and ``rel_ready`` are both high. That edge is the
 release cycle *T* of the flow. After a transfer ``rel_valid`` is low for at
 least one cycle, so each handle is offered once and releases leave at most one
 every two cycles. ``rel_ready`` may be held high or toggled in any pattern,
-and it acts in the cycle in which it is sampled. A core reset drops
-``rel_valid`` at once and cancels the offer.
+and it acts in the cycle in which it is sampled. ``rel_ready`` high while
+``rel_valid`` is low has no effect. A core reset drops ``rel_valid`` at once
+and cancels the offer, and the handle is then free with all others.
 
 After *T* the handle belongs to the classifier. Updates to the handle
 accepted at or before *T* are counted in the exported record, and those
@@ -295,12 +299,15 @@ Register port
 =============
 
 The slave takes a transfer in the address phase when ``ahb_hsel``,
-``ahb_htrans[1]`` and ``ahb_hready`` are high. IDLE and BUSY transfers get a
-zero-wait OKAY and have no effect. Registers are 32-bit words at word-aligned
-byte addresses. The ID register is in the fabric domain and answers without
-wait states. All other registers are in the core domain and are reached
-through the four-phase handshake, which adds wait states. Their number is not
-fixed, and a test must not depend on it.
+``ahb_htrans[1]`` and ``ahb_hready`` are high, so NONSEQ and SEQ act alike.
+IDLE and BUSY transfers get a zero-wait OKAY and have no effect. Registers are
+32-bit words at word-aligned byte addresses. The ID register is in the fabric
+domain and answers without wait states. All other registers are in the core
+domain and are reached through the four-phase handshake, which adds wait
+states. Their number is not fixed, and a test must not depend on it. A core
+register access that ends with OKAY has taken effect in the core, so the next
+access sees it. The next address phase is taken in the last cycle of a
+response, OKAY or ERROR.
 
 .. list-table::
    :header-rows: 1
@@ -312,24 +319,30 @@ fixed, and a test must not depend on it.
      - OKAY, no wait states
    * - Word access to a core register while the core is ready
      - OKAY after wait states
-   * - Write to a read-only register or field
+   * - Write to a read-only register or field, ID and the counters included
      - ignored, OKAY
    * - Unmapped address, ``ahb_haddr[1:0]`` not 0, or ``ahb_hsize`` not 2
      - ERROR (two cycles), no effect
    * - Core register while the core domain is in reset or initializing, or
        when a core reset falls into the access (see below)
-     - ERROR (two cycles)
+     - ERROR (two cycles), no effect
 
 ``ahb_hreadyout`` is low during the wait states of a core access, while the
 synchronized fabric reset is asserted, and in the first cycle of an ERROR
-response, and high otherwise. ``ahb_hrdata`` is defined only in the last cycle
-of an OKAY read.
+response, and high otherwise. ``ahb_hresp`` is high in both cycles of an ERROR
+response and low otherwise. ``ahb_hrdata`` is defined only in the last cycle of
+an OKAY read.
 
-A core register access must end with ERROR when ``rst_core_n`` fell at least
-three ``clk_fabric`` cycles before the response, because the core reset
-status takes that long to reach the slave. When it fell later, the response
-may be OKAY or ERROR. A write then takes effect at most once, and an OKAY
-read returns the value from before the reset.
+The fabric side learns of a core reset and of the end of initialization
+through a two-flop synchronizer, so its view lags the core by up to three
+``clk_fabric`` cycles. A core register access must end with ERROR when
+``rst_core_n`` fell at least three ``clk_fabric`` cycles before the response.
+When it fell later, the response may be OKAY or ERROR, and an OKAY read
+returns the value from before the reset. Likewise an access may still get
+ERROR during the first three ``clk_fabric`` cycles after ``upd_ready`` first
+rises at the end of initialization. Whatever access was in flight, all core
+registers hold their reset values after a core reset, because a request that
+is still high when the reset ends is never carried out.
 
 Register map
 ------------
@@ -445,8 +458,26 @@ Register map
      - reads 0
 
 All other addresses in 0x000 to 0xFFF are unmapped. Unused bits of a mapped
-register read 0 and ignore writes. The counters are 32 bits wide, wrap, and
-are cleared by a core reset.
+register read 0 and ignore writes.
+
+The counters are 32 bits wide and wrap. Only a core reset clears them, and a
+write to a counter is ignored. A counter counts an event a few cycles after
+it happens inside the block, and ``UPDATES_STALE`` counts an update only when
+it reaches its bank, so a read during traffic may miss the latest events.
+Once traffic has stopped, ``UPDATES_ACCEPTED``, ``UPDATES_STALE``,
+``NEW_FLOWS``, ``NEW_FLOWS_DUPLICATE``, ``FLOWS_RELEASED``,
+``RECORDS_EXPORTED`` and ``COUNT_LIMIT_EXPORTS`` are exact counts of the
+events in their table. ``UPDATES_STALE`` counts every dropped update, those
+merged into one queue entry included. The other four depend on bank and
+sweeper timing, and a test may rely only on these bounds:
+
+* ``UPDATES_MERGED`` is at most the number of ordinary updates whose
+  predecessor in their bank, in acceptance order and counting close tokens,
+  was an ordinary update of the same handle.
+* ``FLOWS_SWEPT`` is at least ``FLOWS_RELEASED``.
+* ``WALK_CYCLES`` is at least ``FLOWS_SWEPT``.
+* ``SLOTS_STARTED`` counts the slot starts, which depend on ``time_now``,
+  ``TICK_SHIFT``, ``CONTROL`` bit 0 and the walks.
 
 ``STATUS`` bit 1 is set by each core reset, power-up included, and is
 cleared by writing 1. Bit 0 becomes 1 when initialization ends. Because a core
@@ -469,8 +500,9 @@ completes. A flow checked while the write is in progress uses the old or the
 new value. A change of ``TICK_SHIFT`` while flows are filed exports no flow
 early, but filed flows may be visited up to one wheel turn late. When
 ``CONTROL`` bit 0 is cleared, the walk of the current slot is finished and no
-further slot is started. Updates, new flows and insertions go on, and no flow
-is exported until the bit is set again.
+further slot is started. Flows that this walk finds expired are still released
+and exported, and so are records already waiting. After that no flow expires
+until the bit is set again, while updates, new flows and insertions go on.
 
 Resets
 ======
@@ -500,14 +532,17 @@ asserted at power-up, and they may be released in either order.
        values, and ``STATUS`` bit 1 is set. ``rel_valid`` and ``exp_tvalid``
        stay low until a flow expires.
    * - ``rst_fabric_n`` alone
-     - ``ahb_hreadyout`` is low and ``ahb_hresp`` is 0. No access takes
-       effect. Core registers keep their values, and updates, releases and
+     - ``ahb_hreadyout`` is low and ``ahb_hresp`` is 0. No address phase is
+       taken and no access takes effect. An address phase that completes in
+       this time has no effect, and its data phase ends with ``ahb_hresp``
+       high. Core registers keep their values, and updates, releases and
        exports go on.
      - The synchronizer releases two ``clk_fabric`` edges after the pin
        (three if the first stage resolves late). The slave then gives a
        two-cycle ERROR response, ``ahb_hreadyout`` low and then high with
        ``ahb_hresp`` high in both, whether or not a transfer was in
-       progress. An address phase in the second cycle is taken. A core
+       progress. No address phase is taken in the first cycle, and one in
+       the second cycle is taken. A core
        register access taken within 15 ``clk_fabric`` cycles of the release
        gets wait states until they have passed.
    * - Both
@@ -523,9 +558,13 @@ In test mode the synchronized resets follow the reset pins directly.
 Where requests meet
 ===================
 
-The table gives the outcome wherever two requests meet on one handle, row,
-slot or register. Where the order is free, both outcomes are allowed and a
-test must accept either. *T* is the release cycle of the handle.
+The tables give the outcome wherever two requests meet on one handle, row,
+slot, port or register. Where the order is free, both outcomes are allowed and
+a test must accept either. *T* is the release cycle of the handle *h*, and
+"accepted" means the update handshake on the west port.
+
+Updates, releases and exports of one handle
+-------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -533,88 +572,170 @@ test must accept either. *T* is the release cycle of the handle.
 
    * - Case
      - Outcome
-   * - Update to handle *h* accepted in cycle *T* of the release of *h*
+   * - Ordinary update to *h* accepted at or before *T*
      - Counted in the exported record.
+   * - Ordinary update to *h* accepted in cycle *T*, the same cycle as the
+       release handshake
+     - Counted in the exported record. The close of *h* is ordered directly
+       behind the update accepted in cycle *T*.
    * - Ordinary update to *h* accepted after *T*, with no new flow on *h* in
        between
-     - Dropped and counted in ``UPDATES_STALE``. The record is unchanged.
+     - Dropped and counted in ``UPDATES_STALE``. The exported record is
+       unchanged.
    * - Ordinary update to *h* accepted after a new flow that reused *h*
      - Applied to the new flow.
+   * - New flow on *h* while *h* is offered on ``rel_handle``, or accepted
+       in cycle *T*
+     - *h* is still active, so the new flow is a duplicate. It is dropped
+       and counted in ``NEW_FLOWS_DUPLICATE``, and the old record is
+       exported unchanged.
+   * - New flow on *h* accepted after *T* (handle reuse)
+     - Starts a fresh record after the close, whatever the bank timing. The
+       old record holds only updates accepted at or before *T*.
    * - New flow on an active handle
      - Dropped and counted in ``NEW_FLOWS_DUPLICATE``. The flow, its record
        and its timers are unchanged.
-   * - New flow on *h* accepted in cycle *T* of the release of *h*
-     - Taken ahead of the close, so it is a duplicate and dropped. The old
-       record is exported.
-   * - Handle reuse, a new flow on *h* accepted after *T*
-     - Starts a fresh record after the close. The old record holds only
-       updates accepted at or before *T*.
-   * - Back-to-back ordinary updates to one handle (merging)
-     - The record is the same as without merging. Each merged update is
-       counted in ``UPDATES_MERGED``. A merge never spans a close or a new
-       flow.
-   * - Ordinary update right behind a new flow on the same handle (design review S4)
+   * - Two new flows on one free handle, back to back
+     - The first starts the flow, the second is a duplicate.
+   * - Two or more ordinary updates to one handle, back to back or spaced
+     - The record is the same as if each were applied alone in acceptance
+       order. Back-to-back updates may merge in the bank queue, and
+       ``UPDATES_MERGED`` counts each merge, a number that depends on bank
+       timing (section Register map). A merge never spans a close or a new
+       flow. Back-to-back updates to one handle are taken at one per cycle
+       at any ``BANK_QUEUE_DEPTH`` (design review S5).
+   * - Ordinary update right behind a new flow on the same handle (design
+       review S4)
      - Never merged into the new-flow entry. It applies to the new flow when
        the new flow starts, and to the existing flow when the new flow is a
        duplicate.
-   * - Two new flows on one free handle, back to back
-     - The first starts the flow, the second is a duplicate.
    * - Update in flight while the sweeper checks its flow
-     - The sweep sees the record as of its read (section Expiry timing). If
-       the flow is released, the update is in the record when it was
-       accepted at or before *T*.
+     - The sweep sees the record as of its read (section Expiry timing), so
+       the flow may expire on the older record. If the flow is released, the
+       update is in the record when it was accepted at or before *T*.
+   * - Release and export of one flow
+     - The release handshake always comes before beat 0 of the record.
+   * - Releases and exports of different flows
+     - Records may leave in a different order from their releases (free).
+   * - Idle and active tests both hold when a flow is checked
+     - Reason idle (or FIN-or-RST idle) or active (free). A set count-limit
+       bit always gives reason count limit.
+   * - Update that takes the count over the limit after the expiry decision
+       but at or before *T*
+     - Counted in the record, and beat 1 bit 24 is set, with the reason
+       decided earlier.
+   * - Packet timestamp ahead of ``time_now`` (design review S6)
+     - The age counts as zero, so the flow does not expire on that test.
+
+Internal resources
+------------------
+
+These cases cannot be driven apart from the ports, but each has a fixed
+outcome that the ports show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
    * - Link write and update on one state word
      - Both changes are kept.
    * - Insertion and slot start on one slot
      - Cannot meet. An insertion targets a slot one to 255 slots ahead of the
        slot that the sweeper started last, and the wheel executes slot starts
        and insertions in order from one queue.
-   * - Idle and active tests both hold when a flow is checked
-     - Reason idle (or FIN-or-RST idle) or active (free). A set count-limit
-       bit always gives reason count limit.
-   * - New flows in a bank while the wheel insertion queue is full (design review S1)
+   * - New flows in a bank while the wheel insertion queue is full (design
+       review S1)
      - New flows in that bank wait, sweeping goes on, and no insertion is
        lost. Ingress stalls once the credits and skid FIFO are used up.
    * - Long run of sweeps in one bank (design review S2)
      - The head of that bank queue waits at most nine cycles for its read.
-   * - Back-to-back updates to one handle at any ``BANK_QUEUE_DEPTH`` (design review S5)
-     - Taken at one per cycle.
-   * - Packet timestamp ahead of ``time_now`` (design review S6)
-     - The age counts as zero, so the flow does not expire on that test.
-   * - Release and record of one handle
-     - The release handshake comes first.
-   * - Timeout write while a flow of that profile is checked
-     - Old or new value (free). Flows checked after the write completes use
-       the new value.
-   * - Counter read in the cycle of a counted event
-     - Value before or after the event (free).
-   * - AHB access while the synchronized fabric reset is asserted, including
-       the cycles after the pin rises (design review S3)
-     - ``ahb_hreadyout`` is low, and the interconnect holds the transfer
-       until it rises, as the integration notes require. The access then
-       takes effect once with its normal response.
-   * - Core register access in flight when ``rst_core_n`` falls
-     - ERROR when the pin fell at least three ``clk_fabric`` cycles before
-       the response, otherwise OKAY or ERROR. A request still high when the
-       core reset ends is never carried out.
-   * - Core register access in flight when ``rst_fabric_n`` falls
-     - The access takes effect at most once and ends with the ERROR response
-       after the reset, never with OKAY.
    * - Export stream held while flows expire
      - Exactly 64 released records wait. No further handle is released
-       until a record has left.
+       until beat 1 of a record has left.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
+   * - AHB write to a register that the core changes in the same cycle
+     - Cannot meet. The configuration registers change only by AHB writes
+       and core resets. ``STATUS`` bit 1 is set only by a core reset, during
+       which a core register access gets ERROR and has no effect. ``STATUS``
+       bit 0 and the counters are changed only by the core, and writes to
+       them are ignored.
+   * - Counter clear and increment
+     - Cannot meet. Only a core reset clears the counters, and no port
+       transfer takes place while the core domain is in reset.
+   * - Counter read in the cycle of a counted event
+     - Value before or after the event (free).
+   * - Timeout write while a flow of that profile is checked or inserted
+     - Old or new value (free). Flows checked or inserted after the write
+       completes use the new value.
+   * - ``TICK_SHIFT`` or ``REVISIT_LIMIT`` write while insertions are in
+       progress
+     - Each insertion in progress uses the old or the new value (free). No
+       flow is exported early because of it.
+   * - Two AHB transfers back to back
+     - The second address phase is taken in the last cycle of the first
+       response, and the second access follows the first.
+   * - Core register access while the core domain is in reset or
+       initializing
+     - ERROR, no effect. ID reads OKAY.
+   * - Core register access in flight when ``rst_core_n`` falls
+     - ERROR when the pin fell at least three ``clk_fabric`` cycles before
+       the response, otherwise OKAY or ERROR (free). The registers hold their
+       reset values after the reset in either case.
+   * - Core register access in the first three ``clk_fabric`` cycles after
+       ``upd_ready`` rises at the end of initialization
+     - OKAY or ERROR (free). After those cycles, OKAY.
    * - ``STATUS`` bit 1 write of 1 during a core reset
      - ERROR. The bit stays set.
+   * - AHB access while the synchronized fabric reset is asserted, or in the
+       first cycle after it (design review S3)
+     - Not taken. When the interconnect holds the address phase until
+       ``ahb_hreadyout`` rises, as the integration notes require, the access
+       then takes effect once with its normal response. An address phase
+       completed while ``ahb_hreadyout`` is low has no effect and its data
+       phase ends with ``ahb_hresp`` high.
+   * - Core register access in flight when ``rst_fabric_n`` falls
+     - The access takes effect at most once. Its data phase is ended by the
+       ERROR response after the reset, never with OKAY.
+   * - Core register access taken within 15 ``clk_fabric`` cycles after a
+       fabric reset
+     - Wait states until the 15 cycles have passed, then its normal
+       response.
+
+Resets and ports
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
    * - Core reset during a release offer or an export record
      - The offer is withdrawn, and the record may end after beat 0. All
        handles are free after the reset.
+   * - Update offered in the first cycle that ``upd_ready`` is high after a
+       core reset
+     - Accepted and handled normally.
+   * - Fabric reset during updates, releases and exports
+     - No effect on them.
 
 Test ports
 ==========
 
 In ``shift`` mode both clocks run at 10 ns, and ``scan_en`` and
 ``test_mode`` are 1. ``scan_in`` and ``scan_out`` carry 28 chains, each in
-one clock domain: one fabric chain of 92 flops and 27 core chains of at most
-964 flops. Outside test mode ``scan_out`` is held low, and ``scan_en`` and
-``test_mode`` must be 0.
-
+one clock domain. Chain 0 holds the fabric domain's flops, and chains 1 to 27
+the core domain's. Each chain holds at most 1,000 flops, and the integration
+notes give their lengths. Outside test mode ``scan_out`` is held low, and
+``scan_en`` and ``test_mode`` must be 0.
