@@ -13,8 +13,9 @@ out is released to the classifier and its record leaves the east edge as two
 256-bit AXI4-Stream beats. Any other flow is filed again at its next deadline.
 
 The block is one level, ``fex``, laid out flat in ASAP7 at 900 MHz. It holds
-20 SRAM macros and, at the delivered queue depth, 75,476 standard cells after
-synthesis, well above the planning estimate of 49,000. A hardened
+20 SRAM macros and, at the delivered queue depth, 75,508 standard cells after
+synthesis of the frozen RTL (sign-off size check, run clean-92db7fd), well
+above the planning estimate of 49,000. A hardened
 sub-partition would still buy nothing, so the flat timing of ``fex`` is the
 timing of the block. Ports, fields, registers and the outcome of colliding
 requests are given in the interface specification. Clocks, resets, pin sides
@@ -129,6 +130,14 @@ Memory contents are unknown after power-up. After each core reset the block
 writes all state words free and all wheel words empty, all macros in
 parallel over 256 cycles, before the west ports accept anything. A record word
 is not read before a new flow has written it.
+
+The kit gives the macros typical timing and power views only. The constraints
+use the typical timing at every corner with a derate of 10% each way on the
+macro delays, so setup and hold slack on any path into, out of or through a
+macro is an estimate. The power of the macros is an estimate too, and the IR
+analysis takes 6 mW for each 256x256 macro, 1.5 mW for each 256x32 and 3 mW
+for each 64x256. Every power and IR-drop figure of the block is therefore an
+estimate, and so is every slack figure whose path meets a macro.
 
 Update pipeline
 ===============
@@ -483,8 +492,8 @@ The testbench reports ``update_rate_pct`` and ``sweep_rate_pct`` from the run
 ``+test=workload``. The first is 100 times the accepted updates over the
 cycles of a window in which ``upd_valid`` is held high. The second is 200
 times ``FLOWS_SWEPT`` over ``WALK_CYCLES`` in the same window. The goals are
-100 and 99. In the workload the state macro ports are about 44% busy and the
-record macro ports about 38%.
+100 and 99. Counted access by access, the workload keeps the state macro ports about
+44% busy and the record macro ports about 38%.
 
 Two skewed cases are slower by design. With all updates going to one bank and
 to distinct flows, the bank completes one read-modify-write per two cycles, so
@@ -800,10 +809,17 @@ measured on the routed database with zero exceptions.
      - routing obstructions on tracks 0, 4, 8 and so on from the die origin
      - zero block shapes on those tracks
 
-A trunk net is a clock net from the root down to the last buffer level above
-the leaf clusters. A clock gate counts as a sink of a leaf cluster, so a net
-that feeds only clock gates is a leaf net and is not held to M6 and M7. The
-rule check and the routed tree do not yet agree on this (design review S10).
+The last buffer level is the set of buffers and inverters of the clock tree
+that have no further buffer or inverter between them and the register and
+macro clock pins. A clock net is a trunk net when a buffer or inverter of the
+last buffer level lies below it, whether or not a clock gate stands between.
+The nets driven by the last buffer level, and by clock gates that drive
+registers directly, are leaf nets and are not held to M6 and M7. The
+specification and the rule check use this one definition. In the run
+clean-92db7fd check-rules found 177 clock wire pieces below M6 on nets that it
+counted as trunk nets, 158 of them on nets that feed clock gates, and the rule
+is open until the check counts by this definition and the routed tree meets
+it (design review S10).
 
 Padding adds two sites (8%) to each scan flop, which pushes the real density
 of the flop-heavy channels well above the starting figure.
@@ -814,11 +830,13 @@ Test
 Full scan replaces all flops except the reset synchronizers with an ``SDFH``
 cell after the floorplan, and chains are stitched by location after global
 placement. A chain holds at most 1,000 flops, keeps to one clock domain and
-does not end on the first stage of a synchronizer. The block has 28 chains
-for its 25,740 scanned flops: one fabric chain of 92 flops and 27 core chains
-of at most 964 flops. Clock gates are ``ICG`` cells whose test enable is
-``scan_en``. The scan ports are declared in the RTL, and scan outputs are
-held low outside test mode.
+does not end on the first stage of a synchronizer. The fabric domain takes
+the first chains, and the core domain shares the rest evenly. The block has 28
+chains. In the placement of the frozen RTL, which clean-92db7fd also used,
+they hold 26,099 scanned flops: chain 0 holds the 92 fabric flops and the 27
+core chains at most 964 each. Clock gates are ``ICG`` cells whose test enable
+is ``scan_en``. The scan ports are declared in the RTL, and each scan output
+is gated with ``test_mode`` after stitching, so it is low outside test mode.
 
 Protocol models
 ===============
