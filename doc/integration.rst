@@ -57,7 +57,7 @@ Pins lie on three edges. The south edge has none, and no pin is on M6 or M7.
      - ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``, ``ahb_*`` (86),
        ``time_now[31:0]``, ``scan_en``, ``test_mode``, ``scan_in[27:0]``,
        ``scan_out[27:0]``
-     - 177
+     - 179
      - anywhere along the edge
 
 The spine is the band between the two rows of record macros. West and east
@@ -96,8 +96,9 @@ fabric clock has a short tree of its own.
 
 The chip balances its clock to each copy against the insertion delay of the
 block. The last measured figures are from the layout of the run
-clean-92db7fd (run record Whole sign-off from a clean checkout), with the
-20 SRAM clock pins counted among the sinks:
+clean-92db7fd (run record Whole sign-off from a clean checkout). The mean
+arrival is taken over the register clock pins alone, and check-clock also
+counts the 20 SRAM clock pins among the sinks:
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +111,7 @@ clean-92db7fd (run record Whole sign-off from a clean checkout), with the
    * - Mean arrival at the registers
      - 302 ps
      - not recorded
-     - sign-off, slack
+     - sign-off
    * - Latest arrival (insertion delay)
      - 321.1 ps
      - 212.9 ps
