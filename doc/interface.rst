@@ -630,8 +630,8 @@ Updates, releases and exports of one handle
 Internal resources
 ------------------
 
-These cases cannot be driven apart from the ports, but each has a fixed
-outcome that the ports show.
+These cases arise inside the block. Each has a fixed outcome, which the
+ports show.
 
 .. list-table::
    :header-rows: 1
