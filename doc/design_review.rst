@@ -285,3 +285,77 @@ Later findings
      - The bench was changed to build without inlined functions.
      - ``make ci`` (step ``ci-function``, sign-off on the lock, design,
        bench and mutants).
+
+Power grid review
+=================
+
+The power grid was redesigned from a budget after the clean run dropped
+5.27% at a state macro. Before it was laid out, the derivation, the grid
+scripts and the feed points were given with the requirements to a reviewer
+who had no part in them. Each case below was shown on the floorplan of the
+first draft, and each fix is in the grid and in the specification (Power grid
+and IR drop).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - Four M9 straps per pad column were written as four stripes of one
+       net, and the grid generator kept only two of them without a warning.
+       Half the feed points lay over no M9, and the M9 term doubled to
+       7.5 mV.
+     - high
+     - One stripe command per rail names the net once for each strap, which
+       draws all four.
+     - ``signoff run --only ir`` on the placed design. The floorplan DEF
+       shows four straps under every pad.
+   * - G2
+     - The derivation took the state column at a bump as the worst case.
+       The lowest VDD bump row is at y = 52 um and VDD has no column within
+       43 um of either edge, so each edge strip below the last feed point
+       draws 0.324 mA per um of height down one column: 17.2 mV on M9 alone
+       with four straps.
+     - high
+     - Each VDD column gets two more 2 um straps on each side, and two more
+       run along each edge. The derivation now takes the south corners as
+       the worst case (8.6 mV on M9).
+     - ``signoff run --only ir``; the worst drop and its place.
+   * - G3
+     - The edge record macros lie wholly outside the nearest VDD M9 strap,
+       so each M8 strap over them carries 0.81 mA for up to 36 um, 3.9 mV
+       against a 3.0 mV share.
+     - medium
+     - The edge straps of G2, and the M8 share derived at that case.
+     - ``signoff run --only ir``.
+   * - G4
+     - M8 straps of 1.6 um stood 0.9 um apart, where the kit needs 1.0 um for
+       that width (the grid generator warned).
+     - high
+     - M8 straps are 1.5 um wide, 1.0 um apart, at the same 5 um pitch.
+     - ``signoff run --only drc`` on the routed layout.
+   * - G5
+     - The crossing vias were placed wherever two wires overlapped at all.
+       65 cuts overlapped their metal by 8 nm at a strap end (a wheel macro
+       and a state macro).
+     - medium
+     - A cut is placed only where the via's metal lies inside both wires.
+     - ``signoff run --only drc``.
+   * - G6
+     - The macro straps put VDD on the groups where the core grid has VSS, so
+       each rail had a 2 um gap beside every core strap of the other rail
+       (7 VDD and 10 VSS M7 straps over one state macro).
+     - low
+     - The rails take the groups of the core straps.
+     - Floorplan DEF.
+   * - G7
+     - One macro M5 strap at the edge of each west record macro overlaps the
+       M4 pins by 22 nm, gets no cut and is removed as floating.
+     - low
+     - None. The strap carries no current, and the generator removes it.
+     - Floorplan log (no via between M4 and M5, floating shape removed).

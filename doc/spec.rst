@@ -776,6 +776,9 @@ wide at a 4 um pitch, because the kit allows M9 no wider than 2 um. A bump
 is modelled as three points on each of those straps, 6 um apart along it
 and all under the pad, twelve points in all. That is neither every strap
 end, which flatters the figure, nor one point per bump, which no pad is.
+VDD has no pad column within 43 um of the west and east edges, so each VDD
+column also has two 2 um straps on each side of its pad straps, and two
+more run along each edge, all in the gaps that the VSS columns leave.
 ``scripts/power_sources.py`` writes the points into the sign-off
 configuration from the die size.
 
@@ -806,51 +809,70 @@ grid. The record macros, with the most current, set the M8 and M9 mesh.
 Budget
 ------
 
+The worst place for every layer from M9 down is the south band at the west
+and east edges. The lowest VDD bump row is at y = 52 um, so the feed points
+stop at y = 46 um, and below them each edge strip (x from 0 to 68 um, and
+from 168 um to the east edge) holds a record macro, a state column and
+logic, all fed down the M9 of one VDD column. The state column is the worst
+case for the layers below M8, because it draws the highest density.
+
 ==============================  =============  ======================================================
 Part of the path                Share (mV)     What it sets
 ==============================  =============  ======================================================
-M9 straps, bump to mesh         4.0            four 2 um straps per pad column
-M8 mesh                         3.0            1.6 um straps at 5 um per rail pair
-M7 and M6 straps and vias       2.0            one-track straps every 16 tracks over each macro
-M5 straps and V5                1.5            0.12 um straps at 1.08 um per rail pair over each macro
-V4 and the macro M4 pins        1.0            a V4 cut wherever an M5 strap crosses an M4 pin
-M1 and M2 rails (logic only)    1.0            rails in every row, fed every 5.4 um
-Margin                          3.25
+M9 straps, bump to mesh         9.0            eight 2 um VDD straps per pad column, four under the pad
+M8 mesh                         2.5            1.5 um straps at 5 um per rail pair
+M7 and M6 straps and vias       1.5            one-track straps every 16 tracks over each macro
+M5 straps and V5                0.5            0.12 um straps at 1.08 um per rail pair over each macro
+V4 and the macro M4 pins        0.5            a V4 cut wherever an M5 strap crosses an M4 pin
+Margin                          1.75
 Total                           15.75
 ==============================  =============  ======================================================
+
+In the logic the M1 and M2 rails take the place of the two macro terms, with
+less current, so the same shares hold there.
 
 The resistances are the kit's as sign-off uses them: 0.401 ohm per square on
 M7, M8 and M9, 0.38 on M6, 0.463 on M5, 0.487 on M4, 0.832 on M2 and 1.268 on
 M1, and per cut 11.8 ohm for V4 and V5, 8.2 for V6 and V7 and 6.3 for V8.
 
-The figures behind each share, per rail, at the state macro column, which is
-the worst case for every layer from M8 down:
+The figures behind each share, per rail:
 
-* M9. The four straps of a pad column give 8 um of M9, 0.050 ohm for each
-  um along the column. A bump serves a 50 by 50 um cell, about 12 mA where
-  it covers record macros, and the current runs up to 25 um each way along
-  the column. With the load spread along it, the drop is 6 mA x 0.050 ohm/um
-  x 25 um / 2 = 3.8 mV.
-* M8. Straps of 1.6 um (0.25 ohm/um) every 5 um cross the state column
-  about 17 times. Each carries 0.77 mA over the 11 um from the nearest M9
-  strap of its rail, 2.1 mV.
+* M9. The south-west strip draws 0.324 mA for each um of its height (the
+  record macro 0.162, the state column 0.153 and logic 0.009). The eight
+  VDD straps of its column give 16 um of M9, 0.025 ohm for each um along
+  it, and carry that current 46 um down from the lowest feed point. With
+  the load spread along it the drop is 0.025 x 0.324 mA/um x 46^2 / 2 =
+  8.6 mV. The VSS rows start at y = 27 um and VSS has a column at each
+  edge, so VSS drops about 3 mV on M9 there.
+* M8. Straps of 1.5 um (0.27 ohm/um) every 5 um carry the current across
+  from the M9 straps. The record macro at the west edge lies up to 25 um
+  from the nearest fed strap, and each M8 strap over it carries 0.81 mA
+  tapering to zero, 0.27 x 0.81 mA x 25 / 2 = 2.7 mV at its far edge, less
+  where the edge straps help. The kit needs 1.0 um between M8 straps of
+  this width, so they are 1.5 um and not wider.
 * M7 and M6. Over every macro a one-track strap of each rail runs on the
   middle track of every fourth group of four tracks, that is every 1.024 um
-  on M6 and on M7. An M7 strap meets each M8 strap of its rail with twelve
-  V7 cuts (0.005 ohm for the column) and carries about 0.1 mA over each
-  5 um between M8 straps (12.5 ohm/um), about 0.8 mV. Each M6 to M7
-  crossing takes 19 uA through one V6 cut, 0.16 mV.
+  on M6 and on M7. The rails take the groups of the core straps, so the
+  spacing stays even. An M7 strap meets each M8 strap of its rail with
+  twelve V7 cuts (0.005 ohm for a state column) and carries about 0.1 mA
+  over each 5 um between M8 straps (12.5 ohm/um), about 0.8 mV. Each M6 to
+  M7 crossing takes 19 uA through one V6 cut, 0.16 mV.
 * M5. Over every macro the M5 straps of each rail stand 1.08 um apart, and
   every crossing of an M5 and an M6 strap has two V5 cuts, 20 uA and 0.12 mV.
-* V4. A state macro has 56 M4 pins of each rail at a 0.768 um pitch, so
+  A cut is placed only where the metal of the via lies inside both wires.
+* V4. A state macro has 55 M4 pins of each rail at a 0.768 um pitch, so
   about 430 V4 cuts feed it, 0.18 mV.
 * Logic. Rails of 0.018 um on M1 and M2 together have 28 ohm/um. At 1.5
   uA/um2 a rail carries 0.8 uA/um and is fed every 5.4 um, 0.1 mV, and its
-  V2 to V4 stack about 0.2 mV. Across the logic the M5, M6 and M7 straps of
-  the core grid (5.4, 5.12 and 5.12 um) add about 1.5 mV.
+  V2 to V4 stack about 0.2 mV. An M5 to M6 crossing of the core grid
+  (5.4 by 5.12 um) takes 41 uA through two V5 cuts, 0.25 mV, and the
+  one-track M6 and M7 straps carry it about 2.6 um to the next crossing,
+  about 1 mV in all.
 
-The sum at the state column is about 7.5 mV (1.2%), and in the logic about
-8 mV at the far corner of a bump cell, against 15.75 mV. M6 and M7 keep
+The sum at the state column of the south-west corner is about 12.6 mV
+(2.0%), and in the logic of the same strip about 11 mV, against 15.75 mV.
+These are one-dimensional estimates that leave out the current that M8
+spreads to the next columns, so sign-off should find less. M6 and M7 keep
 only one-track straps and the vias between them off the reserved tracks.
 Over the macros the straps take two tracks of every sixteen, so together
 with the four reserved tracks ten of every sixteen stay free for signals

@@ -28,19 +28,22 @@ add_pdn_stripe -grid core -layer M6 -width 0.032 -spacing 2.528 -pitch 5.12 -off
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 2.528 -pitch 5.12 -offset 0.144
 
 # M8 mesh
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.0
 
 # M9 straps under the bump columns
 # Pad columns stand 25 um apart with the middle one on the die centre line, VSS on the middle one and the rails alternating.
 # Each 16 um pad gets four 2 um straps of its rail at 4 um pitch, since the kit allows M9 no wider than 2 um.
+# VDD has no pad column near the west and east edges, so it also gets two straps on each side of its columns, in the
+# gaps that the VSS columns leave. The repeats of the east ones reach the east edge, and two more run along the west edge.
 set pad_columns [expr {int(floor(($die_width / 2 - 8.0) / 25.0))}]
 set first_column [expr {$die_width / 2 - 25.0 * $pad_columns}]
-foreach {net parity} {VSS 0 VDD 1} {
-  set column_x [expr {$first_column + 25.0 * (($pad_columns + $parity) % 2)}]
-  foreach strap {-6.0 -2.0 2.0 6.0} {
-    add_pdn_stripe -grid core -layer M9 -nets $net -width 2.0 -pitch 50.0 -offset [expr {$column_x + $strap}]
-  }
-}
+set vss_column [expr {$first_column + 25.0 * ($pad_columns % 2)}]
+set vdd_column [expr {$first_column + 25.0 * (($pad_columns + 1) % 2)}]
+add_pdn_stripe -grid core -layer M9 -nets {VSS VSS VSS VSS} -width 2.0 -spacing 2.0 -pitch 50.0 -offset [expr {$vss_column - 6.0}]
+add_pdn_stripe -grid core -layer M9 -nets {VDD VDD VDD VDD} -width 2.0 -spacing 2.0 -pitch 50.0 -offset [expr {$vdd_column - 6.0}]
+add_pdn_stripe -grid core -layer M9 -nets {VDD VDD} -width 2.0 -spacing 2.0 -pitch 50.0 -offset [expr {$vdd_column - 14.5}]
+add_pdn_stripe -grid core -layer M9 -nets {VDD VDD} -width 2.0 -spacing 2.0 -pitch 50.0 -offset [expr {$vdd_column + 10.5}]
+add_pdn_stripe -grid core -layer M9 -nets {VDD VDD} -width 2.0 -spacing 2.0 -pitch $die_width -offset 3.0
 
 # vias
 # M5 to M6 vias are added after the grid is built. The cut pitches keep the V6 and V8 arrays at the kit's spacing.

@@ -17,6 +17,20 @@ proc strap_boxes {net layer_name} {
   return $boxes
 }
 
+# Check that a via's metal at a place lies inside both wires, so that no cut lands where two wires only touch.
+proc fits {via x y low high} {
+  foreach shape [$via getBoxes] {
+    set layer [$shape getTechLayer]
+    if {[$layer getType] eq "CUT"} continue
+    set wire [expr {[$layer getName] eq $::lower_layer ? $low : $high}]
+    lassign $wire wx1 wy1 wx2 wy2
+    if {$x + [$shape xMin] < $wx1 || $x + [$shape xMax] > $wx2 || $y + [$shape yMin] < $wy1 || $y + [$shape yMax] > $wy2} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Put cuts of one via where the wires of two layers cross.
 # Cuts go across the overlap at the given offsets in x, and along it at the given pitch in y.
 proc add_crossing_vias {net lower upper via_name x_offsets y_pitch only_own} {
@@ -24,6 +38,7 @@ proc add_crossing_vias {net lower upper via_name x_offsets y_pitch only_own} {
   set swire [odb::dbSWire_create $net ROUTED]
   set added 0
   set upper_boxes [strap_boxes $net $upper]
+  set ::lower_layer $lower
   foreach low [strap_boxes $net $lower] {
     lassign $low lx1 ly1 lx2 ly2 lown
     foreach high $upper_boxes {
@@ -43,7 +58,9 @@ proc add_crossing_vias {net lower upper via_name x_offsets y_pitch only_own} {
       }
       foreach offset $x_offsets {
         foreach y $ys {
-          odb::dbSBox_create $swire $via [expr {$x + $offset}] $y STRIPE
+          set cut_x [expr {$x + $offset}]
+          if {![fits $via $cut_x $y $low $high]} continue
+          odb::dbSBox_create $swire $via $cut_x $y STRIPE
           incr added
         }
       }
@@ -54,7 +71,8 @@ proc add_crossing_vias {net lower upper via_name x_offsets y_pitch only_own} {
 
 # Lay one-track M6 and M7 straps over every macro.
 # The macros draw most of the current, so each gets a strap of each rail every 16 tracks, on the middle track of a group
-# of four, which keeps the reserved tracks and two of every four groups free for signals.
+# of four, which keeps the reserved tracks and two of every four groups free for signals. The rails take the groups
+# of the core straps (VSS on group 0, VDD on group 10, every 20 groups), which already lie there.
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 set half [expr {[$m6 getWidth] / 2}]
@@ -73,8 +91,8 @@ foreach inst [$block getInsts] {
       set group [expr {$index / 4}]
       if {$group % 10 == 0} continue
       switch [expr {$group % 4}] {
-        0 { set net_name VDD }
-        2 { set net_name VSS }
+        0 { set net_name VSS }
+        2 { set net_name VDD }
         default { continue }
       }
       set swire [dict get $straps $net_name]
@@ -98,6 +116,13 @@ foreach net_name {VDD VSS} {
   add_crossing_vias $net M5 M6 VIA56 $two_cuts 0 0
   add_crossing_vias $net M6 M7 VIA67 {0} 0 1
   add_crossing_vias $net M7 M8 VIA78 {0} $cut_pitch 1
+}
+
+# Stop if a macro or a strap is left off its rail.
+foreach net_name {VDD VSS} {
+  if {![check_power_grid -net $net_name -floorplanning]} {
+    error "grid: parts of $net_name are cut off"
+  }
 }
 
 # reserve tracks for the routes over the slices
