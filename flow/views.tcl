@@ -1,35 +1,35 @@
-# Hand-off views of one corner
+# Timing view of one corner
+
+source [file join [file dirname [info script]] views_libraries.tcl]
 
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEWS_CORNER)
-set views $::env(VIEWS_DIR)
-puts "views: $corner corner from $::env(VIEWS_LAYOUT)"
+set output $::env(VIEWS_OUTPUT)
+puts "views: $corner timing view from $::env(VIEWS_LAYOUT)"
 
-# read this corner's Liberty alone
-# With several corners loaded, a view takes the slow clock-to-output at the fast corner too.
-foreach flavor {LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2*.lib*]]
-    read_liberty [lindex $found 0]
-  }
+# read this corner alone
+# With several corners loaded, the fast view takes the slow clock-to-output and hides hold misses at the top.
+foreach library [corner_libraries $platform $corner] {
+  read_liberty $library
 }
-foreach macro {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-
-# read routed design and parasitics
 read_db $::env(VIEWS_LAYOUT)
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(VIEWS_SPEF)
+read_spef [string map [list %CORNER% $corner] $::env(VIEWS_SPEF)]
 
-# write timing view
-write_timing_model -library_name fex_$corner $views/fex_$corner.lib
-puts "views: written $views/fex_$corner.lib"
+# read the hand-off constraints without port drivers
+# The timing model counts an input's driving cell into every arc from it, the clock's too, where the chip's own drivers belong.
+set channel [open $::env(VIEWS_SDC)]
+set text [read $channel]
+close $channel
+regsub -all {\\\n} $text { } text
+set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell }]
+set sdc $::env(VIEWS_WORK)/liberty_$corner.sdc
+set channel [open $sdc w]
+puts $channel [join $kept \n]
+close $channel
+puts "views: [expr {[llength [split $text \n]] - [llength $kept]}] port drivers left out in $sdc"
+read_sdc $sdc
 
-# write abstract once
-if {[info exists ::env(VIEWS_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)
-  puts "views: written $::env(VIEWS_LEF)"
-}
+# write the timing view
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$corner $output
+puts "views: written $output"

@@ -23,7 +23,8 @@ CHECK_RTL_CELLS = tb/cells/ICGx1_ASAP7_75t_L.sv
 CHECK_CELLS = $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: checks check-latency check-reset-x check-reset-x-netlist check-scan check-slvt \
-	check-utilization check-rules check-clock check-clock-ss check-clock-ff check-cases
+	check-utilization check-rules check-clock check-clock-ss check-clock-ff check-cases \
+	check-abstract check-plain-sdc
 
 checks: check-latency check-reset-x check-reset-x-netlist check-scan check-slvt check-utilization check-rules \
 	check-clock
@@ -142,6 +143,21 @@ check-clock-ss check-clock-ff: check-clock-%:
 	$(call run_check,check-clock,clock_$*,env CLOCK_CORNER=$(subst ss,SS,$(subst ff,FF,$*)) \
 		CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF_$(subst ss,SS,$(subst ff,FF,$*))) \
 		CLOCK_WORK_DIR=$(CHECKS_DIR) $(CHECK_OPENROAD) scripts/check_clock.tcl)
+
+# hand-off abstract: reserved tracks open, supply straps as pins, signal pins off the south side
+ABSTRACT_LEF ?= build/backend/views/fex.lef
+ABSTRACT_DEF ?= build/backend/results/asap7/fex/base/6_final.def
+ABSTRACT_TECH_LEF ?= $(wildcard build/fex/platform/asap7/lef/*_tech_*.lef)
+
+check-abstract:
+	$(call run_check,check-abstract,abstract,python3 scripts/check_abstract.py $(ABSTRACT_LEF) \
+		--tech-lef $(ABSTRACT_TECH_LEF) --def $(ABSTRACT_DEF))
+
+# hand-off constraints read as plain SDC
+PLAIN_SDC ?= $(wildcard build/backend/views/fex_*.sdc)
+
+check-plain-sdc:
+	$(call run_check,check-plain-sdc,plain_sdc,tclsh scripts/check_plain_sdc.tcl $(PLAIN_SDC))
 
 # every check against its good and faulty inputs under tests/cases
 check-cases:

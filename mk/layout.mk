@@ -46,38 +46,60 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.def
 	$(BACKEND_FLOW) do-gds
 
 # hand-off views
+# Every view comes from the routed database.
 VIEWS_DIR := $(BACKEND_DIR)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_LAYOUT := $(BACKEND_RESULTS)/6_final.odb
 VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+VIEWS_THREADS ?= 2
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fex_$(corner).spef)
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/fex_$(mode).sdc)
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fex_$(corner).lib)
-VIEWS_SESSION = PLATFORM_DIR=$(RUN_PLATFORM) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(BACKEND_RESULTS)/6_final.odb \
-	VIEWS_SDC=$(VIEWS_DIR)/fex_views.sdc VIEWS_SPEF=$(BACKEND_RESULTS)/6_final.spef $(LAYOUT_TOOL) -no_init -exit
+VIEWS_TECH_LEF = $(wildcard $(RUN_PLATFORM)/lef/*_tech_*.lef)
+VIEWS_SESSION = PLATFORM_DIR=$(RUN_PLATFORM) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_WORK=$(VIEWS_WORK) \
+	VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_SPEF=$(VIEWS_DIR)/fex_%CORNER%.spef \
+	$(LAYOUT_TOOL) -no_init -threads $(VIEWS_THREADS) -exit
 
-views: $(VIEWS_LIBERTY) $(VIEWS_DIR)/fex.lef $(VIEWS_DIR)/fex.gds $(VIEWS_DIR)/fex.v $(VIEWS_DIR)/fex.spef \
-	$(VIEWS_DIR)/fex_func.sdc $(VIEWS_DIR)/fex_shift.sdc
+views: $(VIEWS_DIR)/fex.gds $(VIEWS_DIR)/fex.lef $(VIEWS_DIR)/fex.v $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBERTY)
+	@echo "views: $(VIEWS_DIR)"
+	@ls -l $^
 
-# The views are timed without the drivers of the ports, which name the slow library.
-$(VIEWS_DIR)/fex_views.sdc: constraints/func.sdc
-	mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell $< > $@
-
-$(VIEWS_DIR)/fex_%.lib: $(BACKEND_RESULTS)/6_final.def $(VIEWS_DIR)/fex_views.sdc flow/views.tcl
-	VIEWS_CORNER=$* $(VIEWS_SESSION) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$*.log
-
-$(VIEWS_DIR)/fex.lef: $(BACKEND_RESULTS)/6_final.def $(VIEWS_DIR)/fex_views.sdc flow/views.tcl
-	VIEWS_CORNER=TT VIEWS_LEF=$@ $(VIEWS_SESSION) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_lef.log
-
+# layout and netlist as routed
 $(VIEWS_DIR)/fex.gds: $(BACKEND_RESULTS)/6_final.gds
+	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/fex.v: $(BACKEND_RESULTS)/6_final.def
+$(VIEWS_DIR)/fex.v: $(VIEWS_LAYOUT)
+	mkdir -p $(@D)
 	cp $(BACKEND_RESULTS)/6_final.v $@
 
-$(VIEWS_DIR)/fex.spef: $(BACKEND_RESULTS)/6_final.def
-	cp $(BACKEND_RESULTS)/6_final.spef $@
+# abstract, kept only when its check passes
+$(VIEWS_DIR)/fex.lef: $(VIEWS_LAYOUT) $(BACKEND_RESULTS)/6_final.def flow/abstract.tcl scripts/check_abstract.py
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_LEF=$(VIEWS_WORK)/fex.lef $(VIEWS_SESSION) flow/abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log
+	$(CHECK_MAKE) check-abstract CHECKS_DIR=$(VIEWS_WORK) ABSTRACT_LEF=$(VIEWS_WORK)/fex.lef \
+	  ABSTRACT_DEF=$(BACKEND_RESULTS)/6_final.def ABSTRACT_TECH_LEF=$(VIEWS_TECH_LEF)
+	cp $(VIEWS_WORK)/fex.lef $@
 
-$(VIEWS_DIR)/fex_%.sdc: constraints/%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# parasitics, one extraction written for each corner
+$(VIEWS_SPEF) &: $(VIEWS_LAYOUT) flow/extract.tcl
+	mkdir -p $(VIEWS_WORK)
+	$(VIEWS_SESSION) flow/extract.tcl 2>&1 | tee $(VIEWS_WORK)/extract.log
+
+# constraints with the port budgets resolved, kept only when they read as plain SDC
+$(VIEWS_DIR)/fex_%.sdc: constraints/%.sdc $(VIEWS_SPEF) flow/views_sdc.tcl flow/views_libraries.tcl \
+		scripts/check_plain_sdc.tcl
+	VIEWS_MODE=$* VIEWS_CONSTRAINTS=$< VIEWS_OUTPUT=$(VIEWS_WORK)/fex_$*.sdc \
+	  $(VIEWS_SESSION) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_WORK)/sdc_$*.log
+	$(CHECK_MAKE) check-plain-sdc CHECKS_DIR=$(VIEWS_WORK)/check_$* PLAIN_SDC=$(VIEWS_WORK)/fex_$*.sdc
+	cp $(VIEWS_WORK)/fex_$*.sdc $@
+
+# timing views, one corner a session, from the functional constraints
+$(VIEWS_DIR)/fex_%.lib: $(VIEWS_DIR)/fex_%.spef $(VIEWS_DIR)/fex_func.sdc flow/views.tcl flow/views_libraries.tcl
+	VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/fex_func.sdc VIEWS_OUTPUT=$(VIEWS_WORK)/fex_$*.lib \
+	  $(VIEWS_SESSION) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/liberty_$*.log
+	cp $(VIEWS_WORK)/fex_$*.lib $@
 
 # whole sign-off and the project's own checks, from the synthesized netlist on
 SIGNOFF_DIR := build/signoff/full
