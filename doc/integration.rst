@@ -215,6 +215,95 @@ mode. The chains shift at 100 MHz with both clocks applied.
 Hand-off
 ========
 
-Each release of the block provides the GDS, LEF, Liberty views for the slow,
-typical and fast corners, the final netlist, its SPEF, and the SDC of the
-``func`` and ``shift`` modes.
+Each release of the block provides the views below. ``make views`` writes
+them from the routed database into ``build/backend/views/``, and none of them
+is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - View
+     - File
+     - Source
+   * - Layout
+     - ``fex.gds``
+     - GDS of the flow, with the cells merged
+   * - Abstract
+     - ``fex.lef``
+     - ``flow/abstract.tcl`` on the routed database
+   * - Netlist
+     - ``fex.v``
+     - final netlist of the flow
+   * - Parasitics
+     - ``fex_SS.spef``, ``fex_TT.spef``, ``fex_FF.spef``
+     - ``flow/extract.tcl``, extraction with the kit's rules
+   * - Constraints
+     - ``fex_func.sdc``, ``fex_shift.sdc``
+     - ``flow/views_sdc.tcl``, from ``constraints/`` after the clock tree
+   * - Timing views
+     - ``fex_SS.lib``, ``fex_TT.lib``, ``fex_FF.lib``
+     - ``flow/views.tcl``, one corner in each session
+
+Abstract
+--------
+
+The abstract is a ``CLASS BLOCK`` macro of the die size, with its origin at
+the die origin. The signal pins are the west, east and north pins of the
+table above. ``VDD`` and ``VSS`` are given as their M8 and M9 straps, which
+run across the whole block, and the chip's mesh connects to them there. M1 to
+M5 are obstructed over the whole block. M6 and M7 are obstructed everywhere
+except an open band around each reserved track, and M8 and M9 carry nothing
+but the supply pins.
+
+An open band is 0.096 um wide: the 0.032 um wire of the reserved track and
+the 0.032 um spacing on each side of it, so that a chip route of minimum width
+on the track keeps its spacing to the obstructions. The bands repeat every
+0.256 um from 0.016 um in x (M7) and in y (M6). Along the east and north
+edges the band of the next slice's first track reaches 0.032 um into the
+block, and it is left open too. The block's own wires end at the band edges,
+and on the routed database of ``runs/views.rst`` no shape of the block lies
+inside a band.
+
+The abstract has no ``SYMMETRY``. Place every copy unmirrored, with its origin
+on the 0.256 um pattern of the chip's reserved tracks, because a mirrored copy
+moves its tracks 0.032 um off that pattern.
+
+``make views`` keeps the abstract only when ``check-abstract`` passes on it.
+The check reads the tracks from the routed DEF and the layer widths and
+spacings from the technology LEF, and fails when an obstruction or pin on M6
+or M7 reaches into an open band, when M1 to M7 are not obstructed outside the
+bands, when a supply has no strap across the block on M8 or on M9, when a
+signal pin touches the south edge or no edge, and on any statement it cannot
+read.
+
+Timing views and parasitics
+---------------------------
+
+Each corner's Liberty is written in a session that reads only that corner's
+cell libraries and that corner's SPEF. With several corners loaded, the fast
+view would take the slow clock-to-output and hide hold misses at the chip
+level. The session reads ``fex_func.sdc`` without its ``set_driving_cell``
+lines, because the timing model counts an input's driving cell into every arc
+from that input, and the chip's own drivers take its place. The views hold
+the ``func`` mode.
+
+The parasitics are extracted once from the routed database, in the layout
+tool, with the extraction rules of the ASAP7 platform. The kit has one rule
+set for all corners, so ``fex_SS.spef``, ``fex_TT.spef`` and ``fex_FF.spef``
+hold the same resistance and capacitance, and the corners differ in the cells
+only.
+
+Constraints
+-----------
+
+Each mode's SDC is written after the clock tree, in a session that holds all
+three corners with their parasitics. The port budgets in ``constraints/``
+count from the mean clock arrival at the port registers, and the helper that
+sets them picks the register clock pin that is nearest that mean at every
+corner. The written file gives each budget as a number, with that pin as its
+``-reference_pin``, so a reader at any corner gets budgets from the mean
+arrival without the helper. The port drivers name no library, so that any
+corner's cell is found. ``make views`` keeps each SDC only when
+``check-plain-sdc`` reads it in an interpreter that knows SDC commands and
+``list`` alone, in which a sourced file, a procedure or a variable fails.

@@ -194,6 +194,18 @@ final layout, and ``make signoff`` runs them after sign-off.
        the slow and fast corners, extracting the wires where no SPEF is
        given.
      - at most 80 ps and 350 ps
+   * - ``check-abstract``
+     - Reads the hand-off LEF against the tracks of the routed DEF: no
+       obstruction or pin in the open band of a reserved M6 or M7 track, M1
+       to M7 obstructed elsewhere, ``VDD`` and ``VSS`` straps across the block
+       on M8 and M9, and signal pins on the west, east and north sides only.
+       ``make views`` runs it on each abstract it writes.
+     - zero exceptions
+   * - ``check-plain-sdc``
+     - Reads each hand-off SDC in an interpreter that knows only SDC
+       commands, and refuses a port driver that names a library. ``make
+       views`` runs it on each SDC it writes.
+     - reads whole
 
 ``fex`` is one flat level, so the sign-off timing of the block is already
 flat and no separate flat timing check is needed.
@@ -202,7 +214,8 @@ Failing inputs
 --------------
 
 ``make check-cases`` runs each check on inputs kept in ``tests/cases/`` and
-passes only when each gives the expected verdict. It has not been run.
+passes only when each gives the expected verdict. All 25 cases gave it in
+the run of the hand-off views (``runs/views.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +246,21 @@ passes only when each gives the expected verdict. It has not been run.
    * - ``scan_good``, ``scan_broken``
      - ``check-scan``
      - a whole chain, and a broken chain 1
+   * - ``abstract_good``
+     - ``check-abstract``
+     - abstract with open bands, supply straps and pins on three sides, pass
+   * - ``abstract_track``, ``abstract_south``, ``abstract_stubs``,
+       ``abstract_open``
+     - ``check-abstract``
+     - an M7 obstruction across a reserved track, a signal pin on the south
+       side, supply pins as edge stubs on M8 only, M3 left open, each fails
+   * - ``abstract_polygon``, ``abstract_missing``
+     - ``check-abstract``
+     - a polygon that the check cannot measure, and no abstract, each fails
+   * - ``sdc_plain``, ``sdc_helper``, ``sdc_library``
+     - ``check-plain-sdc``
+     - written constraints pass, a file that sources the budget helper and a
+       port driver that names a library each fail
    * - ``late_record``
      - ``check-latency``
      - RTL copy that writes the record one cycle late, fails with 8 cycles

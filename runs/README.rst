@@ -24,9 +24,12 @@ route-scan-clock        sign-off         91     0      1.5    0         7      4
 clean-92db7fd           sign-off         57.1   0      -6.8   0         7      46,647      `signoff_clean.rst`_
 ======================  ===============  =====  =====  =====  ========  =====  ==========  ==============================
 
+The hand-off views of the routed database are recorded in `views.rst`_.
+
 .. _cts_macro_clocks.rst: cts_macro_clocks.rst
 .. _route_channel_mouths.rst: route_channel_mouths.rst
 .. _signoff_first.rst: signoff_first.rst
 .. _signoff_second.rst: signoff_second.rst
 .. _signoff_third.rst: signoff_third.rst
 .. _signoff_clean.rst: signoff_clean.rst
+.. _views.rst: views.rst
