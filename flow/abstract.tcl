@@ -57,12 +57,12 @@ foreach layer_name {M6 M7} {
 }
 
 # Return the open band that a span crosses, or an empty list
+# Bands are sorted and apart, so only the last band starting below the span's end can cross it.
 proc open_band {layer_name low high} {
   lassign [dict get $::reserved $layer_name] direction bands
-  foreach band $bands {
-    if {[lindex $band 0] < $high && [lindex $band 1] > $low} {
-      return $band
-    }
+  set index [lsearch -integer -sorted -bisect -index 0 $bands [expr {$high - 1}]]
+  if {$index >= 0 && [lindex $bands $index 1] > $low} {
+    return [lindex $bands $index]
   }
   return {}
 }
@@ -124,9 +124,12 @@ proc special_boxes {swire} {
 }
 
 # collect the block's own metal
-# Layers in use come from wires, special wires and the cells' masters. Shapes on M6 and M7 that
-# reach into an open band are kept as obstructions of their own, so the check below sees them.
+# Layers in use come from wires, special wires, pins and the cells' masters. Shapes on M6 and M7
+# that reach into an open band are kept as obstructions of their own, so the check sees them.
+# The supply straps on the pin layers are given as pins and obstruct nothing else there.
+set pin_layers {M8 M9}
 set used_layers [dict create]
+set signal_layers [dict create]
 set intruders {}
 set supply_boxes [dict create]
 set shape_count 0
@@ -154,6 +157,7 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     foreach box [wire_boxes $wire] {
       note_box [$net getName] $box
+      dict set signal_layers [lindex $box 0] 1
     }
   }
   foreach swire [$net getSWires] {
@@ -161,9 +165,9 @@ foreach net [$block getNets] {
       note_box [$net getName] $box
     }
 
-    # keep the supply straps on M8 and M9 as pin shapes
+    # keep the supply straps on the pin layers as pin shapes
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} {
+      if {![$box isVia] && [[$box getTechLayer] getName] in $pin_layers} {
         dict lappend supply_boxes [$net getName] [list [[$box getTechLayer] getName] \
           [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
@@ -195,10 +199,19 @@ dict for {name master} $masters {
     }
   }
 }
-set used_signal_layers [lsort [lmap name [dict keys $used_layers] {
-  if {$name in {M1 M2 M3 M4 M5 M6 M7}} { set name } else { continue }
-}]]
-puts "abstract: $shape_count shapes, signal layers in use: $used_signal_layers"
+set obstructed_layers {}
+foreach layer [$tech getLayers] {
+  set name [$layer getName]
+  if {[$layer getType] eq "ROUTING" && [dict exists $used_layers $name] && $name ni $pin_layers} {
+    lappend obstructed_layers $name
+  }
+}
+foreach name $pin_layers {
+  if {[dict exists $signal_layers $name]} {
+    error "abstract: signal wires on $name, which the abstract leaves open"
+  }
+}
+puts "abstract: $shape_count shapes, obstructed layers: $obstructed_layers"
 puts "abstract: [llength $intruders] shapes of the block reach into an open band"
 foreach intruder [lrange $intruders 0 19] {
   lassign $intruder net_name layer_name xlo ylo xhi yhi
@@ -242,16 +255,22 @@ foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
 puts "abstract: $pin_count signal pins"
 
 # write the supply straps as pins
-foreach net_name {VDD VSS} {
+set supply_nets [lsort [lmap net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} { $net getName } else { continue }
+}]]
+if {[llength $supply_nets] == 0} {
+  error "abstract: no supply net"
+}
+foreach net_name $supply_nets {
   set net [$block findNet $net_name]
-  if {$net eq "NULL" || ![dict exists $supply_boxes $net_name]} {
-    error "abstract: no M8 or M9 strap of $net_name"
+  if {![dict exists $supply_boxes $net_name]} {
+    error "abstract: no strap of $net_name on $pin_layers"
   }
   puts $lef "  PIN $net_name"
   puts $lef "    DIRECTION INOUT ;"
   puts $lef "    USE [$net getSigType] ;"
   puts $lef "    PORT"
-  foreach layer_name {M9 M8} {
+  foreach layer_name [lreverse $pin_layers] {
     set boxes [lsearch -all -inline -index 0 [dict get $supply_boxes $net_name] $layer_name]
     if {[llength $boxes] == 0} {
       error "abstract: no $layer_name strap of $net_name"
@@ -270,7 +289,7 @@ foreach net_name {VDD VSS} {
 # Layers below M6 are obstructed whole. M6 and M7 are obstructed between the open bands, and
 # any shape that reaches into a band is written on top.
 puts $lef "  OBS"
-foreach layer_name $used_signal_layers {
+foreach layer_name $obstructed_layers {
   puts $lef "    LAYER $layer_name ;"
   if {![dict exists $reserved $layer_name]} {
     puts $lef "      [rect_text [$die xMin] [$die yMin] [$die xMax] [$die yMax]]"
