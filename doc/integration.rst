@@ -251,7 +251,7 @@ Abstract
 The abstract is a ``CLASS BLOCK`` macro of the die size, with its origin at
 the die origin. The signal pins are the west, east and north pins of the
 table above. ``VDD`` and ``VSS`` are given as their M8 and M9 straps, which
-run across the whole block, and the chip's mesh connects to them there. M1 to
+run across the block and are where the chip connects to the supplies. M1 to
 M5 are obstructed over the whole block. M6 and M7 are obstructed everywhere
 except an open band around each reserved track, and M8 and M9 carry nothing
 but the supply pins.
