@@ -23,7 +23,7 @@ CHECK_RTL_CELLS = tb/cells/ICGx1_ASAP7_75t_L.sv
 CHECK_CELLS = $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: checks check-latency check-reset-x check-reset-x-netlist check-scan check-slvt \
-	check-utilization check-rules check-clock check-clock-ss check-clock-ff check-cases
+	check-utilization check-rules check-clock check-clock-ss check-clock-ff check-cases mutant-proofs
 
 checks: check-latency check-reset-x check-reset-x-netlist check-scan check-slvt check-utilization check-rules \
 	check-clock
@@ -146,3 +146,7 @@ check-clock-ss check-clock-ff: check-clock-%:
 # every check against its good and faulty inputs under tests/cases
 check-cases:
 	python3 tests/cases/run_cases.py $(CHECKS_DIR)/cases --make "$(CHECK_MAKE)"
+
+# unit proofs of the surviving mutants, with a control that must differ beside each
+mutant-proofs:
+	$(call run_check,mutant-proofs,mutant_proofs,python3 formal/mutant_equivalence.py --work $(CHECKS_DIR)/mutant_proofs)
