@@ -194,6 +194,11 @@ final layout, and ``make signoff`` runs them after sign-off.
        the slow and fast corners, extracting the wires where no SPEF is
        given.
      - at most 80 ps and 350 ps
+   * - ``mutant-proofs``
+     - Proves each surviving mutant equivalent to the RTL at its unit, and
+       runs a control beside each survivor (section Surviving mutants). It
+       needs only the RTL and is not part of ``make checks``.
+     - every case gives its expected result
 
 ``fex`` is one flat level, so the sign-off timing of the block is already
 flat and no separate flat timing check is needed.
@@ -302,7 +307,119 @@ Coverage and mutants
 All bench runs together must cover 90% of the RTL lines and branches. An
 exclusion names its module and text and gives a reason. The bench must catch
 26 of 30 mutants drawn over all modules and 14 of 20 more in control logic.
-A survivor is answered with a better test.
+A survivor is answered with a better test. A survivor that no sequence at the
+ports can reveal is listed below with its proof, and the RTL is not changed
+for it.
+
+Surviving mutants
+-----------------
+
+On the frozen RTL, ``signoff run signoff/fex.toml --only mutants`` catches 29
+of the 30 mutants drawn over all modules and 19 of the 20 in control logic.
+It set aside 17 draws by its own rules and drew again. The two survivors
+below change no port of ``fex``, so no bench run can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - Draw
+     - Mutant
+     - Why no port sees it
+   * - 10 (all)
+     - ``rtl/sync_bit.sv`` line 13, reset value of ``q`` inverted in
+       ``u_core_registers.u_sync_request``
+     - In the mutant the synchronized request reads 1 during a core reset and
+       in the first cycle after it, so ``request_idle_seen`` is set one cycle
+       late. The
+       same reset sets ``init_active``, which blocks every access for the 256
+       cycles of initialization. From the second cycle after the reset every
+       register of the unit matches the RTL again.
+   * - 93 (control)
+     - ``rtl/bank.sv`` line 386, ``buffer_push`` stuck at 1 in the first term
+       of ``buffer1_load`` in ``u_bank_2``
+     - In the mutant, write-buffer entry 1 is also loaded when the buffer
+       holds one entry and neither pushes nor drains. The entry is then empty, and it is
+       loaded again before it holds a write. The merge stage forwards from
+       entry 1 only after a read cycle with one entry and a push, where both
+       versions load it. At the ports of the bank the only change is the sweep data
+       (``sr_first_seen``, ``sr_last_seen``, ``sr_state``) while ``sr_valid``
+       is low.
+
+``make mutant-proofs`` checks these arguments with
+``formal/mutant_equivalence.py``. For each case the script reads one unit
+twice with Yosys, puts the mutant into the second copy, and hands a miter of
+the two to ABC's ``dprove`` (signal correspondence, induction and
+property-directed reachability). Both copies start with every register at 0,
+and every input of the unit is free in every cycle, including the reset and,
+for a bank, ``init_active``. The unit is modelled as follows:
+
+* A flop behind a ``clock_gate`` becomes a flop with the gate's enable, and
+  ``scan_en`` is held at 0.
+* The record and state macros are cut out. Both copies share the read data as
+  free inputs, and the miter compares the macro pins where the macro takes
+  them (chip enable in every cycle, write enable and address with the chip
+  enable, write data on a write).
+* Every other output is compared in every cycle, except the bank's sweep
+  data, which is compared while ``sr_valid`` is high.
+
+The bank proof needs two lemmas, which the miter proves as well. Entry 1
+matches whenever the buffer count is 2 or more, and it matches in every
+cycle in which the merge stage can forward from it. Every other register
+must match in every cycle. A third proof shows that the sweeper, the only
+reader of the sweep data, gives the same outputs when the sweep data of the
+bank being read is forced to 0 while its ``sr_valid`` is low. Each control
+case is a visible change beside a survivor and must give a counterexample,
+which a miter that compares nothing would not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 18 32
+
+   * - Case
+     - Unit
+     - Expected
+     - Result
+   * - ``request_reset`` (draw 10)
+     - ``core_registers``
+     - equivalent
+     - equivalent, 23.8 s
+   * - ``request_reset_without_init``, the same mutant with ``init_active``
+       taken out of ``access``
+     - ``core_registers``
+     - different
+     - counterexample in frame 4, 11.1 s
+   * - ``buffer_younger_load`` (draw 93)
+     - ``bank``, index 2
+     - equivalent
+     - equivalent, 18.1 s
+   * - ``buffer_full_push_lost``, the second term of ``buffer1_load`` stuck at
+       0
+     - ``bank``, index 2
+     - different
+     - counterexample in frame 6, 151.4 s
+   * - ``buffer_full_push_lost_under_lemmas``, the same with the lemmas
+     - ``bank``, index 2
+     - different
+     - counterexample in frame 5, 0.6 s
+   * - ``sweep_data_ignored_while_idle``
+     - ``sweeper``
+     - equivalent
+     - equivalent, 1.7 s
+   * - ``sweep_data_lost``, first seen forced to 0 in every cycle
+     - ``sweeper``
+     - different
+     - counterexample in frame 7, 0.4 s
+
+The results are from ``make mutant-proofs`` on the frozen RTL. The times
+are for the whole case. The tools
+prove the statements about each unit. That these add up to equal ports of
+``fex`` is an argument, not a proof. Every other unit sees the same outputs
+of the mutated unit, the macros receive the same pins and so return the same
+data, and the sweeper reads the sweep data only as the third proof covers. The
+proofs also start from zero rather than from every power-up state, and they
+hold ``scan_en`` at 0. The two survivors are therefore equivalences proved
+for their units and unproved for the whole of ``fex``.
 
 Results
 =======
@@ -376,13 +493,25 @@ Results
      - exact counts, reason count limit
      - not run
      - ``+test=count_limit``
+   * - Mutants caught, all modules
+     - 26 of 30
+     - 29 of 30 (96.7%)
+     - ``signoff run signoff/fex.toml --only mutants`` on the frozen RTL
+   * - Mutants caught, control logic
+     - 14 of 20
+     - 19 of 20 (95%)
+     - ``signoff run signoff/fex.toml --only mutants`` on the frozen RTL
+   * - Survivors proved equivalent at their unit
+     - every survivor
+     - 2 of 2, and the 4 controls differ
+     - ``make mutant-proofs``
 
 The limiting paths at placement are the ingress transport to the bank queue
 entries (+77 ps), the 32-bit deadline adds of the sweeper and the wheel (+94
 and +99 ps), and the reset gating after the west pin flops (+127 ps).
 
 No result is recorded yet for a pass of all ten bench runs under sign-off,
-coverage, mutants, gate-level bench runs, ``check-reset-x``, ``check-scan``,
+coverage, gate-level bench runs, ``check-reset-x``, ``check-scan``,
 ``check-slvt`` on the final layout, ``check-cases``, equivalence, the
 placement gates, the floorplan check, sign-off timing with extracted
 parasitics in both modes, IR drop, DRC and LVS. These count as not run. A
