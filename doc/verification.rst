@@ -187,7 +187,8 @@ final layout, and ``make signoff`` runs them after sign-off.
    * - ``check-rules``
      - Measures the routed layout: trunk wires below M6 other than via stacks
        to pins, block shapes on reserved M6 and M7 tracks, and a free site on
-       each side of every listed cell.
+       each side of every listed cell. A trunk net is a clock net with a tree
+       buffer or inverter below it, also behind a clock gate.
      - zero exceptions
    * - ``check-clock``
      - Reads the core clock skew and insertion delay of the routed layout at
@@ -218,6 +219,10 @@ passes only when each gives the expected verdict. It has not been run.
      - ``check-rules``
      - a trunk wire below M6, a shape on a reserved track, a listed cell
        without padding, each fails
+   * - ``rules_gated``
+     - ``check-rules``
+     - an M4 run on the net into a clock gate that has a buffer below it and
+       also clocks a register, fails naming that net
    * - ``rules_missing``
      - ``check-rules``
      - no layout, fails

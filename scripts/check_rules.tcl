@@ -73,11 +73,46 @@ if {$routed_nets == 0} {
   lappend failed_rules routed
 }
 
+# Return whether a buffer or inverter of the clock tree lies below a net, through clock gates too, and
+# record the answer for every net of the tree. Such a net is a trunk net, every other net a leaf net.
+proc trace_tree {net} {
+  set name [$net getName]
+  if {[dict exists $::tree_nets $name]} {
+    return [lindex [dict get $::tree_nets $name] 0]
+  }
+  dict set ::tree_nets $name [list 0 0 $net]
+  set trunk 0
+  set gated 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp $::tree_masters $master]} {
+      continue
+    }
+    set gate [string match ICG* $master]
+    if {!$gate} {
+      set trunk 1
+    }
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" && [trace_tree [$output getNet]]} {
+        set trunk 1
+        if {$gate} {
+          set gated 1
+        }
+      }
+    }
+  }
+  dict set ::tree_nets $name [list $trunk $gated $net]
+  return $trunk
+}
+
 # Trace the clock trees from their ports, through buffers, inverters and clock gates
 say "\n== Clock trunks on M6 and M7 =="
 set tree_masters {^(BUF|CKBUF|INV|CKINV|ICG)}
-set trunk_nets {}
-set queue {}
+set tree_nets [dict create]
 foreach port [env_or CLOCK_PORTS {clk_core clk_fabric}] {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -85,48 +120,21 @@ foreach port [env_or CLOCK_PORTS {clk_core clk_fabric}] {
     lappend failed_rules trunk
     continue
   }
-  lappend queue [$bterm getNet]
+  trace_tree [$bterm getNet]
 }
-set seen [dict create]
+set trunk_nets {}
 set gated_trunks [dict create]
-while {[llength $queue] > 0} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {[dict exists $seen [$net getName]]} {
-    continue
-  }
-  dict set seen [$net getName] 1
-  set buffers 0
-  set gates 0
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp $tree_masters [[$inst getMaster] getName]]} {
-      incr buffers
-      if {[string match ICG* [[$inst getMaster] getName]]} {
-        incr gates
-      }
-      foreach output [$inst getITerms] {
-        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    } else {
-      incr sinks
-    }
-  }
-  # A net with any register, macro or other logic on it belongs to a leaf cluster.
-  if {$buffers > 0 && $sinks == 0} {
+dict for {name entry} $tree_nets {
+  lassign $entry trunk gated net
+  if {$trunk} {
     lappend trunk_nets $net
-    if {$gates > 0} {
-      dict set gated_trunks [$net getName] 1
-    }
+  }
+  if {$gated} {
+    dict set gated_trunks $name 1
   }
 }
-say "check-rules: [dict size $seen] clock nets, [llength $trunk_nets] trunk nets, [dict size $gated_trunks] of them with clock gates"
+say "check-rules: [dict size $tree_nets] clock nets, [llength $trunk_nets] trunk nets, [dict size $gated_trunks] of them\
+ with buffers behind a clock gate"
 
 # Measure trunk wiring below M6. A wire there counts as part of a via stack when it lies within
 # 1 um of a pin of its net, which covers the router's pin access but no trunk run.
@@ -172,7 +180,7 @@ foreach net $trunk_nets {
       set dbu [$block getDefUnits]
       say [format "  %s: %s wire (%.3f %.3f) (%.3f %.3f) away from its pins%s" [$net getName] $layer \
         [expr {double($xlo) / $dbu}] [expr {double($ylo) / $dbu}] \
-        [expr {double($xhi) / $dbu}] [expr {double($yhi) / $dbu}] [expr {$gated ? ", net feeds clock gates" : ""}]]
+        [expr {double($xhi) / $dbu}] [expr {double($yhi) / $dbu}] [expr {$gated ? ", buffers behind a clock gate below" : ""}]]
     }
   }
 }
@@ -180,7 +188,7 @@ if {[llength $trunk_nets] == 0} {
   say "FAIL trunk: no trunk net found below the clock ports"
   lappend failed_rules trunk
 } elseif {$trunk_misses > 0 || $unrouted_trunks > 0} {
-  say "FAIL trunk: $trunk_misses trunk wires below M6 ($gated_misses on nets that feed clock gates),\
+  say "FAIL trunk: $trunk_misses trunk wires below M6 ($gated_misses on nets with buffers behind a clock gate),\
  $unrouted_trunks trunk nets without wiring"
   lappend failed_rules trunk
 } else {

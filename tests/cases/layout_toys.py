@@ -20,6 +20,17 @@ def track(index):
     return TRACK_OFFSET + index * TRACK_PITCH
 
 
+def clear_of_reserved(x):
+    """Move a vertical via column off the reserved M7 tracks, every fourth from the first."""
+    period = 4 * TRACK_PITCH
+    phase = (x - TRACK_OFFSET) % period
+    if phase < 40:
+        return x + 40 - phase
+    if phase > period - 40:
+        return x - (phase - (period - 40))
+    return x
+
+
 class Layout:
     def __init__(self, name):
         self.name = name
@@ -41,6 +52,14 @@ class Layout:
 
     def route(self, net, text):
         self.nets[net]["routes"].append(text)
+
+    def pin_stack(self, net, x, y):
+        """Stack from a pin point, through a short M1 jog where the point lies on a reserved track."""
+        column = clear_of_reserved(x)
+        if column != x:
+            self.route(net, f"M1 ( {x} {y} ) ( {column} {y} )")
+        self.stack(net, column, y)
+        return column
 
     def stack(self, net, x, y, top=6):
         for index, via in enumerate(STACK[:top]):
@@ -99,7 +118,59 @@ def padded_row(layout, row, cells, start, gap=1):
     return column
 
 
-def clock_toy(variant):
+def gated_branch_nets(layout, variant, trunk, trunk_x, root_y):
+    """A clock gate with a buffer below it, so that the net into the gate is a trunk net although it
+    also clocks a register."""
+    origin = {inst: (x, y) for inst, master, x, y, orient in layout.components}
+    gate_x, gate_y = origin["u_gate"]
+    reg_x, reg_y = origin["u_reg_1"]
+    sink_x, sink_y = origin["u_reg_3"]
+
+    # buffer from the trunk to the gate and u_reg_1
+    feed_x, feed_y = layout.place("clkbuf_gate", "BUFx4_ASAP7_75t_L", 170, 20)
+    layout.connect(trunk, "clkbuf_gate", "A", "CLOCK")
+    layout.route(trunk, f"M7 ( {trunk_x} {root_y + 234} ) ( {trunk_x} {feed_y + 135} )")
+    layout.route(trunk, f"M6 ( {trunk_x} {feed_y + 135} ) ( {feed_x + 45} {feed_y + 135} )")
+    layout.stack(trunk, feed_x + 45, feed_y + 135)
+
+    # net into the gate, on M6 and M7 between stacks at the pins
+    net = "clknet_gate"
+    column = track(150)
+    layout.connect(net, "clkbuf_gate", "Y", "CLOCK")
+    layout.connect(net, "u_gate", "CLK", "CLOCK")
+    layout.connect(net, "u_reg_1", "CLK", "CLOCK")
+    layout.route(net, f"M1 ( {feed_x + 348} {feed_y + 36} ) ( {feed_x + 348} {feed_y + 234} )")
+    layout.stack(net, feed_x + 348, feed_y + 234)
+    layout.route(net, f"M6 ( {feed_x + 348} {feed_y + 234} ) ( {column} {feed_y + 234} )")
+    layout.route(net, f"M7 ( {column} {feed_y + 234} ) ( {column} {gate_y + 170} )")
+    gate_column = layout.pin_stack(net, gate_x + 750, gate_y + 170)
+    reg_column = layout.pin_stack(net, reg_x + 108, gate_y + 170)
+    layout.route(net, f"M6 ( {reg_column} {gate_y + 170} ) ( {gate_column} {gate_y + 170} )")
+    if variant == "gated":
+        # a run on M4 between the rows, far from every pin of the net
+        layout.route(net, f"M4 ( {column} {gate_y + 1500} ) ( {column} {feed_y - 1000} )")
+
+    # gated clock to the buffer below the gate
+    net = "clknet_gated"
+    below_x, below_y = layout.place("clkbuf_gated", "BUFx4_ASAP7_75t_L", 200, 16)
+    column = track(186)
+    layout.connect(net, "u_gate", "GCLK", "CLOCK")
+    layout.connect(net, "clkbuf_gated", "A", "CLOCK")
+    gate_column = layout.pin_stack(net, gate_x + 945, gate_y + 135)
+    layout.route(net, f"M6 ( {gate_column} {gate_y + 135} ) ( {column} {gate_y + 135} )")
+    layout.route(net, f"M7 ( {column} {gate_y + 135} ) ( {column} {below_y + 135} )")
+    below_column = layout.pin_stack(net, below_x + 45, below_y + 135)
+    layout.route(net, f"M6 ( {column} {below_y + 135} ) ( {below_column} {below_y + 135} )")
+
+    # gated leaf net on the lower layers
+    net = "clknet_gated_leaf"
+    layout.connect(net, "clkbuf_gated", "Y", "CLOCK")
+    layout.connect(net, "u_reg_3", "CLK", "CLOCK")
+    layout.route(net, f"M3 ( {below_x + 342} {below_y + 234} ) ( {below_x + 342} {sink_y + 135} )")
+    layout.route(net, f"M2 ( {sink_x + 108} {sink_y + 135} ) ( {below_x + 342} {sink_y + 135} )")
+
+
+def clock_toy(variant, gated_branch=True):
     layout = Layout("fex")
     layout.pins.append(("clk_core", "INPUT", "CLOCK", "M7", track(158), DIE - 16))
 
@@ -148,6 +219,9 @@ def clock_toy(variant):
     # leaf nets on the lower layers
     sinks = {0: [("u_reg_0", "CLK"), ("u_reg_1", "CLK"), ("u_gate", "CLK")],
              1: [("u_reg_2", "CLK"), ("u_reg_3", "CLK")]}
+    if gated_branch:
+        sinks = {0: [("u_reg_0", "CLK")], 1: [("u_reg_2", "CLK")]}
+        gated_branch_nets(layout, variant, trunk, trunk_x, root_y)
     drivers = {0: ("clkbuf_leaf_0", "Y"), 1: ("clkbuf_leaf_1", "Y")}
     if variant == "skewed":
         # a chain of buffers ahead of the second leaf cluster
@@ -224,12 +298,12 @@ def main():
     parser.add_argument("folder")
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)
-    for variant in ("good", "trunk", "track", "padding"):
+    for variant in ("good", "trunk", "gated", "track", "padding"):
         clock_toy(variant).write(os.path.join(args.folder, f"rules_{variant}.def"))
     # The clock check extracts routed layouts, whose wires here do not reach the pins, so its
     # layouts are written unrouted.
-    clock_toy("good").write(os.path.join(args.folder, "clock_good.def"), routed=False)
-    clock_toy("skewed").write(os.path.join(args.folder, "clock_skewed.def"), routed=False)
+    clock_toy("good", gated_branch=False).write(os.path.join(args.folder, "clock_good.def"), routed=False)
+    clock_toy("skewed", gated_branch=False).write(os.path.join(args.folder, "clock_skewed.def"), routed=False)
     sdc = os.path.join(args.folder, "clock.sdc")
     with open(sdc, "w") as handle:
         handle.write("create_clock -name clk_core -period 1111 [get_ports clk_core]\n"

@@ -11,6 +11,7 @@ import sys
 CASES = [
     ("rules_good", "check-rules", {"RULES_LAYOUT": "rules_good.def"}, "pass", "PASS check-rules"),
     ("rules_trunk", "check-rules", {"RULES_LAYOUT": "rules_trunk.def"}, "fail", "FAIL trunk"),
+    ("rules_gated", "check-rules", {"RULES_LAYOUT": "rules_gated.def"}, "fail", "clknet_gate: M4 wire"),
     ("rules_track", "check-rules", {"RULES_LAYOUT": "rules_track.def"}, "fail", "FAIL track"),
     ("rules_padding", "check-rules", {"RULES_LAYOUT": "rules_padding.def"}, "fail", "FAIL padding"),
     ("rules_missing", "check-rules", {"RULES_LAYOUT": "missing.def"}, "fail", "layout not found"),
