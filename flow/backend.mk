@@ -19,8 +19,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FEX_FLOW_DIR)/cts_repair.tcl
 
 # timing repair, in ps
-# Hold is repaired 5 ps beyond the derated check to cover the step from estimated to extracted wires.
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired 10 ps beyond the derated check to cover the step from estimated to extracted wires,
+# which took up to 12 ps off scan input and SRAM write data paths.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
 # Keep 10% from the Liberty slew and capacitance limits, which extracted wires passed by up to 12 ps.
