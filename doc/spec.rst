@@ -730,16 +730,44 @@ Clock tree
 
 The core clock enters at the middle of the north edge. Its trunk runs on M7
 to the spine and branches on M6 and M7 to each channel and to the spine and
-north band regions. All levels from the root down to the last buffer above
-the leaf clusters are routed on M6 and M7 only. Macro clock pins hang on the
-leaf level of the register tree, not on a separate macro tree, to keep their
-arrival with the flops that feed them (run record SRAM clock pins on the
-register tree).
+north band regions. Macro clock pins hang on the leaf level of the register
+tree, not on a separate macro tree, to keep their arrival with the flops that
+feed them (run record SRAM clock pins on the register tree). The fabric clock
+has a separate small tree in the north band.
 
 The targets are a skew of at most 80 ps and an insertion delay of at most 350
 ps. The longest route from the root, to the south end of a south channel, is
-about 380 um, and the insertion was estimated at about 315 ps. The fabric
-clock has a separate small tree in the north band.
+about 380 um, and the insertion was estimated at about 315 ps.
+
+Trunk and leaf nets
+-------------------
+
+The last buffer level is the buffers and inverters of the tree that have no
+further buffer or inverter between them and the registers and macro clock
+pins. A clock net is a trunk net when such a buffer or inverter lies below it,
+whether or not a clock gate stands between. The nets from the last buffer
+level, and from clock gates that drive registers directly, are leaf nets.
+Trunk nets are routed on M6 and M7 only, and below M6 they may have nothing
+but the via stacks to their pins. Leaf nets may use every routing layer. The
+rule check (``make check-rules``) uses this definition and traces the trees
+from ``clk_core`` and ``clk_fabric`` through buffers, inverters and clock
+gates.
+
+The tree builder treats each clock gate as a sink of the tree above it and
+builds a subtree of its own below it. Every gate of the design therefore has
+buffers below it, and the nets into the gates are trunk nets, whether they
+feed gates alone or gates and buffers. In the present tree no net carries
+both registers and a gate.
+
+The router gives its clock layer range (``set_routing_layers -clock M6-M7``)
+only to clock nets that touch no clock pin of a register, clock gate or macro.
+It counts a clock gate's ``CLK`` pin as such a pin, although the Liberty view
+does not mark it as a register clock. Left to that range, the nets into the
+gates are routed on the signal layers. Before global routing the flow
+therefore traces the trees by the definition above and holds every trunk net
+to the clock layers with the router's own per-net layer range, which the tool
+settings apply (Team tools, section Files). Buffers that timing repair adds on
+a trunk net take the range over. Leaf nets keep the signal layers.
 
 Power grid and IR drop
 ======================

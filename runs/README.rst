@@ -22,6 +22,8 @@ route-ports             sign-off         79     0      -6.8   0         7      4
 route-netnames          sign-off         57     0      -6.8   0         7      46,647      `signoff_third.rst`_
 route-scan-clock        sign-off         91     0      1.5    0         7      46,686      `signoff_third.rst`_
 clean-92db7fd           sign-off         57.1   0      -6.8   0         7      46,647      `signoff_clean.rst`_
+trunk-hold              sign-off slack   94.1   0      -1.1   0         7      46,585      `clock_trunks.rst`_
+trunk-margin            sign-off slack   43.7   0      2.1    0         7      46,984      `clock_trunks.rst`_
 ======================  ===============  =====  =====  =====  ========  =====  ==========  ==============================
 
 .. _cts_macro_clocks.rst: cts_macro_clocks.rst
@@ -30,3 +32,4 @@ clean-92db7fd           sign-off         57.1   0      -6.8   0         7      4
 .. _signoff_second.rst: signoff_second.rst
 .. _signoff_third.rst: signoff_third.rst
 .. _signoff_clean.rst: signoff_clean.rst
+.. _clock_trunks.rst: clock_trunks.rst
