@@ -273,10 +273,15 @@ Later findings
        pieces below M6 on 88 clock nets. 230 of them are on nets that feed
        clock gates, which were routed on M2 to M5.
      - high
-     - Clock gates count as sinks of the leaf clusters, so their nets are
-       not trunk nets. Open until the rule check and the routed tree agree
-       on that definition and the six pieces on other nets are cleared.
-     - ``make check-rules`` on the routed layout.
+     - One definition for the specification and the rule check: a clock net
+       is a trunk net when a buffer or inverter of the tree lies below it,
+       through clock gates too. The router gives its clock layer range only
+       to nets that touch no register or clock gate clock pin, so the flow
+       traces the trunk nets before global routing and holds each to M6 and
+       M7 by a per-net layer range.
+     - ``make check-rules`` on the routed layout, and its failing case
+       ``rules_gated`` (a trunk net through a clock gate on M4). Run record
+       Clock trunks.
    * - S11
      - The testbench failed to build under the Verilator options of
        sign-off, with which its functions are not inlined, so sign-off could
