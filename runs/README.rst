@@ -24,6 +24,7 @@ route-scan-clock        sign-off         91     0      1.5    0         7      4
 clean-92db7fd           sign-off         57.1   0      -6.8   0         7      46,647      `signoff_clean.rst`_
 trunk-hold              sign-off slack   94.1   0      -1.1   0         7      46,585      `clock_trunks.rst`_
 trunk-margin            sign-off slack   43.7   0      2.1    0         7      46,984      `clock_trunks.rst`_
+grid-budget             sign-off part    86.1   0      3.0    0         0      n/a         `power_grid.rst`_
 ======================  ===============  =====  =====  =====  ========  =====  ==========  ==============================
 
 The hand-off views of the routed database are recorded in `views.rst`_.
@@ -36,3 +37,4 @@ The hand-off views of the routed database are recorded in `views.rst`_.
 .. _signoff_clean.rst: signoff_clean.rst
 .. _views.rst: views.rst
 .. _clock_trunks.rst: clock_trunks.rst
+.. _power_grid.rst: power_grid.rst
