@@ -4,6 +4,7 @@ include tools/backend.mk
 
 BACKEND_DIR := $(CURDIR)/build/backend
 BACKEND_RESULTS := $(BACKEND_DIR)/results/asap7/fex/base
+ECO_RESULTS := $(BACKEND_DIR)/results/asap7/fex/eco
 BACKEND_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/backend.mk \
 	WORK_HOME=$(BACKEND_DIR) NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_VARIABLES) $(LAYOUT_BACKEND_VARIABLES) \
 	DONT_USE_CELLS="$(DONT_USE)"
@@ -45,12 +46,12 @@ gds: $(BACKEND_RESULTS)/6_final.gds
 $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.def
 	$(BACKEND_FLOW) do-gds
 
-# hand-off views
+# hand-off views, from the database that the ECO left
 VIEWS_DIR := $(BACKEND_DIR)/views
 VIEWS_CORNERS := SS TT FF
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fex_$(corner).lib)
-VIEWS_SESSION = PLATFORM_DIR=$(RUN_PLATFORM) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(BACKEND_RESULTS)/6_final.odb \
-	VIEWS_SDC=$(VIEWS_DIR)/fex_views.sdc VIEWS_SPEF=$(BACKEND_RESULTS)/6_final.spef $(LAYOUT_TOOL) -no_init -exit
+VIEWS_SESSION = PLATFORM_DIR=$(RUN_PLATFORM) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(ECO_RESULTS)/6_final.odb \
+	VIEWS_SDC=$(VIEWS_DIR)/fex_views.sdc VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef $(LAYOUT_TOOL) -no_init -exit
 
 views: $(VIEWS_LIBERTY) $(VIEWS_DIR)/fex.lef $(VIEWS_DIR)/fex.gds $(VIEWS_DIR)/fex.v $(VIEWS_DIR)/fex.spef \
 	$(VIEWS_DIR)/fex_func.sdc $(VIEWS_DIR)/fex_shift.sdc
@@ -60,20 +61,20 @@ $(VIEWS_DIR)/fex_views.sdc: constraints/func.sdc
 	mkdir -p $(VIEWS_DIR)
 	grep -v set_driving_cell $< > $@
 
-$(VIEWS_DIR)/fex_%.lib: $(BACKEND_RESULTS)/6_final.def $(VIEWS_DIR)/fex_views.sdc flow/views.tcl
+$(VIEWS_DIR)/fex_%.lib: $(ECO_RESULTS)/6_final.def $(VIEWS_DIR)/fex_views.sdc flow/views.tcl
 	VIEWS_CORNER=$* $(VIEWS_SESSION) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$*.log
 
-$(VIEWS_DIR)/fex.lef: $(BACKEND_RESULTS)/6_final.def $(VIEWS_DIR)/fex_views.sdc flow/views.tcl
+$(VIEWS_DIR)/fex.lef: $(ECO_RESULTS)/6_final.def $(VIEWS_DIR)/fex_views.sdc flow/views.tcl
 	VIEWS_CORNER=TT VIEWS_LEF=$@ $(VIEWS_SESSION) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_lef.log
 
-$(VIEWS_DIR)/fex.gds: $(BACKEND_RESULTS)/6_final.gds
+$(VIEWS_DIR)/fex.gds: $(ECO_RESULTS)/6_final.gds
 	cp $< $@
 
-$(VIEWS_DIR)/fex.v: $(BACKEND_RESULTS)/6_final.def
-	cp $(BACKEND_RESULTS)/6_final.v $@
+$(VIEWS_DIR)/fex.v: $(ECO_RESULTS)/6_final.def
+	cp $(ECO_RESULTS)/6_final.v $@
 
-$(VIEWS_DIR)/fex.spef: $(BACKEND_RESULTS)/6_final.def
-	cp $(BACKEND_RESULTS)/6_final.spef $@
+$(VIEWS_DIR)/fex.spef: $(ECO_RESULTS)/6_final.def
+	cp $(ECO_RESULTS)/6_final.spef $@
 
 $(VIEWS_DIR)/fex_%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS_DIR)
@@ -84,22 +85,30 @@ SIGNOFF_DIR := build/signoff/full
 
 signoff:
 	$(MAKE) place
-	$(MAKE) gds views
+	$(MAKE) eco views
 	mkdir -p $(dir $(SIGNOFF_DIR))
 	status=0; \
 	signoff run signoff/fex.toml --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log || status=1; \
-	$(MAKE) -k checks FINAL_LAYOUT=$(BACKEND_RESULTS)/6_final.def || status=1; \
+	$(MAKE) -k checks FINAL_LAYOUT=$(ECO_RESULTS)/6_final.def || status=1; \
 	exit $$status
 
 # timing ECO on the routed design
-ECO_RESULTS := $(BACKEND_DIR)/results/asap7/fex/eco
+# The stage runs at a fixed thread count, because the repair and the router give the same result only at the same count.
+ECO_CORES := 4
 
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(BACKEND_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_final.def
 
-$(ECO_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_1_fill.odb flow/eco.tcl
-	$(BACKEND_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+$(ECO_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_1_fill.odb flow/eco.tcl flow/route.tcl
+	$(BACKEND_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	head -n 20 $(BACKEND_DIR)/reports/asap7/fex/eco/eco.rpt
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(BACKEND_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb flow/finish.tcl
+	$(BACKEND_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco do-6_report
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.def
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(BACKEND_FLOW) FLOW_VARIANT=eco do-gds

@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/fex/synth/fex.v"
-def = "build/backend/results/asap7/fex/base/6_final.def"
-gds = "build/backend/results/asap7/fex/base/6_final.gds"
+def = "build/backend/results/asap7/fex/eco/6_final.def"
+gds = "build/backend/results/asap7/fex/eco/6_final.gds"
 
 # modes
 [[mode]]
