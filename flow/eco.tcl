@@ -117,18 +117,21 @@ foreach net [$block getNets] {
 }
 
 # repair only what misses
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
+# The repairs take no margin, which would reach every end and net near a limit, so only what misses is changed.
 if {$limits_missed} {
   note "repair: slew, capacitance and fanout"
-  repair_design_helper
+  repair_design
 }
 set sides {}
 if {$setup_missed} { lappend sides -setup }
 if {$hold_missed} { lappend sides -hold }
 if {[llength $sides] > 0} {
   note "repair: timing ([join [lmap side $sides {string range $side 1 end}] { and }])"
-  # Keep the clock tree and every placed cell where it is, so that the edit stays local.
-  repair_timing_helper {*}$sides -skip_cell_moves -skip_placing_again
+  # Aim the ends that miss hold past zero by the flow's hold margin, and keep the clock tree and placed cells where they are.
+  repair_timing {*}$sides -setup_margin 0 -hold_margin 0 -hold_beyond $::env(HOLD_SLACK_MARGIN) -hold_missed_only \
+    -skip_cell_moves -skip_placing_again -verbose
 }
 
 # Lock the cells that the repair left alone, so that only new and resized cells move in legalization.
