@@ -217,4 +217,5 @@ Hand-off
 
 Each release of the block provides the GDS, LEF, Liberty views for the slow,
 typical and fast corners, the final netlist, its SPEF, and the SDC of the
-``func`` and ``shift`` modes.
+``func`` and ``shift`` modes. They are all written from the database that the
+timing ECO leaves, which is the one that is signed off.

@@ -22,6 +22,9 @@ route-ports             sign-off         79     0      -6.8   0         7      4
 route-netnames          sign-off         57     0      -6.8   0         7      46,647      `signoff_third.rst`_
 route-scan-clock        sign-off         91     0      1.5    0         7      46,686      `signoff_third.rst`_
 clean-92db7fd           sign-off         57.1   0      -6.8   0         7      46,647      `signoff_clean.rst`_
+eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
+eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
+eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_
 ======================  ===============  =====  =====  =====  ========  =====  ==========  ==============================
 
 .. _cts_macro_clocks.rst: cts_macro_clocks.rst
@@ -30,3 +33,4 @@ clean-92db7fd           sign-off         57.1   0      -6.8   0         7      4
 .. _signoff_second.rst: signoff_second.rst
 .. _signoff_third.rst: signoff_third.rst
 .. _signoff_clean.rst: signoff_clean.rst
+.. _eco.rst: eco.rst
