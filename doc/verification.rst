@@ -264,6 +264,16 @@ sides and layers, macro orientation, chains and routing layers), and ``make
 check_floorplan_flipped`` passes only when that check rejects a placement with
 one macro flipped.
 
+Timing ECO
+==========
+
+``make check_eco`` runs the ECO stage on two damaged copies of the routed
+database and passes only when the stage repairs each of them.
+``check_eco_hold_removed`` takes out the eight hold buffers nearest to
+missing hold and routes the joined nets, and ``check_eco_clock_tightened``
+times the copy at a core clock 130 ps shorter. The target runs outside CI,
+because it needs a routed layout.
+
 CI
 ==
 
@@ -290,8 +300,8 @@ fails when any step fails:
      - ``signoff run signoff/fex.toml --early`` on the placed layout
 
 Coverage joins the first step from RTL freeze on. ``make signoff`` rebuilds
-the block from a clean checkout to GDS and views, runs sign-off and then the
-project checks. The block is signed off when one such run gives ``SIGNOFF
+the block from a clean checkout to GDS, the timing ECO and views, runs
+sign-off and then the project checks. The block is signed off when one such run gives ``SIGNOFF
 PASS`` and the checks pass. Until then each miss stands in
 ``signoff/pending`` with its figure, and a miss of a project check uses a key
 without a colon.

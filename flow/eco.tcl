@@ -13,6 +13,13 @@ proc note {line} {
   lappend ::report_lines $line
 }
 
+# Write the report.
+proc finish_report {} {
+  set file [open $::env(REPORTS_DIR)/eco.rpt w]
+  puts $file [join $::report_lines \n]
+  close $file
+}
+
 # Extract the routed wires into a SPEF and give it to every timing corner.
 proc time_routed {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -22,38 +29,24 @@ proc time_routed {spef} {
   }
 }
 
-# Return worst slack and total negative slack of setup and hold, in ps, by corner.
-proc corner_slacks {} {
-  set slacks {}
-  foreach corner $::env(CORNERS) {
-    dict set slacks $corner [list \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-  }
-  return $slacks
-}
-
-# Return the counts of slew, capacitance and fanout violations.
-proc limit_violations {} {
-  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
-}
-
-# Write the slack table and the limit counts to the report.
-proc note_timing {title slacks limits} {
-  note "$title"
+# Time the design, write the slack table and limit counts to the report, and return what misses.
+proc note_timing {title} {
+  note $title
   note [format "  %-8s %12s %12s %12s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
-  dict for {corner figures} $slacks {
-    note [format "  %-8s %12.2f %12.2f %12.2f %12.2f" $corner {*}$figures]
+  set misses {}
+  foreach corner $::env(CORNERS) {
+    set setup [worst_slack -max -corner $corner]
+    set hold [worst_slack -min -corner $corner]
+    note [format "  %-8s %12.2f %12.2f %12.2f %12.2f" $corner $setup \
+      [total_negative_slack -max -corner $corner] $hold [total_negative_slack -min -corner $corner]]
+    if {$setup < 0} { lappend misses setup }
+    if {$hold < 0} { lappend misses hold }
   }
+  set limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
   note [format "  limit violations: slew %d, capacitance %d, fanout %d" {*}$limits]
-}
-
-# Write the report and stop.
-proc finish_report {} {
-  set file [open $::env(REPORTS_DIR)/eco.rpt w]
-  puts $file [join $::report_lines \n]
-  close $file
+  if {[tcl::mathop::+ {*}$limits] > 0} { lappend misses limits }
+  return [lsort -unique $misses]
 }
 
 # pad wide cells, scan flops and clock gates
@@ -63,23 +56,10 @@ source $::env(FEX_FLOW_DIR)/route.tcl
 # time the routed database
 set_propagated_clock [all_clocks]
 time_routed $::env(OBJECTS_DIR)/eco_before.spef
-set slacks_before [corner_slacks]
-set limits_before [limit_violations]
-note_timing "before (ps)" $slacks_before $limits_before
-
-# decide what to repair
-set setup_missed 0
-set hold_missed 0
-dict for {corner figures} $slacks_before {
-  lassign $figures setup setup_total hold hold_total
-  if {$setup < 0} { set setup_missed 1 }
-  if {$hold < 0} { set hold_missed 1 }
-}
-lassign $limits_before slew_count cap_count fanout_count
-set limits_missed [expr {$slew_count + $cap_count + $fanout_count > 0}]
+set misses [note_timing "before (ps)"]
 
 # Pass the database through unchanged when nothing misses, so that the result is the routed design itself.
-if {!$setup_missed && !$hold_missed && !$limits_missed} {
+if {[llength $misses] == 0} {
   note "result: nothing to fix, database passed through unchanged"
   file copy -force $source_dir/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $source_dir/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -87,111 +67,39 @@ if {!$setup_missed && !$hold_missed && !$limits_missed} {
   exit
 }
 
-# Return the master, place and orientation of a cell.
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# Return the master, place and orientation of every cell, by name.
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
 }
 
-# Return the pins of a net, sorted.
-proc net_pins {net} {
+# Return the sorted pins of every signal net, by name.
+proc net_pins {} {
   set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-# note cells and net pins before the edit
-remove_fillers
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-set nets_before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set nets_before [$net getName] [net_pins $net]
-}
-
-# repair only what misses
-set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
-# The repairs take no margin, which would reach every end and net near a limit, so only what misses is changed.
-if {$limits_missed} {
-  note "repair: slew, capacitance and fanout"
-  repair_design
-}
-set sides {}
-if {$setup_missed} { lappend sides -setup }
-if {$hold_missed} { lappend sides -hold }
-if {[llength $sides] > 0} {
-  note "repair: timing ([join [lmap side $sides {string range $side 1 end}] { and }])"
-  # Aim the ends that miss hold past zero by the flow's hold margin, and keep the clock tree and placed cells where they are.
-  repair_timing {*}$sides -setup_margin 0 -hold_margin 0 -hold_beyond $::env(HOLD_SLACK_MARGIN) -hold_missed_only \
-    -skip_cell_moves -skip_placing_again -verbose
-}
-
-# Lock the cells that the repair left alone, so that only new and resized cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# list added, resized, moved and removed cells
-set added {}
-set resized {}
-set moved {}
-set changed_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [cell_state $inst]
-  if {![dict exists $cells_before $name]} {
-    lappend added "$name [lindex $state 0]"
-    dict set changed_cells $name 1
-    continue
-  }
-  set old [dict get $cells_before $name]
-  if {[lindex $old 0] ne [lindex $state 0]} {
-    lappend resized "$name [lindex $old 0] -> [lindex $state 0]"
-    dict set changed_cells $name 1
-  } elseif {$old ne $state} {
-    lappend moved "$name [lindex $old 0]"
-    dict set changed_cells $name 1
-  }
-}
-set removed {}
-dict for {name state} $cells_before {
-  if {[$block findInst $name] eq "NULL"} { lappend removed "$name [lindex $state 0]" }
-}
-
-# Strip the wires of every new net, every net whose pins changed and every net on a changed cell.
-set reroute {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  if {!$touched} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
     foreach iterm [$net getITerms] {
-      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
   }
-  if {$touched} { dict set reroute $name 1 }
+  return $pins
+}
+
+# Return the names of the cells that are new or changed since a record of cell states.
+proc changed_cells {before} {
+  set changed {}
+  dict for {name state} [cell_states] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} { dict set changed $name 1 }
+  }
+  return $changed
 }
 
 # Strip the wires of the named nets.
@@ -204,44 +112,134 @@ proc strip_wires {names} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 }
-strip_wires [dict keys $reroute]
-note "cells added [llength $added], resized [llength $resized], moved [llength $moved], removed [llength $removed]"
-note "nets rerouted [dict size $reroute]"
-global_route -end_incremental
 
-# route the stripped nets
+# note cells before the edit
+remove_fillers
+set cells_before [cell_states]
+set rerouted {}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# detailed routing options of the flow
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# Route again when a pin off the edit has lost its access (DRT-1231), with the nets of the pins named in the message stripped too.
-# Their wires can block the new access points, and the router does not move them on its own.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} break
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} { error $message }
-  set blocked {}
-  foreach token [split $message " \t\n"] {
-    set token [string trim $token ".,:;()'\""]
-    if {[catch {$block findITerm $token} iterm] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    lappend blocked [[$iterm getNet] getName]
+# Repeat the round while anything misses, because nets routed anew can take back a few ps of what the repair won.
+set rounds 3
+for {set round 1} {$round <= $rounds && [llength $misses] > 0} {incr round} {
+  set round_cells [cell_states]
+  set round_nets [net_pins]
+
+  # repair only what misses
+  # The repairs take no margin, which would reach every end and net near a limit, so only what misses is changed.
+  global_route -start_incremental
+  if {"limits" in $misses} {
+    note "round $round repair: slew, capacitance and fanout"
+    repair_design
   }
-  if {[llength $blocked] == 0} { error "eco: no pin found in the router's message: $message" }
-  note "route attempt $attempt stopped at pins without access, nets stripped again: [join $blocked { }]"
-  strip_wires $blocked
-  foreach name $blocked { dict set reroute $name 1 }
+  set sides {}
+  foreach side {setup hold} {
+    if {$side in $misses} { lappend sides -$side }
+  }
+  if {[llength $sides] > 0} {
+    note "round $round repair: timing ([join [lmap side $sides {string range $side 1 end}] { and }])"
+    # Aim the ends that miss hold past zero by the flow's hold margin, and keep the clock tree and placed cells where they are.
+    repair_timing {*}$sides -setup_margin 0 -hold_margin 0 -hold_beyond $::env(HOLD_SLACK_MARGIN) -hold_missed_only \
+      -skip_cell_moves -skip_placing_again -verbose
+  }
+
+  # Lock the cells that the repair left alone, so that only new and resized cells move in legalization.
+  set changed [changed_cells $round_cells]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Strip the wires of every new net, every net whose pins changed and every net on a changed cell.
+  set changed [changed_cells $round_cells]
+  set reroute {}
+  dict for {name pins} [net_pins] {
+    set touched [expr {![dict exists $round_nets $name] || [dict get $round_nets $name] ne $pins}]
+    foreach pin $pins {
+      if {$touched} break
+      set touched [dict exists $changed [string range $pin 0 [string last / $pin]-1]]
+    }
+    if {$touched} { lappend reroute $name }
+  }
+  strip_wires $reroute
+  note "round $round: [dict size $changed] cells changed, [llength $reroute] nets stripped"
+  global_route -end_incremental
+
+  # Route again when a pin off the edit has lost its access (DRT-1231), with the nets of the pins named in the message stripped too.
+  # Their wires can block the new access points, and the router does not move them on its own.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} break
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} { error $message }
+    set blocked {}
+    foreach token [split $message " \t\n"] {
+      set token [string trim $token ".,:;()'\""]
+      if {[catch {$block findITerm $token} iterm] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      lappend blocked [[$iterm getNet] getName]
+    }
+    if {[llength $blocked] == 0} { error "eco: no pin found in the router's message: $message" }
+    note "round $round: route attempt $attempt stopped at pins without access, nets stripped again: [join $blocked { }]"
+    strip_wires $blocked
+    lappend reroute {*}$blocked
+  }
+  foreach name $reroute {
+    dict set rerouted $name 1
+  }
+
+  # time the round
+  time_routed $::env(OBJECTS_DIR)/eco_round_$round.spef
+  set misses [note_timing "after round $round (ps)"]
 }
 
 # fill and connect supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# list added, resized, moved and removed cells
+set added {}
+set resized {}
+set moved {}
+set cells_after [cell_states]
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    if {![string match FILLER_* $name]} { lappend added "$name [lindex $state 0]" }
+    continue
+  }
+  set old [dict get $cells_before $name]
+  if {[lindex $old 0] ne [lindex $state 0]} {
+    lappend resized "$name [lindex $old 0] -> [lindex $state 0]"
+  } elseif {$old ne $state} {
+    lappend moved "$name [lindex $old 0]"
+  }
+}
+set removed {}
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} { lappend removed "$name [lindex $state 0]" }
+}
+set rerouted_nets {}
+foreach name [lsort [dict keys $rerouted]] {
+  if {[$block findNet $name] ne "NULL"} { lappend rerouted_nets $name }
+}
+note "cells added [llength $added], resized [llength $resized], moved [llength $moved], removed [llength $removed]"
+note "nets rerouted [llength $rerouted_nets]"
+
 # time the result
 time_routed $::env(OBJECTS_DIR)/eco_after.spef
-set slacks_after [corner_slacks]
-set limits_after [limit_violations]
-note_timing "after (ps)" $slacks_after $limits_after
+set misses [note_timing "after (ps)"]
 set markers 0
 if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
   set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
@@ -249,27 +247,20 @@ if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
   close $file
 }
 note "router markers after the ECO $markers"
-
-# judge the result
-set left 0
-dict for {corner figures} $slacks_after {
-  lassign $figures setup setup_total hold hold_total
-  if {$setup < 0 || $hold < 0} { set left 1 }
+if {[llength $misses] > 0} {
+  note "result: violations left ([join $misses {, }])"
+} else {
+  note "result: repaired, no violations left"
 }
-if {[tcl::mathop::+ {*}$limits_after] > 0} { set left 1 }
-note [expr {$left ? "result: violations left" : "result: repaired, no violations left"}]
 
 # list the changes
-foreach {title items} [list added $added resized $resized moved $moved removed $removed] {
+foreach {title items} [list added $added resized $resized moved $moved removed $removed rerouted $rerouted_nets] {
   foreach item $items {
     lappend report_lines "$title $item"
   }
 }
-foreach name [lsort [dict keys $reroute]] {
-  lappend report_lines "rerouted $name"
-}
-finish_report
 
 # hand the result to the final report
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+finish_report

@@ -113,20 +113,22 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.v:
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(BACKEND_FLOW) FLOW_VARIANT=eco do-gds
 
-# The stage must act on a routed database that misses hold, made here by taking out hold buffers.
-ECO_TEST_DIR := $(CURDIR)/build/eco-test
+# The stage must act on a routed database that misses timing. Each case under tests/cases damages a copy of
+# the routed database: eco_hold_removed takes out hold buffers, eco_clock_tightened shortens the core clock.
+ECO_TEST_DIR = $(CURDIR)/build/eco-test/$*
 ECO_TEST_FLOW = $(BACKEND_FLOW) WORK_HOME=$(ECO_TEST_DIR) NUM_CORES=$(ECO_CORES)
-ECO_TEST_REPORT := $(ECO_TEST_DIR)/reports/asap7/fex/eco/eco.rpt
+ECO_TEST_REPORT = $(ECO_TEST_DIR)/reports/asap7/fex/eco/eco.rpt
 
-.PHONY: check_eco_hold_removed
-check_eco_hold_removed: $(BACKEND_RESULTS)/6_1_fill.odb
+.PHONY: check_eco
+check_eco: check_eco_hold_removed check_eco_clock_tightened
+
+check_eco_%: $(BACKEND_RESULTS)/6_1_fill.odb tests/cases/eco_%.tcl
 	rm -rf $(ECO_TEST_DIR)
 	mkdir -p $(ECO_TEST_DIR)/results/asap7/fex/base
 	cp $(BACKEND_RESULTS)/6_1_fill.odb $(BACKEND_RESULTS)/6_1_fill.sdc $(ECO_TEST_DIR)/results/asap7/fex/base
-	$(ECO_TEST_FLOW) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/tests/cases/eco_hold_removed.tcl \
-	  RUN_LOG_NAME_STEM=hold_removed
+	$(ECO_TEST_FLOW) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/tests/cases/eco_$*.tcl RUN_LOG_NAME_STEM=damage
 	$(ECO_TEST_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	head -n 20 $(ECO_TEST_REPORT)
-	if grep -q '^repair: timing' $(ECO_TEST_REPORT) && grep -q '^result: repaired, no violations left' $(ECO_TEST_REPORT); \
-	then echo "eco repaired the layout with hold buffers taken out, as it must"; \
-	else echo "eco did not repair the layout with hold buffers taken out"; exit 1; fi
+	if grep -q '^round 1 repair: timing' $(ECO_TEST_REPORT) && grep -q '^result: repaired, no violations left' $(ECO_TEST_REPORT); \
+	then echo "eco repaired the damaged copy ($*), as it must"; \
+	else echo "eco did not repair the damaged copy ($*)"; exit 1; fi

@@ -25,6 +25,7 @@ clean-92db7fd           sign-off         57.1   0      -6.8   0         7      4
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_
+eco-clock-tightened     ECO at 981 ps    0.05   0      0.25   n/a       7      n/a         `eco.rst`_
 ======================  ===============  =====  =====  =====  ========  =====  ==========  ==============================
 
 .. _cts_macro_clocks.rst: cts_macro_clocks.rst
