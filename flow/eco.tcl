@@ -6,6 +6,7 @@ load_design ../base/6_1_fill.odb ../base/6_1_fill.sdc
 set block [ord::get_db_block]
 set source_name [file join {*}[lrange [file split $source_dir] end-3 end] 6_1_fill.odb]
 set report_lines [list "ECO on $source_name at [sta::thread_count] threads"]
+file delete $::env(REPORTS_DIR)/eco_route_drc.rpt
 
 # Write a line to the log and the report.
 proc note {line} {
