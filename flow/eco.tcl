@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir [file normalize $::env(RESULTS_DIR)/../base]
 load_design ../base/6_1_fill.odb ../base/6_1_fill.sdc
 set block [ord::get_db_block]
+source $::env(ECO_TOOL_TCL)
 set source_name [file join {*}[lrange [file split $source_dir] end-3 end] 6_1_fill.odb]
 set report_lines [list "ECO on $source_name at [sta::thread_count] threads"]
 file delete $::env(REPORTS_DIR)/eco_route_drc.rpt
@@ -36,10 +37,10 @@ proc note_timing {title} {
   note [format "  %-8s %12s %12s %12s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
   set misses {}
   foreach corner $::env(CORNERS) {
-    set setup [worst_slack -max -corner $corner]
-    set hold [worst_slack -min -corner $corner]
+    set setup [corner_worst_slack $corner max]
+    set hold [corner_worst_slack $corner min]
     note [format "  %-8s %12.2f %12.2f %12.2f %12.2f" $corner $setup \
-      [total_negative_slack -max -corner $corner] $hold [total_negative_slack -min -corner $corner]]
+      [corner_negative_slack $corner max] $hold [corner_negative_slack $corner min]]
     if {$setup < 0} { lappend misses setup }
     if {$hold < 0} { lappend misses hold }
   }
@@ -146,9 +147,8 @@ for {set round 1} {$round <= $rounds && [llength $misses] > 0} {incr round} {
   }
   if {[llength $sides] > 0} {
     note "round $round repair: timing ([join [lmap side $sides {string range $side 1 end}] { and }])"
-    # Aim the ends that miss hold past zero by the flow's hold margin, and keep the clock tree and placed cells where they are.
-    repair_timing {*}$sides -setup_margin 0 -hold_margin 0 -hold_beyond $::env(HOLD_SLACK_MARGIN) -hold_missed_only \
-      -skip_cell_moves -skip_placing_again -verbose
+    # The layout tool's own options keep placed cells where they are and aim the ends that miss hold past zero.
+    repair_timing {*}$sides -setup_margin 0 -hold_margin 0 {*}$::env(ECO_TOOL_ARGS) -verbose
   }
 
   # Lock the cells that the repair left alone, so that only new and resized cells move in legalization.
@@ -181,11 +181,11 @@ for {set round 1} {$round <= $rounds && [llength $misses] > 0} {incr round} {
   note "round $round: [dict size $changed] cells changed, [llength $reroute] nets stripped"
   global_route -end_incremental
 
-  # Route again when a pin off the edit has lost its access (DRT-1231), with the nets of the pins named in the message stripped too.
+  # Route again when a pin off the edit has lost its access, with the nets of the pins named in the message stripped too.
   # Their wires can block the new access points, and the router does not move them on its own.
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} break
-    if {$attempt >= 3 || ![string match *DRT-1231* $message]} { error $message }
+    if {$attempt >= 3 || ![route_stopped_at_pin_access $message]} { error $message }
     set blocked {}
     foreach token [split $message " \t\n"] {
       set token [string trim $token ".,:;()'\""]

@@ -100,7 +100,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 $(BACKEND_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_final.def
 
-$(ECO_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_1_fill.odb flow/eco.tcl flow/route.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_1_fill.odb flow/eco.tcl flow/route.tcl $(ECO_TOOL_TCL) $(BACKEND_SETTINGS)
 	$(BACKEND_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	head -n 20 $(BACKEND_DIR)/reports/asap7/fex/eco/eco.rpt
@@ -122,7 +122,7 @@ ECO_TEST_REPORT = $(ECO_TEST_DIR)/reports/asap7/fex/eco/eco.rpt
 .PHONY: check_eco
 check_eco: check_eco_hold_removed check_eco_clock_tightened
 
-check_eco_%: $(BACKEND_RESULTS)/6_1_fill.odb tests/cases/eco_%.tcl
+check_eco_%: $(BACKEND_RESULTS)/6_1_fill.odb tests/cases/eco_%.tcl flow/eco.tcl
 	rm -rf $(ECO_TEST_DIR)
 	mkdir -p $(ECO_TEST_DIR)/results/asap7/fex/base
 	cp $(BACKEND_RESULTS)/6_1_fill.odb $(BACKEND_RESULTS)/6_1_fill.sdc $(ECO_TEST_DIR)/results/asap7/fex/base

@@ -16,7 +16,7 @@ ones. When nothing misses, it copies the database unchanged. Otherwise it
 repairs only what misses: slew, capacitance and fanout when a limit is broken,
 and setup or hold when a worst slack is below zero. The repairs take no
 margin, because a margin would reach every end and net near a limit. Ends that
-miss hold are aimed 5 ps past zero (``HOLD_SLACK_MARGIN``). Cells that the
+miss hold are aimed 5 ps past zero, the flow's hold margin. Cells that the
 repair left alone are locked during legalization, and only new nets, nets
 whose pins changed and nets on a changed cell lose their wires and are routed
 again. The round of repair, legalization, routing and extraction is repeated,
@@ -154,9 +154,9 @@ Not run or not covered
 - The stage times one set of constraints. The shift mode, which sign-off times
   on its own with ``constraints/shift.sdc``, is covered only through the free
   ``scan_en`` and the scan-input budgets of the flow.
-- The electrical repair and the second route after a pin without access
-  (DRT-1231) did not run, since no input needed them and the router found
-  every pin.
+- The electrical repair and the second route after a pin without an access
+  point did not run, since no input needed them and the router found every
+  pin.
 - Sign-off, the rule check and the Vt share were not run on the damaged
   copies. Their repairs resized scan flops, rerouted clock leaf nets and
   swapped cells to SLVT.

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
+source $::env(ECO_TOOL_TCL)
 set count [expr {[info exists ::env(ECO_TEST_BUFFERS)] ? $::env(ECO_TEST_BUFFERS) : 8}]
 
 # time the routed wires
@@ -83,6 +84,6 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
-  puts [format "hold removed: %d buffers out, hold WNS at %s %.2f ps" $removed $corner [worst_slack -min -corner $corner]]
+  puts [format "hold removed: %d buffers out, hold WNS at %s %.2f ps" $removed $corner [corner_worst_slack $corner min]]
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
