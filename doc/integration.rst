@@ -434,8 +434,9 @@ views`` runs synthesis, floorplan, scan, placement, clock tree, routing, the
 ECO stage and finishing as needed, and then writes the views.
 
 Each release of the block provides the views below. ``make views`` writes
-them from the routed database into ``build/backend/views/``, and none of them
-is kept in the repository.
+them into ``build/backend/views/`` from the database that the timing ECO
+leaves, which is the one that is signed off, and none of them is kept in the
+repository.
 
 .. list-table::
    :header-rows: 1

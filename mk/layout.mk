@@ -4,6 +4,7 @@ include tools/backend.mk
 
 BACKEND_DIR := $(CURDIR)/build/backend
 BACKEND_RESULTS := $(BACKEND_DIR)/results/asap7/fex/base
+ECO_RESULTS := $(BACKEND_DIR)/results/asap7/fex/eco
 BACKEND_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/backend.mk \
 	WORK_HOME=$(BACKEND_DIR) NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_VARIABLES) $(LAYOUT_BACKEND_VARIABLES) \
 	DONT_USE_CELLS="$(DONT_USE)"
@@ -46,10 +47,10 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.def
 	$(BACKEND_FLOW) do-gds
 
 # hand-off views
-# Every view comes from the routed database.
+# Every view comes from the database that the ECO stage left.
 VIEWS_DIR := $(BACKEND_DIR)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
-VIEWS_LAYOUT := $(BACKEND_RESULTS)/6_final.odb
+VIEWS_LAYOUT := $(ECO_RESULTS)/6_final.odb
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_THREADS ?= 2
@@ -65,21 +66,21 @@ views: $(VIEWS_DIR)/fex.gds $(VIEWS_DIR)/fex.lef $(VIEWS_DIR)/fex.v $(VIEWS_SPEF
 	@echo "views: $(VIEWS_DIR)"
 	@ls -l $^
 
-# layout and netlist as routed
-$(VIEWS_DIR)/fex.gds: $(BACKEND_RESULTS)/6_final.gds
+# layout and netlist as finished
+$(VIEWS_DIR)/fex.gds: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS_DIR)/fex.v: $(VIEWS_LAYOUT)
 	mkdir -p $(@D)
-	cp $(BACKEND_RESULTS)/6_final.v $@
+	cp $(ECO_RESULTS)/6_final.v $@
 
 # abstract, kept only when its check passes
-$(VIEWS_DIR)/fex.lef: $(VIEWS_LAYOUT) $(BACKEND_RESULTS)/6_final.def flow/abstract.tcl scripts/check_abstract.py
+$(VIEWS_DIR)/fex.lef: $(VIEWS_LAYOUT) $(ECO_RESULTS)/6_final.def flow/abstract.tcl scripts/check_abstract.py
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_LEF=$(VIEWS_WORK)/fex.lef $(VIEWS_SESSION) flow/abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log
 	$(CHECK_MAKE) check-abstract CHECKS_DIR=$(VIEWS_WORK) ABSTRACT_LEF=$(VIEWS_WORK)/fex.lef \
-	  ABSTRACT_DEF=$(BACKEND_RESULTS)/6_final.def ABSTRACT_TECH_LEF=$(VIEWS_TECH_LEF)
+	  ABSTRACT_DEF=$(ECO_RESULTS)/6_final.def ABSTRACT_TECH_LEF=$(VIEWS_TECH_LEF)
 	cp $(VIEWS_WORK)/fex.lef $@
 
 # parasitics, one extraction written for each corner
@@ -106,22 +107,50 @@ SIGNOFF_DIR := build/signoff/full
 
 signoff:
 	$(MAKE) place
-	$(MAKE) gds views
+	$(MAKE) eco views
 	mkdir -p $(dir $(SIGNOFF_DIR))
 	status=0; \
 	signoff run signoff/fex.toml --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log || status=1; \
-	$(MAKE) -k checks FINAL_LAYOUT=$(BACKEND_RESULTS)/6_final.def || status=1; \
+	$(MAKE) -k checks FINAL_LAYOUT=$(ECO_RESULTS)/6_final.def || status=1; \
 	exit $$status
 
 # timing ECO on the routed design
-ECO_RESULTS := $(BACKEND_DIR)/results/asap7/fex/eco
+# The stage runs at a fixed thread count, because the repair and the router give the same result only at the same count.
+ECO_CORES := 4
 
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(BACKEND_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_final.def
 
-$(ECO_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_1_fill.odb flow/eco.tcl
-	$(BACKEND_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+$(ECO_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_1_fill.odb flow/eco.tcl flow/route.tcl $(ECO_TOOL_TCL) $(BACKEND_SETTINGS)
+	$(BACKEND_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	head -n 20 $(BACKEND_DIR)/reports/asap7/fex/eco/eco.rpt
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(BACKEND_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb flow/finish.tcl
+	$(BACKEND_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco do-6_report
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.def
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(BACKEND_FLOW) FLOW_VARIANT=eco do-gds
+
+# The stage must act on a routed database that misses timing. Each case under tests/cases damages a copy of
+# the routed database: eco_hold_removed takes out hold buffers, eco_clock_tightened shortens the core clock.
+ECO_TEST_DIR = $(CURDIR)/build/eco-test/$*
+ECO_TEST_FLOW = $(BACKEND_FLOW) WORK_HOME=$(ECO_TEST_DIR) NUM_CORES=$(ECO_CORES)
+ECO_TEST_REPORT = $(ECO_TEST_DIR)/reports/asap7/fex/eco/eco.rpt
+
+.PHONY: check_eco
+check_eco: check_eco_hold_removed check_eco_clock_tightened
+
+check_eco_%: $(BACKEND_RESULTS)/6_1_fill.odb tests/cases/eco_%.tcl flow/eco.tcl
+	rm -rf $(ECO_TEST_DIR)
+	mkdir -p $(ECO_TEST_DIR)/results/asap7/fex/base
+	cp $(BACKEND_RESULTS)/6_1_fill.odb $(BACKEND_RESULTS)/6_1_fill.sdc $(ECO_TEST_DIR)/results/asap7/fex/base
+	$(ECO_TEST_FLOW) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/tests/cases/eco_$*.tcl RUN_LOG_NAME_STEM=damage
+	$(ECO_TEST_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	head -n 20 $(ECO_TEST_REPORT)
+	if grep -q '^round 1 repair: timing' $(ECO_TEST_REPORT) && grep -q '^result: repaired, no violations left' $(ECO_TEST_REPORT); \
+	then echo "eco repaired the damaged copy ($*), as it must"; \
+	else echo "eco did not repair the damaged copy ($*)"; exit 1; fi
