@@ -28,7 +28,7 @@ $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(BACKEND_SETTINGS)
 # global and detailed routing
 route: $(BACKEND_RESULTS)/5_route.odb
 
-$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/route.tcl flow/route_check.tcl
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/route.tcl flow/route_check.tcl $(TRUNK_ROUTING_TCL)
 	$(BACKEND_FLOW) do-5_1_grt
 
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb flow/detail_route.tcl
@@ -104,13 +104,14 @@ $(VIEWS_DIR)/fex_%.lib: $(VIEWS_DIR)/fex_%.spef $(VIEWS_DIR)/fex_func.sdc flow/v
 
 # whole sign-off and the project's own checks, from the synthesized netlist on
 SIGNOFF_DIR := build/signoff/full
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) place
 	$(MAKE) eco views
 	mkdir -p $(dir $(SIGNOFF_DIR))
 	status=0; \
-	signoff run signoff/fex.toml --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log || status=1; \
+	signoff run signoff/fex.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log || status=1; \
 	$(MAKE) -k checks FINAL_LAYOUT=$(ECO_RESULTS)/6_final.def || status=1; \
 	exit $$status
 
