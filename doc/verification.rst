@@ -316,7 +316,9 @@ CI
 ==
 
 ``make ci`` runs these steps on every landing, records a verdict for each, and
-fails when any step fails:
+fails when any step fails. The function step runs beside placement, and the
+four steps on the placed design run side by side once placement has passed.
+Each step keeps its own pinned thread count.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +327,7 @@ fails when any step fails:
    * - Step
      - Content
    * - ``ci-function``
-     - ``signoff run signoff/fex.toml --only lock,design,bench,mutants``
+     - ``signoff run signoff/fex.toml --only lock,design,bench,coverage,mutants``
    * - ``ci-place``
      - synthesis, floorplan and placement, then ``check_stage_gates``
    * - ``ci-floorplan-check``
@@ -339,8 +341,8 @@ fails when any step fails:
 
 Coverage joins the first step from RTL freeze on. ``make signoff`` rebuilds
 the block from a clean checkout to GDS, the timing ECO and views, runs
-sign-off and then the project checks. The block is signed off when one such run gives ``SIGNOFF
-PASS`` and the checks pass. Until then each miss stands in
+sign-off and then the project checks. The block is signed off when one such
+run gives ``SIGNOFF PASS`` and the checks pass. Until then each miss stands in
 ``signoff/pending`` with its figure, and a miss of a project check uses a key
 without a colon.
 
