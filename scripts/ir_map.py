@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Static IR drop map.
-
-Draws the drop of each rail from the pin voltages that the sign-off IR analysis
-writes (ir/NET.voltage.csv), one pixel per square micron, worst pin per pixel,
-VDD on the left and VSS on the right, and prints the worst pin of each rail.
-The analysis gives a macro one voltage, so each macro's outline, read from the
-DEF and the macro LEFs, is filled with it.
-
-    ir_map.py SIGNOFF_RUN_DIR LAYOUT.def LEF_DIR OUTPUT.png
-"""
+"""Static IR drop map"""
 
 import csv
 import re
@@ -97,9 +88,11 @@ def write_png(path, width, height, pixels):
     Path(path).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+# Draw each rail's drop from the pin voltages of a sign-off run, one pixel per square micron, VDD left and VSS
+# right. The analysis gives a macro one voltage, so each macro's outline is filled with it.
 def main():
     if len(sys.argv) != 5:
-        sys.exit(__doc__)
+        sys.exit("usage: ir_map.py SIGNOFF_RUN_DIR LAYOUT.def LEF_DIR OUTPUT.png")
     run = Path(sys.argv[1])
     boxes = macro_boxes(sys.argv[2], sys.argv[3])
     if not boxes:

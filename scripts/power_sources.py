@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Bump feed points for the IR analysis.
-
-Writes the [power] sources of signoff/fex.toml from the die size in flow/config.mk.
-Each rail has a 50 um bump array, the two arrays interleaved by 25 um, with the pad
-columns centred on the die and VSS on the middle one. Each 16 um pad sits over four
-2 um M9 straps of its rail (flow/pdn.tcl draws them), and a bump feeds the grid at
-three points on each of those straps, 6 um apart along it, all under the pad.
-"""
+"""Bump feed points for the IR analysis"""
 
 import re
 import sys
@@ -32,6 +25,8 @@ def pad_centres(length):
     return [length / 2 + PITCH * index for index in range(-count, count + 1)], count
 
 
+# Pads stand 25 um apart from the die centre, VSS on the middle column and row and the rails alternating, so
+# each rail has a 50 um array. A bump feeds three points on each of the four M9 straps under its pad.
 def sources(width, height):
     columns, column_count = pad_centres(width)
     rows, row_count = pad_centres(height)
@@ -66,6 +61,7 @@ def block(points):
     return "\n".join(lines) + "\n"
 
 
+# Rewrite the [power] block of signoff/fex.toml from the die size in flow/config.mk.
 def main():
     root = Path(__file__).resolve().parent.parent
     config = root / "signoff" / "fex.toml"
