@@ -46,8 +46,10 @@ if {$unconstrained > 0} {
   puts "PASS $check: no unconstrained endpoint"
 }
 
-# Check that every macro is placed inside the core, on the grid, and apart from the others
-set core [$block getCoreArea]
+# Check that every macro is placed inside the die, on the grid, and apart from the others
+# The die bounds the macros, not the core: the outer record macros are flush with the west and east die edges,
+# and the rows stop short of the east edge by the part of a site that the die width leaves over.
+set die [$block getDieArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
@@ -64,8 +66,8 @@ foreach inst $macros {
     incr bad_macros
     continue
   }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    puts "$check: macro $name lies outside the core"
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    puts "$check: macro $name lies outside the die"
     incr bad_macros
   }
   if {$grid > 0 && ([$box xMin] % $grid != 0 || [$box yMin] % $grid != 0)} {
