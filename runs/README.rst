@@ -25,6 +25,7 @@ clean-92db7fd           sign-off         57.1   0      -6.8   0         7      4
 trunk-hold              sign-off slack   94.1   0      -1.1   0         7      46,585      `clock_trunks.rst`_
 trunk-margin            sign-off slack   43.7   0      2.1    0         7      46,984      `clock_trunks.rst`_
 grid-budget             sign-off part    86.1   0      3.0    0         0      n/a         `power_grid.rst`_
+closure-7b9cc7f         sign-off         79.8   0      6.5    0         0      n/a         `signoff_closure.rst`_
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_
@@ -42,4 +43,5 @@ The hand-off views of the routed database are recorded in `views.rst`_.
 .. _views.rst: views.rst
 .. _clock_trunks.rst: clock_trunks.rst
 .. _power_grid.rst: power_grid.rst
+.. _signoff_closure.rst: signoff_closure.rst
 .. _eco.rst: eco.rst

@@ -1,0 +1,23 @@
+name,figure,value
+fex,bench_bank0_sweep_rate_pct,76.19
+fex,bench_chain_longest_stall_cycles,0
+fex,bench_chain_update_rate_pct,100
+fex,bench_cycles,20151
+fex,bench_skewed_update_rate_pct,49.72
+fex,bench_sweep_rate_pct,99.67
+fex,bench_update_rate_pct,100
+fex,bench_window_end_ns,18933.2
+fex,bench_window_start_ns,5228.6
+fex,cell_area_um2,18149.7
+fex,core_area_um2,83529.8
+fex,die_area_um2,83566.7
+fex,excepted_endpoints,7627
+fex,exceptions,16
+fex,hold_slack_ns,0.00652
+fex,max_delays_ns,1.111
+fex,period_ns,1.111
+fex,power_mw,131.829
+fex,setup_slack_ns,0.07975
+fex,synth_cells,75508
+fex,timed_endpoints,110920
+fex,wire_length_um,1.17182e+06
