@@ -221,7 +221,7 @@ ps), the two-cycle sweep loop (legs of about 265 to 590 ps), close-token
 ordering at the release cycle, link writes against sweep reads on one port,
 the bank port loads of the workload (state macro 44%, record macro 38%), the
 export queue bandwidth with its bypass, the planned outline (218 by 327 um at
-52%, since fixed at 235.008 by 352.512 um from the first synthesis),
+52%, since fixed at 236.032 by 354.048 um from the frozen netlist),
 the pin counts per edge, the west and east port budgets, and the clock
 insertion (about 315 ps estimated, with little margin).
 

@@ -73,6 +73,19 @@ proc insert_clock_buffer {pin master x y} {
   incr ::macro_clock_buffers
 }
 
+# Tell whether a place in dbu lies on a macro or within 3 um of one.
+proc near_macro {x y} {
+  set margin [expr {3 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach entry $::macro_clock_pins {
   lassign $entry pin port
   set target [dict get $latency $port]
@@ -82,11 +95,13 @@ foreach entry $::macro_clock_pins {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
   # choose the feeding net
+  # A branch costs about 35 ps at its ends and 0.5 ps for each um between them, so a distant net must be that
+  # much earlier. Without the distance term the macros in the corners took nets 140 um away and arrived 70 ps late.
   set best ""
   foreach candidate [dict get $tree_nets $port] {
     lassign $candidate x y arrival net
-    if {$arrival > $target - 35.0} continue
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    if {$arrival > $target - 35.0 - 0.5 * $distance} continue
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -94,10 +109,25 @@ foreach entry $::macro_clock_pins {
       set best_y $y
     }
   }
+  if {$best eq ""} {
+    error "cts: no tree net early enough to feed [$macro getName]"
+  }
   $pin connect $best
   insert_clock_buffer $pin $branch_master $best_x $best_y
-  if {$best_distance > 60.0} {
-    insert_clock_buffer $pin $branch_master [expr {($best_x + $pin_x) / 2}] [expr {($best_y + $pin_y) / 2}]
+
+  # Repeat the branch every 40 um, from the feeding net towards the macro.
+  # A repeater that would land on or beside a macro slides back along the branch, because legalizing it
+  # there puts it in the crowded mouth of a channel.
+  set repeaters [expr {int($best_distance / 40.0)}]
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set fraction [expr {double($step) / ($repeaters + 1)}]
+    while {$fraction > 0.05} {
+      set x [expr {round($best_x + ($pin_x - $best_x) * $fraction)}]
+      set y [expr {round($best_y + ($pin_y - $best_y) * $fraction)}]
+      if {![near_macro $x $y]} break
+      set fraction [expr {$fraction - 0.02}]
+    }
+    insert_clock_buffer $pin $branch_master $x $y
   }
 
   # add buffers until within 8 ps

@@ -123,7 +123,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 $(BACKEND_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_final.def
 
-$(ECO_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_1_fill.odb flow/eco.tcl flow/route.tcl $(ECO_TOOL_TCL) $(BACKEND_SETTINGS)
+$(ECO_RESULTS)/6_1_fill.odb: $(BACKEND_RESULTS)/6_final.def $(BACKEND_RESULTS)/6_1_fill.odb flow/eco.tcl flow/route.tcl $(ECO_TOOL_TCL) $(BACKEND_SETTINGS)
 	$(BACKEND_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	head -n 20 $(BACKEND_DIR)/reports/asap7/fex/eco/eco.rpt
