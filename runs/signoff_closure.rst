@@ -67,5 +67,40 @@ away, with one buffer in the middle. The clock tree step already estimated
 
    cts: u_bank_0.u_record.u_macro        fed from clknet_7_3__f_clk_core     140.1 um away, 0 buffers beside it, at 413.0 ps against 342.3 ps
 
+Run clock-feed
+--------------
+
 The fix asks a distant net to be earlier by 0.5 ps for each um of the branch
-and repeats the branch every 40 um. It is recorded in the next run.
+and repeats the branch every 40 um. Its first try placed a repeater at the
+mouth of channel A beside the bank 1 record macro, and global routing ended
+with one overflowing edge there, so the flow stopped before detailed routing::
+
+   violation type: Vertical congestion ... capacity:8 usage:9 congestion:1
+   bbox = (87.7800, 83.2200) - (88.3500, 83.7900)
+
+A repeater that would land within 3 um of a macro now slides back along the
+branch. Run clock-feed rebuilt the clock tree, routing and ECO on the same
+placement (commit f6e3790). Global routing ended without overflow, the ECO
+stage found nothing to fix, and ``check-clock`` passed::
+
+   cts: u_bank_0.u_record.u_macro        fed from clknet_leaf_0_clk_core     141.7 um away, 0 buffers beside it, at 335.4 ps against 342.3 ps
+   check-clock: flops from 305.6 to 340.6 ps
+   check-clock: macros from 297.3 to 342.2 ps
+   PASS skew: 44.9 ps within 80 ps at SS
+   PASS insertion: 342.2 ps within 350 ps at SS
+   PASS skew: 30.0 ps within 80 ps at FF
+   PASS insertion: 224.8 ps within 350 ps at FF
+
+==========================  ===============  ==========
+check-clock                 closure-7b9cc7f  clock-feed
+==========================  ===============  ==========
+Skew, SS                    77.6 ps          44.9 ps
+Insertion, SS               370.3 ps         342.2 ps
+Skew, FF                    54.7 ps          30.0 ps
+Insertion, FF               249.7 ps         224.8 ps
+Latest macro pin, SS        370.3 ps         342.2 ps
+==========================  ===============  ==========
+
+The insertion keeps 7.8 ps of margin at SS. The registers themselves reach
+340.6 ps, about 20 ps later than in clean-92db7fd, because the tree of this
+placement has fewer ungated nets (258 against 311) and more levels.
