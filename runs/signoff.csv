@@ -8,7 +8,7 @@ fex,bench_sweep_rate_pct,99.67
 fex,bench_update_rate_pct,100
 fex,bench_window_end_ns,18933.2
 fex,bench_window_start_ns,5228.6
-fex,cell_area_um2,18149.7
+fex,cell_area_um2,17750.5
 fex,core_area_um2,83529.8
 fex,die_area_um2,83566.7
 fex,excepted_endpoints,7627
