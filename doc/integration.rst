@@ -95,37 +95,38 @@ core clock tree is held to 80 ps of skew and 350 ps of insertion delay. The
 fabric clock has a short tree of its own.
 
 The chip balances its clock to each copy against the insertion delay of the
-block. The last measured figures are from the layout of the run
-clean-92db7fd (run record Whole sign-off from a clean checkout). The mean
-arrival is taken over the register clock pins alone, and check-clock also
-counts the 20 SRAM clock pins among the sinks:
+block. The figures below are from the layout of release 1.0, run
+clean-f6e3790 (run record Whole sign-off of the release). The mean arrival
+is the sign-off command's, taken over the register clock pins alone, and
+check-clock also counts the 20 SRAM clock pins among the sinks:
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - ``clk_core`` figure
+   * - Figure
      - SS
      - FF
      - Source
-   * - Mean arrival at the registers
-     - 302 ps
-     - not recorded
+   * - ``clk_core`` mean arrival at the registers
+     - 323.3 ps
+     - 210.2 ps
      - sign-off
-   * - Latest arrival (insertion delay)
-     - 321.1 ps
-     - 212.9 ps
+   * - ``clk_core`` latest arrival (insertion delay)
+     - 342.2 ps
+     - 224.8 ps
      - check-clock
-   * - Skew, latest less earliest
+   * - ``clk_core`` skew, latest less earliest
+     - 44.9 ps
+     - 30.0 ps
+     - check-clock
+   * - ``clk_fabric`` mean arrival at the registers
+     - 80.4 ps
      - 46.8 ps
-     - 22.6 ps
-     - check-clock
+     - sign-off
 
-The figures of the release run will replace these. The insertion delay of
-``clk_fabric`` has not been recorded in any run yet, and the release run will
-give it too. Use the mean arrival of each clock at the release, not the
-latest, when you balance the chip, because the port budgets below count from
-it.
+Use the mean arrival of each clock, not the latest, when you balance the
+chip, because the port budgets below count from it.
 
 Port budgets
 ============
@@ -336,20 +337,22 @@ layers above M9 belongs to the chip level and adds to it.
    * - Figure
      - Value
      - Run
-   * - Static IR drop, VDD and VSS
-     - measured in the release run, see the README table
-     - release run
+   * - Static IR drop, VDD and VSS (estimate)
+     - 0.89% and 0.65% (5.6 and 4.1 mV)
+     - clean-f6e3790
    * - Worst drop location
-     - measured in the release run
-     - release run
+     - VDD at the bank 3 record macro, south-east corner
+     - clean-f6e3790
    * - Block power, workload activity (estimate)
-     - 131.7 mW, 120.2 mW of it in the SRAMs
-     - clean-92db7fd
+     - 131.8 mW, 120.2 mW of it in the SRAMs
+     - clean-f6e3790
    * - Static IR drop, VDD and VSS, on the earlier grid (estimate)
      - 5.27% and 4.87%
      - clean-92db7fd
 
-The clean-92db7fd grid drew M9 12 um wide under each pad, beyond the kit's
+The grid of the release has 24 VDD and 35 VSS bumps, four 2 um M9 straps
+under each pad and twelve feed points per bump (specification, Power grid and
+IR drop). The clean-92db7fd grid drew M9 12 um wide under each pad, beyond the kit's
 2 um limit, and crossed each state macro column with only one or two M5
 straps, so its drop does not describe the release grid. Every power and IR
 figure of the block is an estimate, because it rests on the estimated SRAM
@@ -367,14 +370,12 @@ every 0.256 um from there, and the pattern continues across abutting slices.
 
 The block puts no shape on a reserved track: no signal or clock wire, no
 power strap or via stack, and no pin. check-rules measures this on the routed
-database, and in clean-92db7fd none of 185,880 shapes on M6 and M7 crossed a
+database, and in clean-f6e3790 none of 517,707 shapes on M6 and M7 crossed a
 reserved track. The chip may route over the block on the reserved tracks
 only, and on no other track of M1 to M9.
 
-Note that the abstract written by ``make views`` does not show the reserved
-tracks as free. It obstructs every layer from M1 to M9 over the whole block,
-so a router that reads it will not use them. Until the abstract leaves them
-open, the chip must open the reserved tracks in its own copy of it.
+The abstract written by ``make views`` leaves an open band around every
+reserved track on M6 and M7 (section Hand-off views, Abstract).
 
 Scan
 ====

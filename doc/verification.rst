@@ -469,6 +469,11 @@ for their units and unproved for the whole of ``fex``.
 Results
 =======
 
+The figures below come from the whole ``make signoff`` of a clean checkout
+of commit f6e3790 (run clean-f6e3790, record Whole sign-off of the closed
+layout) unless the source names another run. The bench figures are the
+sign-off command's own runs of the bench.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 20 22 24
@@ -479,86 +484,102 @@ Results
      - Source
    * - ``update_rate_pct``
      - 100
-     - 100.00
-     - ``+test=workload``
+     - 100
+     - sign-off, bench ``+test=workload``
    * - ``sweep_rate_pct``
      - 99
      - 99.67
-     - ``+test=workload``
+     - sign-off, bench ``+test=workload``
    * - Update rate, all updates to one bank (``skewed_update_rate_pct``)
      - stated, about 50% planned
      - 49.72
-     - ``+test=skewed``
+     - sign-off, bench ``+test=skewed``
    * - Update rate during a 256-flow walk in bank 0
        (``chain_update_rate_pct``), longest run of ``upd_ready`` low
      - stated
-     - 100.00, 0 cycles
-     - ``+test=skewed``
+     - 100, 0 cycles
+     - sign-off, bench ``+test=skewed``
    * - Sweep rate, 64-flow chain in bank 0 (``bank0_sweep_rate_pct``)
      - stated
      - 76.19
-     - ``+test=wheel``
+     - sign-off, bench ``+test=wheel``
    * - Update latency
      - at most 7 cycles
      - 6 cycles, all 8 banks
-     - ``check-latency`` on RTL
+     - ``check-latency``
    * - Cells after synthesis
      - about 49,000 planned
-     - 75,476
-     - synthesis report
+     - 75,508
+     - sign-off, size
    * - SLVT share
      - at most 35%
-     - about 2.5%
-     - synthesis report, ``check-slvt`` not run
+     - 2.17%
+     - ``check-slvt`` on the final layout
    * - Utilization
      - 52%
-     - 51.99%
+     - 51.90%
      - ``check-utilization`` on the placed layout
-   * - Setup at SS, ``func``, placed
-     - WNS 0 or better
-     - +77 ps, TNS 0
-     - flow placement report
+   * - Setup and hold slack, both modes, SS and FF
+     - 0 or better
+     - setup +72.3 ps, hold +6.5 ps
+     - sign-off, slack (estimates where a path meets an SRAM)
    * - Core clock skew and insertion delay at SS
      - at most 80 ps and 350 ps
-     - 40.9 ps, 308.8 ps
-     - ``check-clock`` on the first routed layout, extracted
+     - 44.9 ps, 342.2 ps
+     - ``check-clock``
    * - Core clock skew and insertion delay at FF
      - at most 80 ps and 350 ps
-     - 28.2 ps, 205.9 ps
-     - ``check-clock`` on the first routed layout, extracted
+     - 30.0 ps, 224.8 ps
+     - ``check-clock``
    * - Rule compliance
      - zero exceptions
-     - 236 trunk wire pieces on 88 nets (design review S10)
-     - ``check-rules`` on the first routed layout
-   * - Static IR drop per rail
+     - 0 exceptions: 643 trunk nets, 517,707 M6 and M7 shapes, 43,918 padded cells
+     - ``check-rules``, ``runs/rule_compliance.rpt``
+   * - Static IR drop, VDD and VSS (estimate)
      - at most 2.5%
-     - not run
-     -
+     - 0.89% and 0.65%
+     - sign-off, ir
+   * - Scan shift through every chain
+     - 28 chains of at most 1,000 flops
+     - 28 chains, 964 flops at most, no bit errors
+     - ``check-scan``
+   * - Control outputs known after reset
+     - every control output
+     - 7 of 7, on RTL and netlist
+     - ``check-reset-x``, ``check-reset-x-netlist``
    * - Count-limit run
      - exact counts, reason count limit
-     - not run
+     - not run (196 s, outside the bench list)
      - ``+test=count_limit``
    * - Mutants caught, all modules
      - 26 of 30
      - 29 of 30 (96.7%)
-     - ``signoff run signoff/fex.toml --only mutants`` on the frozen RTL
+     - sign-off, mutants
    * - Mutants caught, control logic
      - 14 of 20
      - 19 of 20 (95%)
-     - ``signoff run signoff/fex.toml --only mutants`` on the frozen RTL
+     - sign-off, mutants
    * - Survivors proved equivalent at their unit
      - every survivor
      - 2 of 2, and the 4 controls differ
      - ``make mutant-proofs``
 
-The limiting paths at placement are the ingress transport to the bank queue
-entries (+77 ps), the 32-bit deadline adds of the sweeper and the wheel (+94
-and +99 ps), and the reset gating after the west pin flops (+127 ps).
+The count-limit run is the one listed miss of the bench: it is not part of
+the bench list that sign-off and CI run, because it takes 196 s alone. A
+figure that rests on the estimated SRAM powers or on the typical-only SRAM
+timing views is an estimate.
 
-No result is recorded yet for a pass of all ten bench runs under sign-off,
-coverage, gate-level bench runs, ``check-reset-x``, ``check-scan``,
-``check-slvt`` on the final layout, ``check-cases``, equivalence, the
-placement gates, the floorplan check, sign-off timing with extracted
-parasitics in both modes, IR drop, DRC and LVS. These count as not run. A
-figure that rests on the estimated SRAM powers or on the abstract SRAM models
-is an estimate.
+Known weaknesses
+----------------
+
+* An AHB address phase that completes in the first cycle after the fabric
+  reset is released, which the interconnect can only do while another slave
+  holds ``ahb_hready`` high, is not taken, and its data phase ends with an
+  ERROR response of a single cycle (``ahb_hresp`` high with
+  ``ahb_hreadyout`` high) where AHB-Lite asks for two. The integration notes
+  require the interconnect to present no transfer to the block until
+  ``ahb_hreadyout`` has risen after a reset, which avoids it. No bench run
+  covers the case, and the RTL is frozen.
+* The two surviving mutants are proved equivalent at their units only. That
+  equal unit outputs give equal ports of ``fex`` is an argument (section
+  Surviving mutants).

@@ -27,6 +27,7 @@ trunk-margin            sign-off slack   43.7   0      2.1    0         7      4
 grid-budget             sign-off part    86.1   0      3.0    0         0      n/a         `power_grid.rst`_
 closure-7b9cc7f         sign-off         79.8   0      6.5    0         0      n/a         `signoff_closure.rst`_
 clock-feed              ECO              68.3   0      3.0    0         0      n/a         `signoff_closure.rst`_
+clean-f6e3790           sign-off         72.3   0      6.5    0         0      n/a         `signoff_release.rst`_
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_
@@ -45,4 +46,5 @@ The hand-off views of the routed database are recorded in `views.rst`_.
 .. _clock_trunks.rst: clock_trunks.rst
 .. _power_grid.rst: power_grid.rst
 .. _signoff_closure.rst: signoff_closure.rst
+.. _signoff_release.rst: signoff_release.rst
 .. _eco.rst: eco.rst
