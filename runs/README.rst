@@ -28,6 +28,7 @@ grid-budget             sign-off part    86.1   0      3.0    0         0      n
 closure-7b9cc7f         sign-off         79.8   0      6.5    0         0      n/a         `signoff_closure.rst`_
 clock-feed              ECO              68.3   0      3.0    0         0      n/a         `signoff_closure.rst`_
 clean-f6e3790           sign-off         72.3   0      6.5    0         0      n/a         `signoff_release.rst`_
+release-110256a         sign-off         72.3   0      6.5    0         0      n/a         `signoff_release.rst`_
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_
