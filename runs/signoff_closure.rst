@@ -25,20 +25,20 @@ mended it with one buffer::
 Figures
 -------
 
-=================================  ==============================  =====================
-Figure                             closure-7b9cc7f                 Limit or goal
-=================================  ==============================  =====================
-Sign-off groups                    28 passed, none failed
-Setup slack, worst mode and corner +79.8 ps                        0
-Hold slack, worst mode and corner  +6.5 ps                         0
-Clock skew, sign-off               34.6 ps                         80 ps
-Mean clock arrival, clk_core, SS   323 ps
-Static IR drop, VDD / VSS          0.91% / 0.68%                   2.5%
-DRC, LVS, routing                  pass                            no marker
-Power, workload                    131.8 mW                        none
-Die                                236.032 x 354.048 um            locked goals, pass
-Wire length                        1,171,800 um
-=================================  ==============================  =====================
+====================================  ==============================  =====================
+Figure                                closure-7b9cc7f                 Limit or goal
+====================================  ==============================  =====================
+Sign-off groups                       28 passed, none failed
+Setup slack, worst mode and corner    +79.8 ps                        0
+Hold slack, worst mode and corner     +6.5 ps                         0
+Clock skew, sign-off                  34.6 ps                         80 ps
+Mean clock arrival, clk_core, SS      323 ps
+Static IR drop, VDD / VSS             0.91% / 0.68%                   2.5%
+DRC, LVS, routing                     pass                            no marker
+Power, workload                       131.8 mW                        none
+Die                                   236.032 x 354.048 um            locked goals, pass
+Wire length                           1,171,800 um
+====================================  ==============================  =====================
 
 Project checks
 --------------

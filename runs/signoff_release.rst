@@ -51,18 +51,18 @@ check-plain-sdc        func and shift SDC read as plain SDC          PASS
 The rule compliance report of this layout is ``runs/rule_compliance.rpt``,
 and its IR map is ``runs/ir_map.png`` (VDD left, VSS right, full scale 2.5%).
 
-=================================  ==============================  =====================
-Figure                             clean-f6e3790                   Limit or goal
-=================================  ==============================  =====================
-Setup slack, worst mode and corner +72.3 ps (estimate at SRAMs)    0
-Hold slack, worst mode and corner  +6.5 ps (estimate at SRAMs)     0
-Clock skew, sign-off               35.0 ps                         80 ps
-Mean clock arrival, clk_core       323.3 ps SS, 210.2 ps FF
-Static IR drop, VDD / VSS          0.89% / 0.65% (estimate)        2.5%
-Power, workload                    131.8 mW (estimate)
-Wire length                        1,160,800 um
-Cell area (sign-off placement)     17,750 um2
-=================================  ==============================  =====================
+====================================  ==============================  =====================
+Figure                                clean-f6e3790                   Limit or goal
+====================================  ==============================  =====================
+Setup slack, worst mode and corner    +72.3 ps (estimate at SRAMs)    0
+Hold slack, worst mode and corner     +6.5 ps (estimate at SRAMs)     0
+Clock skew, sign-off                  35.0 ps                         80 ps
+Mean clock arrival, clk_core          323.3 ps SS, 210.2 ps FF
+Static IR drop, VDD / VSS             0.89% / 0.65% (estimate)        2.5%
+Power, workload                       131.8 mW (estimate)
+Wire length                           1,160,800 um
+Cell area (sign-off placement)        17,750 um2
+====================================  ==============================  =====================
 
 Other commands of the README
 ----------------------------
