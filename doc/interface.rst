@@ -327,11 +327,11 @@ response, OKAY or ERROR.
        when a core reset falls into the access (see below)
      - ERROR (two cycles), no effect
 
-``ahb_hreadyout`` is low during the wait states of a core access, while the
-synchronized fabric reset is asserted, and in the first cycle of an ERROR
-response, and high otherwise. ``ahb_hresp`` is high in both cycles of an ERROR
-response and low otherwise. ``ahb_hrdata`` is defined only in the last cycle of
-an OKAY read.
+``ahb_hreadyout`` is low during the wait states of a core access and in the
+first cycle of an ERROR response, and high otherwise, also while the fabric
+domain is in reset. ``ahb_hresp`` is high in both cycles of an ERROR response
+and low otherwise. ``ahb_hrdata`` is defined only in the last cycle of an OKAY
+read.
 
 The fabric side learns of a core reset and of the end of initialization
 through a two-flop synchronizer, so its view lags the core by up to three
@@ -532,19 +532,19 @@ asserted at power-up, and they may be released in either order.
        values, and ``STATUS`` bit 1 is set. ``rel_valid`` and ``exp_tvalid``
        stay low until a flow expires.
    * - ``rst_fabric_n`` alone
-     - ``ahb_hreadyout`` is low and ``ahb_hresp`` is 0. No address phase is
-       taken and no access takes effect. An address phase that completes in
-       this time has no effect, and its data phase ends with ``ahb_hresp``
-       high. Core registers keep their values, and updates, releases and
-       exports go on.
-     - The synchronizer releases two ``clk_fabric`` edges after the pin
-       (three if the first stage resolves late). The slave then gives a
-       two-cycle ERROR response, ``ahb_hreadyout`` low and then high with
-       ``ahb_hresp`` high in both, whether or not a transfer was in
-       progress. No address phase is taken in the first cycle, and one in
-       the second cycle is taken. A core
-       register access taken within 15 ``clk_fabric`` cycles of the release
-       gets wait states until they have passed.
+     - From the first ``clk_fabric`` edge after the pin falls,
+       ``ahb_hreadyout`` is high and ``ahb_hresp`` is 0, as AHB-Lite asks of
+       a slave in reset. A data phase in progress when the pin falls ends
+       with the reset and gets no response. The synchronized reset is
+       released two ``clk_fabric`` edges after the pin rises (three if the
+       first stage resolves late). An address phase that completes in those
+       cycles has no effect and gets a two-cycle ERROR response. Core
+       registers keep their values, and updates, releases and exports go on.
+     - Every address phase is taken, from the first cycle after the release
+       on, and gets its normal response. No response is given for a data
+       phase that the reset ended. A core register access taken within 15
+       ``clk_fabric`` cycles of the release gets wait states until they
+       have passed.
    * - Both
      - as above for each port
      - either order of release is allowed
@@ -697,16 +697,18 @@ Registers
      - OKAY or ERROR (free). After those cycles, OKAY.
    * - ``STATUS`` bit 1 write of 1 during a core reset
      - ERROR. The bit stays set.
-   * - AHB access while the synchronized fabric reset is asserted, or in the
-       first cycle after it (design review S3)
-     - Not taken. When the interconnect holds the address phase until
-       ``ahb_hreadyout`` rises, as the integration notes require, the access
-       then takes effect once with its normal response. An address phase
-       completed while ``ahb_hreadyout`` is low has no effect and its data
-       phase ends with ``ahb_hresp`` high.
+   * - AHB address phase that completes while the synchronized fabric reset
+       is asserted, after the pin has risen (design review S3)
+     - Not taken, no effect. Its data phase is a two-cycle ERROR response,
+       which may run on past the release.
+   * - AHB address phase in the first, second or any later cycle after the
+       synchronized fabric reset is released (design review E1)
+     - Taken, with its normal response. An ID read in the first cycle
+       returns OKAY without wait states, and an unmapped address gets a
+       two-cycle ERROR.
    * - Core register access in flight when ``rst_fabric_n`` falls
-     - The access takes effect at most once. Its data phase is ended by the
-       ERROR response after the reset, never with OKAY.
+     - The access takes effect at most once. Its data phase ends with the
+       reset, and the block gives no response for it after the reset.
    * - Core register access taken within 15 ``clk_fabric`` cycles after a
        fabric reset
      - Wait states until the 15 cycles have passed, then its normal
