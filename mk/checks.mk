@@ -24,7 +24,7 @@ CHECK_CELLS = $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: checks check-latency check-reset-x check-reset-x-netlist check-scan check-slvt \
 	check-utilization check-rules check-clock check-clock-ss check-clock-ff check-cases \
-	check-abstract check-plain-sdc mutant-proofs
+	check-abstract check-plain-sdc mutant-proofs bench-count-limit
 
 checks: check-latency check-reset-x check-reset-x-netlist check-scan check-slvt check-utilization check-rules \
 	check-clock
@@ -166,3 +166,28 @@ check-cases:
 # unit proofs of the surviving mutants, with a control that must differ beside each
 mutant-proofs:
 	$(call run_check,mutant-proofs,mutant_proofs,python3 formal/mutant_equivalence.py --work $(CHECKS_DIR)/mutant_proofs)
+
+# bench on the RTL, built as sign-off builds it
+bench_setting = $(shell python3 -c 'import json; value = json.load(open("design.json"))["bench"]["$(1)"]; \
+	print(" ".join(value) if isinstance(value, list) else value)')
+BENCH_DIR ?= $(CHECKS_DIR)/bench
+BENCH_BINARY = $(BENCH_DIR)/obj/V$(call bench_setting,top)
+BENCH_SOURCES = $(CHECK_MODELS) $(CHECK_RTL_CELLS) $(CHECK_RTL) $(call bench_setting,files)
+BENCH_WARNINGS := -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY
+
+$(BENCH_BINARY): $(BENCH_SOURCES) design.json
+	@mkdir -p $(BENCH_DIR)
+	@echo "bench: building $@"
+	@verilator --binary --timing --timescale $(call bench_setting,timescale) $(BENCH_WARNINGS) \
+	  -j $(or $(NUM_CORES),4) --top-module $(call bench_setting,top) -Mdir $(BENCH_DIR)/obj \
+	  $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/build.log; echo "FAIL bench: build, log in $(BENCH_DIR)/build.log"; exit 1; }
+	@echo "bench: built"
+
+# Run the count-limit case of review R5 alone. It takes 2^23 updates, far past the bench budget, so it
+# stays out of the bench list and CI.
+COUNT_LIMIT_TEST ?= count_limit
+
+bench-count-limit: $(BENCH_BINARY)
+	$(call run_check,bench-count-limit,count_limit,python3 scripts/bench_run.py bench-count-limit \
+		$(BENCH_DIR)/$(COUNT_LIMIT_TEST).log -- $(BENCH_BINARY) +test=$(COUNT_LIMIT_TEST) +period_ns=1.111)
