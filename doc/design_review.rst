@@ -87,8 +87,8 @@ First review
        visits. Its reset value of 8 keeps 8 x 1,024 us = 8.19 ms below the
        2^23-cycle margin of 9.32 ms.
      - ``+test=count_limit``, a long run outside the bench budget (2^23
-       updates, about 8.4 million cycles) that is not yet a make target. Not
-       run.
+       updates, about 8.4 million cycles), run by ``make
+       bench-count-limit``. Passed in run count-limit-c7567aa.
    * - R6
      - After a release at *T*, a stale update U of the old flow queues behind
        the close token, and the new flow N for the same handle merges into

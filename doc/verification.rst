@@ -134,8 +134,17 @@ The count-limit case of design review R5 is the run ``+test=count_limit`` of
 the same bench. It sends 2^23 - 1 updates of 65,535 bytes to one flow with
 ``REVISIT_LIMIT`` at 2, and expects the export with reason count limit and
 exact counts. It takes about 8.4 million cycles, far outside the bench
-budget, so it is not in ``design.json`` and has no make target yet. It has
-not been run.
+budget, so it is not in ``design.json`` and CI does not run it.
+
+You run it with ``make bench-count-limit``. The target builds the bench on
+the RTL as sign-off does, runs it with ``+test=count_limit
++period_ns=1.111``, and prints the bench's progress. It passes only when the
+bench exits with status 0, no line holds ``BENCH FAIL``, ``%Error``,
+``%Fatal`` or ``Assertion failed``, and the last line before the simulator's
+closing notes is ``BENCH PASS``. Any ``BENCH FAIL`` line fails the run,
+because the bench can still print ``BENCH PASS`` after one. On the RTL of
+commit c7567aa it passed in 199.2 s (run count-limit-c7567aa, record
+``runs/count_limit.rst``), and ``COUNT_LIMIT_TEST=count_limt`` failed it.
 
 Protocol models
 ===============
@@ -549,8 +558,8 @@ sign-off command's own runs of the bench.
      - ``check-reset-x``, ``check-reset-x-netlist``
    * - Count-limit run
      - exact counts, reason count limit
-     - not run (196 s, outside the bench list)
-     - ``+test=count_limit``
+     - pass, 2^23 packets exported with reason count limit, 199.2 s
+     - ``make bench-count-limit``, run count-limit-c7567aa
    * - Mutants caught, all modules
      - 26 of 30
      - 29 of 30 (96.7%)
@@ -564,8 +573,8 @@ sign-off command's own runs of the bench.
      - 2 of 2, and the 4 controls differ
      - ``make mutant-proofs``
 
-The count-limit run is the one listed miss of the bench: it is not part of
-the bench list that sign-off and CI run, because it takes 196 s alone. A
+The count-limit run is not part of the bench list that sign-off and CI run,
+because it takes 199 s alone, so it passes only when you run its target. A
 figure that rests on the estimated SRAM powers or on the typical-only SRAM
 timing views is an estimate.
 
