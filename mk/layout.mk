@@ -10,6 +10,9 @@ BACKEND_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/bac
 	DONT_USE_CELLS="$(DONT_USE)"
 BACKEND_SETTINGS := flow/config.mk flow/backend.mk tools/backend.mk
 
+# release 1.1, a functional ECO on this database
+include mk/eco1.mk
+
 .PHONY: cts route final gds views eco signoff
 
 # placed design from the main flow
