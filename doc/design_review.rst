@@ -7,7 +7,8 @@ part in it and worked only from the requirements and the plan. They worked
 concrete cases through it step by step, recomputed its budgets, and reported
 only faults they could show with a failing case. The plan was then fixed. A
 second review of the fixed design found six more cases, S1 to S6. Later work
-found S7 to S11 in bench runs, the protocol models and the project checks.
+found S7 to S11 in bench runs, the protocol models and the project checks, the
+power grid review G1 to G7, and the review of release 1.1 E1 to E5.
 The other documents cite each row by its ID. Severity is high where data, a
 handle or an access can be lost, the block can hang or the block cannot be
 handed off, and medium where only rate, margin, a counter or the verification
@@ -182,11 +183,13 @@ Second review
      - An AHB access in the tail of the fabric reset, after the pin has risen
        but before the synchronizer releases, is answered OKAY and lost.
      - high
-     - ``ahb_hreadyout`` is low while the synchronized fabric reset is
-       asserted and one cycle after, and the interconnect holds the address
-       phase until it rises, as the integration notes require.
-     - ``+test=fabric_reset`` (a write waiting at the port as the reset
-       ends).
+     - Release 1.0: ``ahb_hreadyout`` is low while the synchronized fabric
+       reset is asserted and one cycle after, and the interconnect holds the
+       address phase until it rises. Release 1.1: an address phase in the
+       reset's last cycles is answered with a two-cycle ERROR and has no
+       effect (E1, E2).
+     - ``+test=fabric_reset`` (a write at each of the first four edges after
+       the pin rises) and ``+test=fabric_release``.
    * - S4
      - Ordinary updates merged into a new-flow entry are lost with it when
        the new flow is rejected as a duplicate, so the record depends on bank
@@ -364,3 +367,83 @@ and IR drop).
      - low
      - None. The strap carries no current, and the generator removes it.
      - Floorplan log (no via between M4 and M5, floating shape removed).
+
+Release 1.1 review
+==================
+
+Release 1.1 changes what the register port does in and after a fabric reset.
+The requirements, the old and new interface text and the RTL patch were given
+to a reviewer who had no part in them. It worked the reset in every state of
+the slave, address phases in each cycle around the release, back-to-back
+transfers, the 15-cycle recovery count, a request cut by the reset, both
+resets together, test mode and four-state start-up, and showed the cases
+below. E1 is the fault that release 1.1 fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Release 1.0: an address phase that completes in the first cycle after
+       the synchronized fabric reset releases, while another slave holds
+       ``ahb_hready`` high, is not taken, and its data phase ends with
+       ``ahb_hresp`` and ``ahb_hreadyout`` high in one cycle, where AHB-Lite
+       asks for a two-cycle ERROR.
+     - high
+     - The slave holds ``ahb_hreadyout`` high in reset, takes every address
+       phase from the first cycle after the release, and gives no ERROR after
+       a reset with no transfer open.
+     - ``+test=fabric_release`` (fails on release 1.0, run eco1-test-first).
+   * - E2
+     - The release 1.0 integration duty, an interconnect that holds a
+       transfer through the reset and presents it once ``ahb_hreadyout``
+       rises, now meets a slave whose ``ahb_hreadyout`` is high in reset. A
+       CONTROL write presented as the pin rises completes in the reset's last
+       cycles and is answered ERROR without effect, and a transfer held
+       through the reset gets ERROR after ERROR.
+     - high
+     - The integration notes drop the duty and require the master to drive
+       IDLE in reset and for three edges after the pin rises. An address phase
+       in the reset's last cycles gets a two-cycle ERROR and has no effect.
+       The bench master follows the new rule.
+     - ``+test=fabric_reset`` (write at the first to fourth edge after the
+       pin rises) and ``+test=fabric_release``.
+   * - E3
+     - A master released through its own two-flop synchronizer can leave reset
+       one edge before the block when the block's first stage resolves late.
+       Its first access then gets ERROR or OKAY at random.
+     - medium
+     - None in the RTL, because taking the access would need new registers
+       for the address phase. The integration notes require a master
+       synchronizer of at least three flops, or a repeat of a first access
+       that ends with ERROR.
+     - Integration notes (Fabric reset and the interconnect). No bench run,
+       because simulation has no late resolution.
+   * - E4
+     - When the pin falls in the first cycle of an ERROR response, the second
+       ERROR cycle follows in reset with ``ahb_hresp`` high, where the new
+       text promised ``ahb_hresp`` low from the first edge.
+     - low
+     - The text now says that an ERROR under way ends with its second cycle
+       and that ``ahb_hreadyout`` is high from the second edge after the pin
+       falls. AHB-Lite asks only for ``ahb_hreadyout`` high in reset.
+     - ``+test=fabric_release`` (reset in either cycle of an ERROR).
+   * - E5
+     - The integration notes, the specification's reset paragraph, review S3
+       and the verification plan still described release 1.0.
+     - medium
+     - Each document now describes release 1.1 and says where release 1.0
+       differed.
+     - Reading of the documents.
+
+The reviewer also worked these cases and found them sound: a fabric reset in
+every other state of the slave (a cut write took effect at most once),
+address phases in the reset's last cycles and in the first three cycles after
+the release for every kind of access, back-to-back transfers around the
+release, IDLE transfers, the 15-cycle recovery count after a cut request, both
+resets together, test mode, and four-state start-up of the synthesized slave.

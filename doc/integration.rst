@@ -234,7 +234,8 @@ Fabric reset and the interconnect
 
 ``rst_fabric_n`` must also reset the AHB-Lite master and the interconnect that
 reach the block. A transfer in its data phase when the fabric reset asserts
-takes effect at most once, and its master could not tell whether it did.
+ends with the reset. It takes effect at most once, its master could not tell
+whether it did, and the block gives no response for it afterwards.
 
 The synchronized fabric reset is asserted from the instant the pin falls until
 two ``clk_fabric`` edges after it rises (three if the first stage resolves
@@ -248,38 +249,35 @@ late). The block answers as follows:
      - ``ahb_hreadyout``
      - ``ahb_hresp``
      - Address phase taken
-   * - Synchronized fabric reset asserted
-     - 0
+   * - Pin low, master in reset
+     - 1
      - 0
      - no
-   * - First cycle after it releases
+   * - Pin high, synchronized reset still asserted
+     - 1
      - 0
-     - 1
-     - no
-   * - Second cycle after it releases
-     - 1
-     - 1
-     - yes
-   * - Then
+     - no, answered with a two-cycle ERROR
+   * - From the first cycle after the release
      - normal
      - normal
      - yes
 
-So ``ahb_hreadyout`` is low while the synchronized reset is asserted and for
-one cycle after, and the two cycles after the release form an ERROR response
-whether or not a transfer was in progress. The interconnect, which is reset
-with the block, has no data phase outstanding then and must ignore that
-response.
+``ahb_hreadyout`` settles high by the second edge after the pin falls, and an
+ERROR response that was under way ends with its second cycle. A standard
+AHB-Lite multiplexor and default slave work with the block, and no transfer
+has to be held for it.
 
-The interconnect must not complete an address phase to the block while the
-block's ``ahb_hreadyout`` is low after a reset. Hold such a transfer, in the
-master's address phase or in a register of the interconnect, present it with
-``ahb_hready`` high once ``ahb_hreadyout`` has risen, and keep the master's
-``HREADY`` low until the block answers. A standard AHB-Lite multiplexor is
-not enough, because it routes ``HREADYOUT`` only in the data phase. With it an
-address phase can complete while the block takes none. That transfer then has
-no effect, and its data phase ends with ``ahb_hresp`` high, in a single cycle
-when its address phase fell in the first cycle after the release.
+The master must drive IDLE for the first three ``clk_fabric`` edges after
+``rst_fabric_n`` rises. A master released from the same pin through a
+synchronizer of at least three flops on ``clk_fabric`` does so. An address
+phase that completes earlier, while the block's synchronizer has not yet
+released, has no effect and gets a two-cycle ERROR, so a master released
+sooner must repeat its first access when it ends with ERROR.
+
+Release 1.0 held ``ahb_hreadyout`` low during the reset and for one cycle after
+it, answered a two-cycle ERROR after every fabric reset, and needed the
+interconnect to hold a transfer until ``ahb_hreadyout`` rose. Release 1.1
+drops that duty.
 
 After a fabric reset the block starts core register accesses only after 15
 ``clk_fabric`` cycles and holds an access taken earlier in wait states until

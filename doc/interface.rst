@@ -532,14 +532,17 @@ asserted at power-up, and they may be released in either order.
        values, and ``STATUS`` bit 1 is set. ``rel_valid`` and ``exp_tvalid``
        stay low until a flow expires.
    * - ``rst_fabric_n`` alone
-     - From the first ``clk_fabric`` edge after the pin falls,
-       ``ahb_hreadyout`` is high and ``ahb_hresp`` is 0, as AHB-Lite asks of
-       a slave in reset. A data phase in progress when the pin falls ends
-       with the reset and gets no response. The synchronized reset is
-       released two ``clk_fabric`` edges after the pin rises (three if the
-       first stage resolves late). An address phase that completes in those
-       cycles has no effect and gets a two-cycle ERROR response. Core
-       registers keep their values, and updates, releases and exports go on.
+     - With the master in reset (``ahb_htrans`` IDLE), ``ahb_hreadyout`` is
+       high from the second ``clk_fabric`` edge after the pin falls, as
+       AHB-Lite asks of a slave in reset, and ``ahb_hresp`` is 0 from then
+       on. An ERROR response under way when the pin falls still ends with its
+       second cycle. A data phase in progress when the pin falls ends with
+       the reset and gets no response. The synchronized reset is released
+       two ``clk_fabric`` edges after the pin rises (three if the first stage
+       resolves late). An address phase that completes in those cycles has
+       no effect and gets a two-cycle ERROR response, so the master must stay
+       idle for three edges after the pin rises. Core registers keep their
+       values, and updates, releases and exports go on.
      - Every address phase is taken, from the first cycle after the release
        on, and gets its normal response. No response is given for a data
        phase that the reset ended. A core register access taken within 15
@@ -698,11 +701,13 @@ Registers
    * - ``STATUS`` bit 1 write of 1 during a core reset
      - ERROR. The bit stays set.
    * - AHB address phase that completes while the synchronized fabric reset
-       is asserted, after the pin has risen (design review S3)
+       is asserted, after the pin has risen (design review S3 and E2)
      - Not taken, no effect. Its data phase is a two-cycle ERROR response,
-       which may run on past the release.
+       which may run on past the release. Whether the third edge after the
+       pin still falls in reset depends on how the synchronizer resolves, so
+       an address phase at that edge may get either outcome.
    * - AHB address phase in the first, second or any later cycle after the
-       synchronized fabric reset is released (design review E1)
+       synchronized fabric reset is released
      - Taken, with its normal response. An ID read in the first cycle
        returns OKAY without wait states, and an unmapped address gets a
        two-cycle ERROR.

@@ -545,9 +545,14 @@ the gate acts from the moment ``rst_core_n`` falls. ``upd_ready`` and
 review R7).
 
 While the synchronized fabric reset is asserted, the AHB slave holds
-``ahb_hreadyout`` and ``ahb_hresp`` low. When the reset releases, the slave
-gives a two-cycle ERROR response whether or not a transfer was in progress,
-so an access cut by the reset never ends with OKAY (design review S3). After a
+``ahb_hreadyout`` high and ``ahb_hresp`` low, as AHB-Lite asks of a slave in
+reset. The master and interconnect are reset from the same pin, so a data
+phase cut by the reset is ended by it and gets no response. An address phase
+that completes after the pin has risen but before the synchronizer releases is
+answered with a two-cycle ERROR and has no effect, so an access is never lost
+behind an OKAY (design review S3), and every address phase after the release
+is taken normally (design review E group). Release 1.0 answered a two-cycle
+ERROR after every fabric reset instead. After a
 fabric reset, core register accesses wait 15 fabric cycles before they start,
 because a request cut by the reset can still reach the core and the held
 address must not change under it. That holds for any core clock faster than a
