@@ -967,6 +967,54 @@ core chains at most 964 each. Clock gates are ``ICG`` cells whose test enable
 is ``scan_en``. The scan ports are declared in the RTL, and each scan output
 is gated with ``test_mode`` after stitching, so it is low outside test mode.
 
+Release 1.1 ECO
+===============
+
+Release 1.1 changes the register port after a fabric reset (design review
+E1) as a functional ECO on release 1.0's routed database. The RTL, the
+constraints and the layout scripts of release 1.0 stay as they are, so
+``make`` still rebuilds release 1.0's layout, and its final DEF is checked
+byte for byte against the released one (``make check-release-def``). The RTL
+and bench changes are patches in ``eco/``, which ``make eco1-source`` applies
+to a copy of the sources under the build folder.
+
+The patch changes the next state of the AHB slave's 3-bit state register and
+the logic of ``ahb_hreadyout`` and ``ahb_hresp``. No flop is added or removed,
+so the scan chains stay as they are. The ECO stage works in these steps:
+
+1. The patched RTL is synthesized with the release's script and settings.
+2. The fan-in cones of the five changed endpoints (the three state flops and
+   the two outputs) are taken from the new netlist, back to flops and input
+   ports, whose names match the database's.
+3. The cones are added to release 1.0's database after its timing ECO, the
+   endpoints are moved onto them (an output keeps its output buffer), and
+   every gate that then drives nothing is removed.
+4. The new cells are placed at the mean of their connections, and legalized
+   with every other cell locked.
+5. The nets of new cells and the nets that lost a pin are routed again, and
+   the rows are filled.
+6. The timing ECO of release 1.0 runs on the result and repairs whatever
+   misses.
+
+The targets of the ECO are set from the size of the patch. In the resynthesized
+netlist the five cones hold 51 cells, and in release 1.0's synthesized
+netlist the same cones hold 45, most of them shared with the address decode
+and the clock gate enables that the patch leaves alone.
+
+===============================  =====  ==========================================
+Figure of the frozen check       Goal   Reason
+===============================  =====  ==========================================
+Cells added                      61     51 cone cells and up to 10 repair buffers
+Cells removed                    60     45 cone cells and the buffers on their nets
+Cells resized                    10     repair only
+Cells moved                      0      every start cell is locked
+Nets rerouted                    150    51 new nets, 30 leaf nets, the nets that
+                                        lost a pin
+===============================  =====  ==========================================
+
+The frozen check keeps ports, pins, pin order, outline, placement and the clock
+tree of release 1.0, and the M8 and M9 grid with its vias.
+
 Protocol models
 ===============
 

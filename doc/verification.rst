@@ -34,10 +34,14 @@ it through models of its neighbours:
 The bench does not reach inside ``dut`` and overrides no parameter, so it runs
 at the delivered ``BANK_QUEUE_DEPTH`` of 2. It has a watchdog, prints its
 progress, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Sign-off
-builds it with Verilator and runs the ten runs below, which are listed in
+builds it with Verilator and runs the runs below, which are listed in
 ``design.json`` with a budget of 40 seconds for all of them, because
 gate-level simulation and the mutants repeat them many times. You run them
-alone with ``signoff run signoff/fex.toml --only design,bench``.
+alone with ``signoff run signoff/fex.toml --only design,bench``. Release 1.1
+adds the run ``+test=fabric_release`` and the bus monitor through a patch
+(``eco/ahb_reset_bench.patch``), so its eleven runs are those of the patched
+copy, which ``signoff run signoff/fex_eco1.toml --only design,bench`` runs
+after ``make eco1-source``.
 
 The bench applies the bounds of the interface specification (section Expiry
 timing). It checks that no flow stays active past its deadline by more than a
@@ -113,9 +117,20 @@ Bench runs
    * - ``+test=fabric_reset``
      - ``rst_fabric_n`` asserted alone while the core keeps working, at
        several points of a write and of a read of a core register, and with
-       a write waiting at the port as the reset ends. The core traffic sees
-       none of it.
-     - R8, S3
+       a write whose address phase completes at each of the first four edges
+       after the pin rises (ERROR without effect at the first two, OKAY with
+       effect after). The core traffic sees none of it.
+     - R8, S3, E2
+   * - ``+test=fabric_release`` (release 1.1)
+     - Address phases of every kind (ID, core register and unmapped, reads
+       and writes) completing at the first, second and third cycles after each
+       fabric reset release with ``ahb_hready`` high from another slave, each
+       followed back to back by more, address phases in the reset's last two
+       cycles, fabric resets in the middle of core register data phases with
+       a read waiting at the release, and resets in either cycle of an ERROR.
+       A bus monitor in every run checks that every data phase gets exactly
+       one response and every ERROR two cycles.
+     - E1, E2, E4
    * - ``+test=registers``
      - Reset values, the whole map with field masks, writes to read-only
        registers, ``STATUS`` write 1 to clear, each ERROR case, IDLE and BUSY
@@ -581,14 +596,19 @@ timing views is an estimate.
 Known weaknesses
 ----------------
 
-* An AHB address phase that completes in the first cycle after the fabric
-  reset is released, which the interconnect can only do while another slave
-  holds ``ahb_hready`` high, is not taken, and its data phase ends with an
-  ERROR response of a single cycle (``ahb_hresp`` high with
-  ``ahb_hreadyout`` high) where AHB-Lite asks for two. The integration notes
-  require the interconnect to present no transfer to the block until
-  ``ahb_hreadyout`` has risen after a reset, which avoids it. No bench run
-  covers the case, and the RTL is frozen.
+* Release 1.0 only: an AHB address phase that completes in the first cycle
+  after the fabric reset is released is not taken, and its data phase ends
+  with a single-cycle ERROR. Release 1.1 fixes it (design review E1), and
+  ``make eco1-test-first`` shows the new run failing on release 1.0.
+* An address phase that completes while the block's reset synchronizer has
+  not yet released, up to three edges after ``rst_fabric_n`` rises, gets a
+  two-cycle ERROR without effect (design review E3). The bench cannot show
+  the three-edge case, because simulation has no late resolution of the
+  first stage. The integration notes ask the master to stay idle for three
+  edges.
+* The bench can print ``BENCH PASS`` after a ``BENCH FAIL`` line, because the
+  simulator's ``$finish`` does not stop the calling process. Sign-off and
+  ``make bench-count-limit`` fail a run with any ``BENCH FAIL`` line.
 * The two surviving mutants are proved equivalent at their units only. That
   equal unit outputs give equal ports of ``fex`` is an argument (section
   Surviving mutants).

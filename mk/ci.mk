@@ -1,12 +1,12 @@
 # Continuous integration
 
 CI_DIR := build/ci
-CI_STEPS := function place floorplan-check floorplan-check-fails equivalence early
+CI_STEPS := function function-eco1 place floorplan-check floorplan-check-fails equivalence early
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 # Run every step, record each verdict, and print one summary line.
-# The function step runs beside the layout steps, and the four steps on the placed design run side by side.
+# The two function steps run beside the layout steps, and the four steps on the placed design run side by side.
 # Each step keeps its own pinned thread count, so a run repeats whatever else the machine is doing.
 CI_AFTER_PLACE := floorplan-check floorplan-check-fails equivalence early
 
@@ -25,6 +25,7 @@ ci:
 	@rm -f $(CI_DIR)/*.verdict
 	@start=$$(date +%s); \
 	{ $(call ci_step,function); } & \
+	{ $(call ci_step,function-eco1); } & \
 	$(call ci_step,place); \
 	if grep -q '^PASS' $(CI_DIR)/place.verdict; then \
 	  $(foreach step,$(CI_AFTER_PLACE),{ $(call ci_step,$(step)); } &) \
@@ -42,6 +43,10 @@ ci:
 # lock, design, bench, coverage and mutants
 ci-function:
 	signoff run signoff/fex.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# the same groups on release 1.1's patched sources
+ci-function-eco1: eco1-source
+	signoff run signoff/fex_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_eco1
 
 # synthesis, floorplan and placement, with the stage gates
 ci-place: place

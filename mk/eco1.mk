@@ -1,6 +1,96 @@
 # Release 1.1: functional ECO on the released database
 
 ECO1_DIR := $(CURDIR)/build/eco1
+ECO1_SOURCE := $(ECO1_DIR)/source
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_DESIGN := $(ECO1_DIR)/design.json
+ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+ECO1_NETLIST := $(ECO1_SYNTH_DIR)/fex.v
+ECO1_EDIT := $(ECO1_DIR)/cone.tcl
+ECO1_BACKEND := $(ECO1_DIR)/backend
+ECO1_START := $(ECO1_BACKEND)/results/asap7/fex/start
+ECO1_EDITED := $(ECO1_BACKEND)/results/asap7/fex/base
+ECO1_RESULTS := $(ECO1_BACKEND)/results/asap7/fex/eco
+ECO1_REPORTS := $(ECO1_BACKEND)/reports/asap7/fex
+ECO1_FLOW = $(BACKEND_FLOW) WORK_HOME=$(ECO1_BACKEND) NUM_CORES=$(ECO_CORES)
+
+# registers and outputs whose logic the patch changes
+ECO1_REGISTERS := u_ahb_slave.state[*]
+ECO1_OUTPUTS := ahb_hreadyout ahb_hresp
+
+.PHONY: eco1 eco1-source eco1-synth eco1-checks check-release-def
+
+# patched copy of the RTL, bench and design description
+# The copy's design description names the copy's files, so sign-off reads the patched sources.
+eco1-source: $(ECO1_DESIGN)
+
+$(eval $(call content_stamp,eco1_source,design.json $(RTL) tb/fex_tb.sv model/fex_model.sv $(wildcard model/sram/*.sv) \
+	$(ECO1_PATCHES),))
+
+$(ECO1_DESIGN): $(STAMPS)/eco1_source.sum
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r design.json rtl tb model $(ECO1_SOURCE)/
+	for patch in $(ECO1_PATCHES); do echo "eco1: applying $$patch"; patch -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2]; \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  design["model"] = prefix + design["model"]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $(ECO1_SOURCE)/design.json build/eco1/source/ $@
+	@echo "eco1: patched sources in $(ECO1_SOURCE)"
+
+# synthesis of the patched RTL, with the release's script and settings
+ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))' 2>/dev/null)
+
+eco1-synth: $(ECO1_NETLIST)
+
+$(ECO1_NETLIST): $(ECO1_DESIGN) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(ECO1_SYNTH_DIR)
+	SYNTH_SOURCES="$(ECO1_RTL)" PLATFORM_DIR=$(KIT_PLATFORM) \
+	  $(SYNTHESIZE) $(ECO1_SYNTH_DIR) $(BANK_QUEUE_DEPTH) 2>&1 | tee $(ECO1_SYNTH_DIR)/synth.log
+
+# fan-in cones of the changed registers and outputs, from the new netlist
+ECO1_LEFS := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_256x256 fakeram7_256x32 \
+	fakeram7_64x256,$(KIT_PLATFORM)/lef/$(lef).lef)
+
+$(ECO1_EDIT): $(ECO1_NETLIST) scripts/eco_cone.py
+	python3 scripts/eco_cone.py --netlist $< $(addprefix --lef ,$(ECO1_LEFS)) \
+	  $(foreach register,$(ECO1_REGISTERS),--register '$(register)') $(addprefix --output ,$(ECO1_OUTPUTS)) \
+	  --prefix eco1 --tcl $@
+
+# released routed database, as the timing ECO left it
+$(ECO1_START)/6_1_fill.odb: $(ECO_RESULTS)/6_1_fill.odb
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(@D)/
+
+# The edit brings the new cones in, places them among locked cells and routes their nets.
+# The timing ECO then repairs whatever the edit left missing, on the same fixed thread count.
+$(ECO1_EDITED)/6_1_fill.odb: $(ECO1_START)/6_1_fill.odb $(ECO1_EDIT) $(ECO_RESULTS)/6_final.spef flow/eco_function.tcl \
+		flow/route.tcl $(ECO_TOOL_TCL) $(BACKEND_SETTINGS)
+	$(ECO1_FLOW) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco_function \
+	  ECO_EDIT=$(ECO1_EDIT) ECO_START_SPEF=$(ECO_RESULTS)/6_final.spef
+	head -n 20 $(ECO1_REPORTS)/base/eco_function.rpt
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_EDITED)/6_1_fill.odb flow/eco.tcl
+	$(ECO1_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	head -n 20 $(ECO1_REPORTS)/eco/eco.rpt
+
+$(ECO1_RESULTS)/6_final.def: $(ECO1_RESULTS)/6_1_fill.odb flow/finish.tcl
+	$(ECO1_FLOW) FLOW_VARIANT=eco do-6_report
+
+$(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.spef $(ECO1_RESULTS)/6_final.v: $(ECO1_RESULTS)/6_final.def
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.def
+	$(ECO1_FLOW) FLOW_VARIANT=eco do-gds
+
+eco1: $(ECO1_RESULTS)/6_final.gds
+
+# release 1.0's final layout, byte for byte
+check-release-def:
+	$(call run_check,check-release-def,release_def,sh -c 'sha256sum --check eco/release-1.0.sha256 \
+		&& echo "PASS check-release-def"')
 
 # The new bench run must fail on release 1.0's RTL, which gives a one-cycle ERROR after a fabric reset.
 ECO1_FIRST_DIR := $(ECO1_DIR)/test_first
@@ -24,3 +114,9 @@ eco1-test-first:
 	else grep -m 12 "CHECK FAILED\|BENCH FAIL" $(ECO1_FIRST_DIR)/$(ECO1_FIRST_TEST).log; \
 	  echo "PASS eco1-test-first: $(ECO1_FIRST_TEST) fails on the release RTL, as it must"; fi
 
+# project checks on release 1.1's database and patched sources
+# The scan chains are the release's, because the patch adds and removes no flop.
+eco1-checks:
+	$(MAKE) -k checks CHECKS_DIR=build/checks/eco1 CHECK_RTL_DIR=build/eco1/source/rtl \
+	  SYNTH_NETLIST=build/eco1/synth/fex.v FINAL_LAYOUT=$(ECO1_RESULTS)/6_final.def \
+	  UTILIZATION_LAYOUT=$(ECO1_RESULTS)/6_final.def

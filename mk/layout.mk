@@ -50,10 +50,11 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.def
 	$(BACKEND_FLOW) do-gds
 
 # hand-off views
-# Every view comes from the database that the ECO stage left.
+# Every view comes from release 1.1's database, which the functional and timing ECO left.
 VIEWS_DIR := $(BACKEND_DIR)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
-VIEWS_LAYOUT := $(ECO_RESULTS)/6_final.odb
+VIEWS_RESULTS := $(ECO1_RESULTS)
+VIEWS_LAYOUT := $(VIEWS_RESULTS)/6_final.odb
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_THREADS ?= 2
@@ -70,20 +71,20 @@ views: $(VIEWS_DIR)/fex.gds $(VIEWS_DIR)/fex.lef $(VIEWS_DIR)/fex.v $(VIEWS_SPEF
 	@ls -l $^
 
 # layout and netlist as finished
-$(VIEWS_DIR)/fex.gds: $(ECO_RESULTS)/6_final.gds
+$(VIEWS_DIR)/fex.gds: $(VIEWS_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS_DIR)/fex.v: $(VIEWS_LAYOUT)
 	mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.v $@
+	cp $(VIEWS_RESULTS)/6_final.v $@
 
 # abstract, kept only when its check passes
-$(VIEWS_DIR)/fex.lef: $(VIEWS_LAYOUT) $(ECO_RESULTS)/6_final.def flow/abstract.tcl scripts/check_abstract.py
+$(VIEWS_DIR)/fex.lef: $(VIEWS_LAYOUT) $(VIEWS_RESULTS)/6_final.def flow/abstract.tcl scripts/check_abstract.py
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_LEF=$(VIEWS_WORK)/fex.lef $(VIEWS_SESSION) flow/abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log
 	$(CHECK_MAKE) check-abstract CHECKS_DIR=$(VIEWS_WORK) ABSTRACT_LEF=$(VIEWS_WORK)/fex.lef \
-	  ABSTRACT_DEF=$(ECO_RESULTS)/6_final.def ABSTRACT_TECH_LEF=$(VIEWS_TECH_LEF)
+	  ABSTRACT_DEF=$(VIEWS_RESULTS)/6_final.def ABSTRACT_TECH_LEF=$(VIEWS_TECH_LEF)
 	cp $(VIEWS_WORK)/fex.lef $@
 
 # parasitics, one extraction written for each corner
@@ -105,17 +106,22 @@ $(VIEWS_DIR)/fex_%.lib: $(VIEWS_DIR)/fex_%.spef $(VIEWS_DIR)/fex_func.sdc flow/v
 	  $(VIEWS_SESSION) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/liberty_$*.log
 	cp $(VIEWS_WORK)/fex_$*.lib $@
 
-# whole sign-off and the project's own checks, from the synthesized netlist on
+# whole sign-off and the project's own checks of both releases, from the synthesized netlist on
+# The two sign-off runs go one after the other, because two at once do not fit in memory.
 SIGNOFF_DIR := build/signoff/full
+SIGNOFF_ECO1_DIR := build/signoff/eco1
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) place
-	$(MAKE) eco views
+	$(MAKE) eco eco1 views
 	mkdir -p $(dir $(SIGNOFF_DIR))
 	status=0; \
 	signoff run signoff/fex.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log || status=1; \
 	$(MAKE) -k checks FINAL_LAYOUT=$(ECO_RESULTS)/6_final.def || status=1; \
+	$(MAKE) check-release-def || status=1; \
+	signoff run signoff/fex_eco1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO1_DIR) 2>&1 | tee $(SIGNOFF_ECO1_DIR).log || status=1; \
+	$(MAKE) -k eco1-checks || status=1; \
 	exit $$status
 
 # timing ECO on the routed design
