@@ -7,7 +7,10 @@ corners, at the last stage reached, and is the flow's own figure except where
 the stage is sign-off. For route-first, hold is the worst of all checks, the
 removal of the fabric reset synchronizer in shift mode. Overflow is in
 global-routing edges, DRC is the detailed router's count of markers, and area
-is the design area that the flow reports.
+is the design area that the flow reports, standard cells and macros together.
+From grid-budget on, the area is the ``Design area`` line of the run's own
+final report (stage ``6_report``, of the ECO variant where the run had an ECO
+stage). n/a means that no report of that run gives the figure.
 
 ======================  ===============  =====  =====  =====  ========  =====  ==========  ==============================
 Run                     Stage reached    WNS    TNS    Hold   Overflow  DRC    Area (um2)  Record
@@ -24,16 +27,25 @@ route-scan-clock        sign-off         91     0      1.5    0         7      4
 clean-92db7fd           sign-off         57.1   0      -6.8   0         7      46,647      `signoff_clean.rst`_
 trunk-hold              sign-off slack   94.1   0      -1.1   0         7      46,585      `clock_trunks.rst`_
 trunk-margin            sign-off slack   43.7   0      2.1    0         7      46,984      `clock_trunks.rst`_
-grid-budget             sign-off part    86.1   0      3.0    0         0      n/a         `power_grid.rst`_
-closure-7b9cc7f         sign-off         79.8   0      6.5    0         0      n/a         `signoff_closure.rst`_
-clock-feed              ECO              68.3   0      3.0    0         0      n/a         `signoff_closure.rst`_
+grid-budget             sign-off part    86.1   0      3.0    0         0      47,013      `power_grid.rst`_
+closure-7b9cc7f         sign-off         79.8   0      6.5    0         0      47,419      `signoff_closure.rst`_
+clock-feed              ECO              68.3   0      3.0    0         0      47,019      `signoff_closure.rst`_
 clean-f6e3790           sign-off         72.3   0      6.5    0         0      n/a         `signoff_release.rst`_
-release-110256a         sign-off         72.3   0      6.5    0         0      n/a         `signoff_release.rst`_
+release-110256a         sign-off         72.3   0      6.5    0         0      47,019      `signoff_release.rst`_
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_
 eco-clock-tightened     ECO at 981 ps    0.05   0      0.25   n/a       7      n/a         `eco.rst`_
 ======================  ===============  =====  =====  =====  ========  =====  ==========  ==============================
+
+The build folder of clean-f6e3790 was not kept. Its run record gives only the
+standard-cell area of the sign-off placement check, 17,750 um2, which leaves
+out the 28,967 um2 of macros that the design area holds, so the column stays
+empty. release-110256a built the same final DEF and reports 47,019 um2, with
+the same 17,750 um2 of standard cells in its sign-off placement check, and the
+placement check of closure-7b9cc7f gave 18,150 um2. The damaged copies of
+eco-hold-removed and eco-clock-tightened ran in a build folder that was not
+kept, and their ECO reports count the cells changed but give no area.
 
 The hand-off views of the routed database are recorded in `views.rst`_.
 
