@@ -358,6 +358,185 @@ straps, so its drop does not describe the release grid. Every power and IR
 figure of the block is an estimate, because it rests on the estimated SRAM
 powers (section SRAM models).
 
+Block edges
+===========
+
+The table gives what the released layout has along each edge, read from its
+final DEF and from the kit's macro LEF views, and the clearance that a
+neighbouring block must keep from the shared edge on each layer. Distances are
+in um, measured inward from the edge, and a negative distance is a shape that
+reaches past it. The clearance is the spacing rule of the technology LEF less
+the distance of the block's nearest shape. The two record macros on each of
+the west and east edges (banks 0 and 4 on the west, 3 and 7 on the east) are
+flush with the edge from y = 0.024 to 84.024 um and from 232.032 to 316.032
+um, and their LEF obstructs M1 to M4 over the whole macro. Their signal pins
+face the channels and not the edge, and their M4 supply pins stop 0.048 um
+inside the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 36 10 10 26
+
+   * - Edge
+     - Layer
+     - What the block has there
+     - Nearest
+     - Keep
+     - Rule
+   * - West
+     - M1, M2
+     - macro obstruction, cell rows and their rails
+     - 0
+     - 0.020
+     - ``SPACING`` 0.018, M2 ``LEF58_CORNERSPACING`` 0.02
+   * - West
+     - M3
+     - macro obstruction, signal wires
+     - 0
+     - 0.020
+     - ``LEF58_CORNERSPACING`` 0.02
+   * - West
+     - M4
+     - macro obstruction, 223 signal pins (0.084 long) between y = 86.256 and
+       229.896
+     - 0
+     - 0.072 along the macros, 0.040 along the pins
+     - ``SPACINGTABLE`` 0.072 for width over 0.025, ``LEF58_SPACING``
+       ``ENDTOEND`` 0.04
+   * - West
+     - M5
+     - signal wires, supply straps at 0.240
+     - 0.048
+     - none
+     - ``SPACING`` 0.024
+   * - West
+     - M6
+     - ends of the one-track supply straps
+     - 0
+     - 0.050
+     - ``LEF58_EOLKEEPOUT`` 0.05
+   * - West
+     - M7
+     - supply straps, signal wires at 1.152
+     - 0.128
+     - none
+     - ``SPACINGTABLE`` 0.072
+   * - West
+     - M8
+     - ends of the 1.5 um supply straps (also pins of the abstract)
+     - 0
+     - 0.040
+     - ``SPACINGTABLE`` 0.04 below 1.8 um of parallel run
+   * - West
+     - M9, V1 to V8
+     - M9 straps at 2.000, V1 cuts of the rails at 0.009
+     - 0.009
+     - 0.009 on V1
+     - V1 ``SPACING`` 0.018
+   * - East
+     - M1 to M3
+     - macro obstruction, rails end at 0.052, signal wires at 0.034
+     - 0
+     - 0.020 along the macros
+     - as west
+   * - East
+     - M4
+     - macro obstruction, 259 signal pins between y = 86.256 and 229.896
+     - 0
+     - 0.072 along the macros, 0.040 along the pins
+     - as west
+   * - East
+     - M5, M7 to M9
+     - signal wires and supply straps
+     - 0.040
+     - none
+     - as west
+   * - East
+     - M6
+     - ends of the supply straps over the two east record macros
+     - 0
+     - 0.050
+     - ``LEF58_EOLKEEPOUT`` 0.05
+   * - South
+     - M1, M2, V1
+     - VSS rail of the first row centred on the edge, with its V1 cuts
+     - -0.009
+     - 0.027
+     - ``SPACING`` 0.018
+   * - South
+     - M3 to M5, V2 to V4
+     - via stacks from that rail to the M5 straps, and the VSS M5 straps
+       (0.12 wide) that start at the rail
+     - -0.023
+     - M3 0.037, M4 0.048, M5 0.095, V2 0.027, V3 and V4 0.046
+     - ``LEF58_CORNERSPACING`` 0.02, ``SPACINGTABLE`` 0.072, V2
+       ``SPACING`` 0.018, V3 and V4 ``LEF58_SPACINGTABLE`` ``DEFAULT``
+       0.034
+   * - South
+     - M1 to M4
+     - obstructions of four record and two state macros, no signal pins
+     - 0.024
+     - covered by the rows above
+     -
+   * - South
+     - M6, M7
+     - M6 straps at 0.128, ends of the M7 straps over the macros
+     - 0.024
+     - M7 0.026
+     - M7 ``LEF58_EOLKEEPOUT`` 0.05
+   * - South
+     - M8
+     - VSS strap along the edge, 1.5 um wide
+     - 0.250
+     - 0.750
+     - ``SPACINGTABLE`` 1.0 for width over 1.0 um and a long parallel run
+   * - South
+     - M9
+     - ends of the 2 um straps, also pins of the abstract
+     - -0.009
+     - 1.009
+     - ``SPACINGTABLE`` 1.0
+   * - North
+     - M5
+     - 180 signal pins (0.084 long), ``clk_core`` at the middle
+     - 0
+     - 0.040
+     - ``LEF58_SPACING`` ``ENDTOEND`` 0.04
+   * - North
+     - M1 to M4, M6, M7
+     - rails of the last row (top at 0.069), signal wires at 0.072 or more
+     - 0.061
+     - none
+     - ``SPACING`` and ``SPACINGTABLE``
+   * - North
+     - M8
+     - VSS strap, 1.5 um wide
+     - 2.298
+     - none
+     - ``SPACINGTABLE`` 1.0
+   * - North
+     - M9
+     - ends of the 2 um straps
+     - 0.069
+     - 0.931
+     - ``SPACINGTABLE`` 1.0
+
+A neighbour whose own VSS rail, M5 straps or M9 straps continue the block's
+on the same net may join them instead of keeping the clearance.
+
+Note that the south edge is the only one where the layout reaches past the
+outline. The abstract obstructs M1 to M5 exactly to the outline, so a chip
+router that trusts it keeps 0.072 um on M4 and M5 from y = 0 and can land
+within 0.049 um of the block's M5 straps. Keep the south clearances of the
+table instead, or leave the south neighbour 0.1 um away. The M9 pins of the
+abstract do show their 0.009 um overhang.
+
+The cell rows fill the die from x = 0 to 235.980 um and from y = 0 to
+353.970 um wherever no macro stands, so standard cells, with their M1 and M2
+pins, can sit on the west and south edges. The reserved M6 and M7 tracks
+cross every edge, and the M6 straps that end on the west and east edges lie
+between them. No routing blockage of the block reaches an edge.
+
 Routing over the block
 ======================
 
