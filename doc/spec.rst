@@ -734,6 +734,79 @@ clock at the gate, so a gated branch would take its delay off the port budget
 (design review S8). The ``exp_tready`` tree has 636 ps, and ``rel_ready`` with
 13 loads stays well inside 330 ps.
 
+Constraints
+===========
+
+Each mode has its own constraints, ``constraints/func.sdc`` and
+``constraints/shift.sdc``. Besides the clocks, port budgets and derates, they
+hold the timing exceptions below, each with its written reason in the file.
+Note that one exception can cover an endpoint that another exception also
+covers, so the counts add up to more than the excepted endpoints.
+
+Timing exceptions
+-----------------
+
+The table gives the endpoints that each exception changes, counted on the
+released database (run release-110256a) by ``make check-exceptions``. The
+count takes the paths that the exception names with every other exception
+removed, under the case analysis of its mode, at the path delay it changes:
+maximum for ``set_max_delay`` and minimum for ``set_false_path -hold``. The
+sign-off column is the per-exception figure of the sign-off exceptions check
+of the same run, whose sum is the 7,627 excepted endpoints of 110,920 timed.
+
+=====  ====  ===============  =========  ========  ==========================================
+Mode   Line  Exception        Endpoints  Sign-off  Endpoints covered
+=====  ====  ===============  =========  ========  ==========================================
+func   66    set_max_delay    2,057      2,059     reset pins, up to 1,111 ps
+func   67    set_false_path   2,057      2,059     reset pins, hold
+func   70    set_false_path   5          5         reset pins to the outputs
+func   74    set_max_delay    34         34        ``clk_core`` to ``clk_fabric``, 1,111 ps
+func   75    set_max_delay    842        842       ``clk_fabric`` to ``clk_core``, 1,111 ps
+func   76    set_false_path   34         34        ``clk_core`` to ``clk_fabric``, hold
+func   77    set_false_path   842        842       ``clk_fabric`` to ``clk_core``, hold
+shift  71    set_max_delay    2          34        ``clk_core`` to ``clk_fabric``, 1,111 ps
+shift  72    set_max_delay    1          842       ``clk_fabric`` to ``clk_core``, 1,111 ps
+shift  73    set_false_path   2          34        ``clk_core`` to ``clk_fabric``, hold
+shift  74    set_false_path   1          842       ``clk_fabric`` to ``clk_core``, hold
+=====  ====  ===============  =========  ========  ==========================================
+
+The other five of the 16 statements that sign-off counts as exceptions are
+the ``set_case_analysis`` lines on ``scan_en``, ``test_mode`` and ``scan_in``
+(three in ``func``, two in ``shift``). They cover no endpoint.
+
+The crossing exceptions cover what their reason leads you to expect. From
+``clk_core`` to ``clk_fabric`` there are the 32 bits of ``ahb_hrdata``, which
+take the core read data held until the acknowledge, and the first stages of
+the acknowledge and busy synchronizers (34). From ``clk_fabric`` to
+``clk_core`` there are the registers that a write loads from the held address
+and data, that is the profile table (8 profiles of three 32-bit timeouts, 768
+bits), ``REVISIT_LIMIT`` (8), ``TICK_SHIFT`` (5), ``CONTROL`` bit 0 and the
+core reset status bit, together with the 26 clock gate enables of these
+registers, the 32 bits of core read data selected by the held address, and the
+first stage of the request synchronizer (842). In ``shift`` every scan flop
+takes its scan input, so of these only the three synchronizer first stages,
+which are not stitched, still have a timed data input (2 and 1).
+
+The reset exceptions reach further than their reason says. The reason names
+only the asynchronous set pins of the two synchronizer flops of each domain (4
+endpoints). Lines 66 and 67 also cover the 2,009 data inputs and 39 clock gate
+enables that take a synchronized reset, and the five outputs of line 70, so
+the timer finds paths from the reset pins into the synchronized reset that the
+``test_mode`` case value does not cut. The reason of line 70 gives this effect
+for the outputs. The bound of 1,111 ps holds on all of these paths in the
+release, but the reason in ``constraints/func.sdc`` should name them.
+
+The two counts differ in two places. In ``shift`` sign-off also counts the
+data inputs of scan flops that the case value of ``scan_en`` leaves untimed
+(1,746 in all). On the reset lines it counts 2,059 where the project count
+finds 2,057 at the maximum delay, 2,057 at the minimum and 2,057 in their
+union. Those two endpoints on each line (four in all) have not been
+identified. The project count adds up to 5,877 (5,871 in ``func`` and 6 in
+``shift``), which is 1,750 below 7,627. In ``func`` 2,122 distinct endpoints lie under at least one
+exception. Every crossing endpoint is under two (the bound and the hold
+cut), and a profile register bit under four, because it also takes the
+synchronized reset.
+
 Clock tree
 ==========
 

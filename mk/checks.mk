@@ -24,7 +24,7 @@ CHECK_CELLS = $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: checks check-latency check-reset-x check-reset-x-netlist check-scan check-slvt \
 	check-utilization check-rules check-clock check-clock-ss check-clock-ff check-cases \
-	check-abstract check-plain-sdc mutant-proofs
+	check-abstract check-plain-sdc check-exceptions check-exceptions-func check-exceptions-shift mutant-proofs
 
 checks: check-latency check-reset-x check-reset-x-netlist check-scan check-slvt check-utilization check-rules \
 	check-clock
@@ -158,6 +158,20 @@ PLAIN_SDC ?= $(wildcard build/backend/views/fex_*.sdc)
 
 check-plain-sdc:
 	$(call run_check,check-plain-sdc,plain_sdc,tclsh scripts/check_plain_sdc.tcl $(PLAIN_SDC))
+
+# endpoints under each timing exception, against the figures of the specification (outside CI)
+EXCEPTIONS_LAYOUT ?= $(FINAL_LAYOUT)
+EXCEPTIONS_SPEC ?= doc/spec.rst
+
+check-exceptions: check-exceptions-func check-exceptions-shift
+	$(call run_check,check-exceptions,exceptions,python3 scripts/check_exceptions.py $(EXCEPTIONS_SPEC) \
+		$(CHECKS_DIR)/exceptions_func.tsv $(CHECKS_DIR)/exceptions_shift.tsv)
+
+check-exceptions-func check-exceptions-shift: check-exceptions-%:
+	$(call write_def,$(EXCEPTIONS_LAYOUT),check-exceptions)
+	$(call run_check,check-exceptions-count,exceptions_$*,env EXCEPTIONS_MODE=$* \
+		EXCEPTIONS_LAYOUT=$(call layout_def,$(EXCEPTIONS_LAYOUT)) EXCEPTIONS_OUTPUT=$(CHECKS_DIR)/exceptions_$*.tsv \
+		$(CHECK_OPENROAD) scripts/count_exceptions.tcl)
 
 # every check against its good and faulty inputs under tests/cases
 check-cases:
