@@ -95,7 +95,7 @@ picture: $(RESULTS)/3_place.def
 # small picture of the routed layout for the README
 picture_routed:
 	PLATFORM_DIR=$(RUN_PLATFORM) RESULTS_DIR=$(RESULTS) PICTURE=runs/layout.png PICTURE_RESOLUTION=0.5 \
-	  PICTURE_DEF=$(CURDIR)/build/backend/results/asap7/fex/eco/6_final.def \
+	  PICTURE_DEF=$(CURDIR)/build/eco1/backend/results/asap7/fex/eco/6_final.def \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 check_floorplan: $(RESULTS)/3_place.def
