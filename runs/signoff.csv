@@ -21,3 +21,25 @@ fex,setup_slack_ns,0.07975
 fex,synth_cells,75508
 fex,timed_endpoints,110920
 fex,wire_length_um,1.17182e+06
+fex_eco1,bench_bank0_sweep_rate_pct,76.19
+fex_eco1,bench_chain_longest_stall_cycles,0
+fex_eco1,bench_chain_update_rate_pct,100
+fex_eco1,bench_cycles,20180
+fex_eco1,bench_skewed_update_rate_pct,49.72
+fex_eco1,bench_sweep_rate_pct,99.67
+fex_eco1,bench_update_rate_pct,100
+fex_eco1,bench_window_end_ns,18955.7
+fex_eco1,bench_window_start_ns,5250.9
+fex_eco1,cell_area_um2,17753.5
+fex_eco1,core_area_um2,83529.8
+fex_eco1,die_area_um2,83566.7
+fex_eco1,excepted_endpoints,7626
+fex_eco1,exceptions,16
+fex_eco1,hold_slack_ns,0.006468
+fex_eco1,max_delays_ns,1.111
+fex_eco1,period_ns,1.111
+fex_eco1,power_mw,131.8
+fex_eco1,setup_slack_ns,0.07226
+fex_eco1,synth_cells,75513
+fex_eco1,timed_endpoints,110921
+fex_eco1,wire_length_um,1.16098e+06
