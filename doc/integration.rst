@@ -96,9 +96,11 @@ fabric clock has a short tree of its own.
 
 The chip balances its clock to each copy against the insertion delay of the
 block. The figures below are from the layout of release 1.0, run
-clean-f6e3790 (run record Whole sign-off of the release). The mean arrival
-is the sign-off command's, taken over the register clock pins alone, and
-check-clock also counts the 20 SRAM clock pins among the sinks:
+clean-f6e3790 (run record Whole sign-off of the release). Release 1.1 keeps
+that clock tree, and its sign-off run eco1-record gave the same mean
+arrivals. The mean arrival is the sign-off command's, taken over the register
+clock pins alone, and check-clock also counts the 20 SRAM clock pins among
+the sinks:
 
 .. list-table::
    :header-rows: 1
@@ -609,12 +611,16 @@ Hand-off views
 
 From a checkout, with the tools named in the repository's README, ``make
 views`` runs synthesis, floorplan, scan, placement, clock tree, routing, the
-ECO stage and finishing as needed, and then writes the views.
+timing ECO, release 1.1's functional ECO and finishing as needed, and then
+writes the views.
 
 Each release of the block provides the views below. ``make views`` writes
-them into ``build/backend/views/`` from the database that the timing ECO
-leaves, which is the one that is signed off, and none of them is kept in the
-repository.
+them into ``build/backend/views/`` from release 1.1's database, which the
+functional and timing ECO leave and which is the one that is signed off. None
+of them is kept in the repository. Release 1.1 keeps release 1.0's outline,
+pins, pin order, placement, clock tree and power grid, so its abstract has the
+same pins and obstructions. Its netlist, parasitics and Liberty differ only in
+the AHB slave's logic.
 
 .. list-table::
    :header-rows: 1
