@@ -593,6 +593,66 @@ because it takes 199 s alone, so it passes only when you run its target. A
 figure that rests on the estimated SRAM powers or on the typical-only SRAM
 timing views is an estimate.
 
+Release 1.1
+-----------
+
+Release 1.1 was verified on its patched sources and its own database in run
+clean-b54b822, the whole ``make signoff`` of a clean checkout of commit
+b54b822 (run record Whole sign-off of release 1.1), and in the CI run before
+it in the same checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 22 24
+
+   * - Figure
+     - Target
+     - Measured
+     - Source
+   * - Bench runs on the patched copy
+     - every run passes
+     - 11 of 11, ``+test=fabric_release`` included
+     - sign-off and CI, bench
+   * - ``+test=fabric_release`` on release 1.0's RTL
+     - fails
+     - fails with 21 checks, single-cycle ERROR among them
+     - ``make eco1-test-first``
+   * - Gate-level runs, synthesized and final netlists
+     - every run passes
+     - 22 of 22
+     - sign-off, gatesim
+   * - Coverage, lines and branches
+     - 90%
+     - 99.3% and 98.7%
+     - CI, coverage
+   * - Mutants caught, all modules and control logic
+     - 26 of 30 and 14 of 20
+     - 29 of 30 and 19 of 20, one in the new reset branch caught by
+       ``+test=fabric_release``
+     - CI, mutants
+   * - Final netlist against the resynthesized patched RTL
+     - every point proved
+     - 305 outputs, 26,103 registers, 3,096 macro inputs
+     - sign-off, equiv
+   * - Frozen parts of release 1.0
+     - no change but the listed removals
+     - ports, pins, pin order, outline, placement, clock tree, M8 and M9
+       unchanged
+     - sign-off, frozen
+   * - Setup and hold slack, both modes, SS and FF
+     - 0 or better
+     - setup +72.3 ps, hold +6.5 ps
+     - sign-off, slack (estimates where a path meets an SRAM)
+   * - Project checks on the ECO's database
+     - each passes
+     - latency 6 cycles, reset 7 of 7, scan 28 chains, SLVT 2.16%,
+       utilization 51.95%, rules, clock 44.9 ps and 342.2 ps at SS
+     - ``make eco1-checks``
+   * - Release 1.0's final DEF
+     - unchanged
+     - same checksum as run release-110256a
+     - ``make check-release-def``
+
 Known weaknesses
 ----------------
 

@@ -32,6 +32,9 @@ closure-7b9cc7f         sign-off         79.8   0      6.5    0         0      4
 clock-feed              ECO              68.3   0      3.0    0         0      47,019      `signoff_closure.rst`_
 clean-f6e3790           sign-off         72.3   0      6.5    0         0      n/a         `signoff_release.rst`_
 release-110256a         sign-off         72.3   0      6.5    0         0      47,019      `signoff_release.rst`_
+eco1-work               ECO              68.3   0      3.0    n/a       0      47,022      `eco1.rst`_
+eco1-record             sign-off         72.3   0      6.5    n/a       0      47,022      `eco1.rst`_
+clean-b54b822           sign-off, both   72.3   0      6.5    0         0      47,022      `signoff_eco1.rst`_
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_
@@ -47,6 +50,13 @@ placement check of closure-7b9cc7f gave 18,150 um2. The damaged copies of
 eco-hold-removed and eco-clock-tightened ran in a build folder that was not
 kept, and their ECO reports count the cells changed but give no area.
 
+Rows eco1-work to clean-b54b822 are release 1.1, the functional ECO on the
+database of release-110256a. Their area is that of release 1.1, from its own
+final report. clean-b54b822 signed off both releases in one ``make signoff``,
+and its row gives release 1.1's figures. The test of the release 1.1 bench run
+on release 1.0's RTL is recorded in `eco1_test_first.rst`_, and the count-limit
+bench run in `count_limit.rst`_.
+
 The hand-off views of the routed database are recorded in `views.rst`_.
 
 .. _cts_macro_clocks.rst: cts_macro_clocks.rst
@@ -56,6 +66,10 @@ The hand-off views of the routed database are recorded in `views.rst`_.
 .. _signoff_third.rst: signoff_third.rst
 .. _signoff_clean.rst: signoff_clean.rst
 .. _views.rst: views.rst
+.. _eco1.rst: eco1.rst
+.. _signoff_eco1.rst: signoff_eco1.rst
+.. _eco1_test_first.rst: eco1_test_first.rst
+.. _count_limit.rst: count_limit.rst
 .. _clock_trunks.rst: clock_trunks.rst
 .. _power_grid.rst: power_grid.rst
 .. _signoff_closure.rst: signoff_closure.rst
