@@ -44,8 +44,8 @@ the edit. The new cones repeat that shared logic, so the cell count grows by
 
    result: nothing to fix, database passed through unchanged
 
-The edit, the timing ECO, the finishing report and the GDS took about 4
-minutes together. Slack in ps, from the flow's own extraction:
+The edit took 32 s, and the timing ECO, the finishing report and the GDS 87 s
+more. Slack in ps, from the flow's own extraction:
 
 ======  ==================  =================  =================  ================
 Corner  Setup before        Setup after        Hold before        Hold after
