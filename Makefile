@@ -37,7 +37,7 @@ STAMPS := $(BUILD_DIR)/stamps
 define content_stamp
 $(STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@new=$$@.$$$$.new; { echo "$(3)"; sha256sum $(2); } > $$$$new; \
+	@new=$$@.$$$$$$$$.new; { echo "$(3)"; sha256sum $(2); } > $$$$new; \
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp $(1): inputs changed"; fi
 endef
 
