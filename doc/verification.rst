@@ -597,9 +597,10 @@ Release 1.1
 -----------
 
 Release 1.1 was verified on its patched sources and its own database in run
-clean-b54b822, the whole ``make signoff`` of a clean checkout of commit
-b54b822 (run record Whole sign-off of release 1.1), and in the CI run before
-it in the same checkout.
+clean-f814ff5, the whole ``make signoff`` of a clean checkout of commit
+f814ff5 (run record Whole sign-off of release 1.1), and in the CI run before
+it in the same checkout. Run clean-b54b822, on the commit before the fix of
+the content stamp rule, gave the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -35,6 +35,7 @@ release-110256a         sign-off         72.3   0      6.5    0         0      4
 eco1-work               ECO              68.3   0      3.0    n/a       0      47,022      `eco1.rst`_
 eco1-record             sign-off         72.3   0      6.5    n/a       0      47,022      `eco1.rst`_
 clean-b54b822           sign-off, both   72.3   0      6.5    0         0      47,022      `signoff_eco1.rst`_
+clean-f814ff5           sign-off, both   72.3   0      6.5    0         0      47,022      `signoff_eco1.rst`_
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_
@@ -50,10 +51,13 @@ placement check of closure-7b9cc7f gave 18,150 um2. The damaged copies of
 eco-hold-removed and eco-clock-tightened ran in a build folder that was not
 kept, and their ECO reports count the cells changed but give no area.
 
-Rows eco1-work to clean-b54b822 are release 1.1, the functional ECO on the
+Rows eco1-work to clean-f814ff5 are release 1.1, the functional ECO on the
 database of release-110256a. Their area is that of release 1.1, from its own
-final report. clean-b54b822 signed off both releases in one ``make signoff``,
-and its row gives release 1.1's figures. The test of the release 1.1 bench run
+final report. clean-b54b822 and clean-f814ff5 each signed off both releases in
+one ``make signoff`` of a clean clone, and their rows give release 1.1's
+figures. Release 1.1 is commit f814ff5: clean-f814ff5 repeated every figure of
+clean-b54b822 after the fix of the content stamp rule, and its release run,
+release-f814ff5, read the same database. The test of the release 1.1 bench run
 on release 1.0's RTL is recorded in `eco1_test_first.rst`_, and the count-limit
 bench run in `count_limit.rst`_.
 

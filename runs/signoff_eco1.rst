@@ -1,6 +1,101 @@
 Whole sign-off of release 1.1
 =============================
 
+Release 1.1 is commit f814ff5. Its sign-off runs, clean-f814ff5 and
+release-f814ff5, come first below. The runs on commit b54b822, the first
+commit that release 1.1 was signed off on, follow as history.
+
+Run clean-f814ff5
+-----------------
+
+``make ci`` failed once on a fresh clone of commit b54b822, in the floorplan
+check, after the steps that run side by side on the placed design::
+
+   rm: cannot remove '.../build/fex/stamps/synth.sum.$.new': No such file or directory
+   FAIL ci-floorplan-check, log in build/ci/floorplan-check.log
+   ci: 6 passed, 1 failed
+
+Each content stamp of the build writes its new contents to a scratch file
+and then compares it with the stamp. The stamp rule named that file with a
+``$`` that reached the shell as a literal character and not as the shell's
+process number, so every make process that checked the synthesis stamp used
+the same scratch file, and one could remove it under another. Commit f814ff5
+changes that one line of the ``Makefile`` and nothing else that the build
+reads.
+
+The test ``tests/stamps/race.sh``, added after commit f814ff5 and run by CI
+before ``make ci``, takes the stamp rule out of a Makefile and makes one stamp
+from eight make processes at once, ten rounds over. On the rule of commit
+b54b822 it failed::
+
+   mv: cannot stat '/tmp/tmp.oXAeVeF98L/stamps/race.sum.$.new': No such file or directory
+   FAIL stamp-race: a make exited non-zero (80 makes, 88 error lines)
+
+On the rule of commit f814ff5 it passed, once at its defaults and three times
+with 20 rounds of 12 processes::
+
+   PASS stamp-race: 80 makes in 10 rounds of 8, no error, stamp correct
+   PASS stamp-race: 240 makes in 20 rounds of 12, no error, stamp correct
+
+A fresh clone of commit f814ff5, on a new machine of the same kind, was built
+from an empty build folder by ``bash .ci/run`` with an empty environment but
+``PATH`` and an empty ``HOME``, and then by ``make signoff``, as the README
+gives them. CI passed its seven steps in 694 s (11.6 minutes) of wall time::
+
+   ci: finished in 687 s
+   ci: 7 passed, 0 failed
+
+``make signoff`` then built release 1.0 and release 1.1 and signed off both,
+with the project checks on both databases, in 6,653 s (1.8 hours)::
+
+   SIGNOFF PASS fex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   build/backend/results/asap7/fex/eco/6_final.def: OK
+   PASS check-release-def
+   SIGNOFF PASS fex_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure in the two tables of run clean-b54b822 below came out the same in
+this run, to the digits given there: the project checks on both databases,
+the slack, skew, IR drop, power, wire length, cell area, cell counts, timed
+and excepted endpoints, the equivalence counts, the frozen items and the five
+ECO goals. The rule reports of both databases are the same as those of run
+clean-b54b822 but for the build path in their first line
+(``rule_compliance.rpt``, ``rule_compliance_eco1.rpt``). The final DEFs have
+these SHA-256 checksums:
+
+=========== ====================================================================
+Release     Final DEF, SHA-256
+=========== ====================================================================
+1.0         ``8cbaad14463636937f0006fa61d5c11b6cbc1450d5f2e591c124d366a1cbbb77``
+1.1         ``a01a6f3bf907e49810762129816417243c42781c270d938e23c16d3a78083033``
+=========== ====================================================================
+
+Release 1.0's is the checksum of run release-110256a, which
+``make check-release-def`` compares. Release 1.1's checksum was not written
+down in run clean-b54b822, so this record compares its figures only.
+
+The mutant groups measure the control mutants on their own samples. CI's
+function steps caught 95% of them on both releases' sources (19 of 20), and
+the mutants group of each whole sign-off run caught 100%. Both are above the
+70% limit, and the README gives CI's figure.
+
+Run release-f814ff5
+-------------------
+
+Run release-f814ff5 followed in the same checkout, after the clean ``make
+signoff``: ``signoff run signoff/fex_eco1.toml --release --out
+build/signoff/eco1_release`` on the database that run clean-f814ff5 had
+built. It took 2,748 s and passed every group with the release bars, the
+record included::
+
+   PASS  frozen       10 of 10 items passed, 833 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS fex_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures were those of run clean-f814ff5: setup slack +72.3 ps, hold slack
++6.5 ps, IR drop 0.89% on VDD, power 131.8 mW. Release 1.1 is commit f814ff5.
+
+
 Run clean-b54b822
 -----------------
 
@@ -81,8 +176,8 @@ Timed endpoints, excepted           110,920, 7,627      110,921, 7,626
 Slack, IR drop and power rest on the typical-only SRAM views and the estimated
 SRAM powers, so they are estimates.
 
-Release run
------------
+Run release-b54b822
+-------------------
 
 Run release-b54b822 followed in the same checkout, after the clean ``make
 signoff``: ``signoff run signoff/fex_eco1.toml --release`` on the database that
@@ -95,15 +190,15 @@ release bars, the record included::
    SIGNOFF PASS fex_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Its figures were those of run clean-b54b822: setup slack +72.3 ps, hold slack
-+6.5 ps, IR drop 0.89% on VDD. Release 1.1 is commit b54b822.
++6.5 ps, IR drop 0.89% on VDD.
 
 Not run
 -------
 
 ``make model``, ``make mutant-proofs``, ``make bench-count-limit`` and ``make
 check-exceptions`` are outside ``make ci`` and ``make signoff`` and were not run
-in this checkout. The protocol models and the mutant proofs read no file that
-release 1.1 changed. The count-limit run and the exception count were run on
+in the checkouts of runs clean-f814ff5 and clean-b54b822. The protocol models
+and the mutant proofs read no file that release 1.1 changed. The count-limit run and the exception count were run on
 release 1.0's RTL and database (run records ``count_limit.rst`` and the
 specification, section Constraints). ``make eco1-test-first`` ran in the working
 build (run record ``eco1_test_first.rst``).
