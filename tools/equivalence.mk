@@ -2,7 +2,7 @@
 
 EQUIVALENCE_TOOL ?= eqcheck
 EQUIVALENCE_WALL_S ?= 600
-EQUIVALENCE_DIR := $(CURDIR)/build/equivalence
+EQUIVALENCE_DIR := $(BUILD_ROOT)/equivalence
 PLACED_DEF = $(RESULTS)/3_place.def
 
 # slow-corner Liberty of every Vt the flow places, macros last
@@ -52,17 +52,17 @@ endef
 # Without the stages of synthesis the search pairs few registers of the placed netlist and runs out of time.
 equivalence-inputs:
 	@test -f $(PLACED_DEF) || { echo "equivalence: no placed design at $(PLACED_DEF), run make place first"; exit 1; }
-	@newer=$$(find $(RTL) -newer $(PLACED_DEF)); \
+	@newer=$$(find $(SYNTH_RTL) -newer $(PLACED_DEF)); \
 	  if [ -n "$$newer" ]; then echo "equivalence: note, RTL newer than the placed design:" $$newer; fi
 	@mkdir -p $(EQUIVALENCE_DIR)/in
 	@echo "equivalence: writing the reference from the RTL (BANK_QUEUE_DEPTH $(BANK_QUEUE_DEPTH))"
 	$(SYNTHESIS_TOOL) ref --top fex -G BANK_QUEUE_DEPTH=$(BANK_QUEUE_DEPTH) \
 	  $(addprefix --lib ,$(EQUIVALENCE_REF_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIVALENCE_DIR)/in/reference.findings \
-	  -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
+	  -o $(EQUIVALENCE_DIR)/in/reference.v $(SYNTH_RTL) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
 	  || { cat $(EQUIVALENCE_DIR)/reference.log; exit 1; }
 	@echo "equivalence: synthesizing again with stages for the hints"
-	SYNTH_SOURCES="$(RTL)" PLATFORM_DIR=$(KIT_PLATFORM) \
+	SYNTH_SOURCES="$(SYNTH_RTL)" PLATFORM_DIR=$(KIT_PLATFORM) $(GRADE_SYNTH_VARIABLES) \
 	  $(SYNTHESIS_TOOL) tools/equivalence_synth.tcl $(EQUIVALENCE_DIR)/synth $(BANK_QUEUE_DEPTH) $(EQUIVALENCE_DIR)/in/stages \
 	  > $(EQUIVALENCE_DIR)/synth.log 2>&1 || { tail -n 20 $(EQUIVALENCE_DIR)/synth.log; exit 1; }
 	@if cmp -s $(EQUIVALENCE_DIR)/synth/fex.v $(RESULTS)/1_2_yosys.v; then \

@@ -42,7 +42,11 @@ set_keep_registers
 
 # design
 read_rtl -top fex -parameter BANK_QUEUE_DEPTH=$depth {*}$::env(SYNTH_SOURCES)
-read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+set constraints $root/constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+  set constraints $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $constraints
 
 # build
 synthesize
