@@ -9,7 +9,12 @@ NUM_CORES ?= 8
 
 include tools/tools.mk
 
-BUILD_DIR := $(CURDIR)/build/fex
+# speed grade
+# Empty for the 900 MHz part. GRADE=NAME builds the grade set in flow/grade_NAME.mk, in a build folder of its own.
+GRADE ?=
+BUILD_ROOT := $(CURDIR)/build$(if $(GRADE),/grade_$(GRADE))
+
+BUILD_DIR := $(BUILD_ROOT)/fex
 SYNTH_DIR := $(BUILD_DIR)/synth
 NETLIST := $(SYNTH_DIR)/fex.v
 KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -17,11 +22,20 @@ RUN_PLATFORM := $(BUILD_DIR)/platform/asap7
 RESULTS := $(BUILD_DIR)/results/asap7/fex/base
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# sources and constraints
+SDC_DIR := constraints
+FUNC_SDC := $(SDC_DIR)/func.sdc
+SYNTH_INPUTS := $(RTL)
+SYNTH_RTL = $(RTL)
+ifneq ($(GRADE),)
+include mk/grade.mk
+endif
+
 # The kit's config.mk assigns DONT_USE_CELLS outright, so the list goes on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQx4_* FAx1_*
 
 FLOW := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_VARIABLES) \
+	WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_VARIABLES) $(GRADE_FLOW_VARIABLES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 KEEP_NETLIST := -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -44,12 +58,12 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(eval $(call content_stamp,synth,$(RTL) constraints/func.sdc tools/synth.tcl,depth $(BANK_QUEUE_DEPTH)))
-$(eval $(call content_stamp,netlist,$(NETLIST) constraints/func.sdc flow/rules.tcl flow/config.mk,))
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS) $(FUNC_SDC) tools/synth.tcl $(GRADE_SETTINGS),depth $(BANK_QUEUE_DEPTH)))
+$(eval $(call content_stamp,netlist,$(NETLIST) $(FUNC_SDC) flow/rules.tcl flow/config.mk $(GRADE_SETTINGS),))
 
 $(NETLIST): $(STAMPS)/synth.sum
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_SOURCES="$(RTL)" PLATFORM_DIR=$(KIT_PLATFORM) \
+	SYNTH_SOURCES="$(SYNTH_RTL)" PLATFORM_DIR=$(KIT_PLATFORM) $(GRADE_SYNTH_VARIABLES) \
 	  $(SYNTHESIZE) $(SYNTH_DIR) $(BANK_QUEUE_DEPTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # kit settings with the manufacturability rules
@@ -66,8 +80,8 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sum $(RUN_PLATFORM)/rules.tcl
 	touch $@
 
 FLOORPLAN_SETTINGS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-	flow/pdn_finish.tcl flow/scan_swap.tcl
-PLACE_SETTINGS := flow/config.mk flow/place.tcl flow/scan_stitch.tcl flow/placed.tcl
+	flow/pdn_finish.tcl flow/scan_swap.tcl $(GRADE_SETTINGS)
+PLACE_SETTINGS := flow/config.mk flow/place.tcl flow/scan_stitch.tcl flow/placed.tcl $(GRADE_SETTINGS)
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SETTINGS),))
 $(eval $(call content_stamp,place,$(PLACE_SETTINGS),))
 
@@ -125,5 +139,5 @@ include tools/equivalence.mk
 
 # placement gates: constraints that match nothing, unconstrained endpoints, illegal macros, open supplies
 check_stage_gates: $(RESULTS)/3_place.def
-	PLATFORM_DIR=$(RUN_PLATFORM) GATE_LAYOUT=$< GATE_SDC=constraints/func.sdc \
+	PLATFORM_DIR=$(RUN_PLATFORM) GATE_LAYOUT=$< GATE_SDC=$(FUNC_SDC) \
 	  openroad -no_init -no_splash -exit flow/stage_gates.tcl

@@ -1,7 +1,11 @@
 # Functional mode
 
 # core clock
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+# The period is the 900 MHz part's unless a speed grade's settings have set it before this file.
+if {![info exists ::fex_core_period]} {
+  set ::fex_core_period 1111
+}
+create_clock -name clk_core -period $::fex_core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -60,10 +64,10 @@ set_output_delay {*}$fabric_clock -max 1100 $ahb_outputs
 set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
 
 # asynchronous resets
-# A reset pin reaches only the asynchronous pins of its own two-flop synchronizer here, so it is bounded to one core period and has no hold check. The zero input delay only names the domain.
+# A reset pin drives the asynchronous set pins of its own two-flop synchronizer. Synthesis merges the synchronizer's test-mode bypass into the reset gating, where the test_mode case value no longer cuts it, so the pin also reaches every data input and clock gate enable that takes the synchronized reset. These paths carry no event while test_mode is low. All of them are bounded to one core period and have no hold check. The zero input delay only names the domain.
 set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
 set_input_delay {*}$fabric_clock 0 [get_ports rst_fabric_n]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
+set_max_delay $::fex_core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 
 # A reset pin reaches the outputs only through the test-mode bypass of its synchronizer, which test_mode holds off here. Synthesis merges the bypass into the output gating, where case analysis no longer cuts it, so these paths are false.
@@ -71,8 +75,8 @@ set_false_path -from [get_ports {rst_core_n rst_fabric_n}] -to [all_outputs]
 
 # clock domain crossings
 # The two clocks are asynchronous. Every crossing is a two-flop synchronizer or a register held stable from request to acknowledge, so each direction is bounded to one core period and has no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay $::fex_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay $::fex_core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 

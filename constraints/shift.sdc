@@ -67,8 +67,11 @@ foreach scan_input [get_ports {scan_in[*]}] {
 }
 
 # clock domain crossings
-# The tester runs the two clocks apart in shift as well. Functional crossings are bounded as in functional mode and have no hold check, and no scan chain crosses.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# The tester runs the two clocks apart in shift as well. Functional crossings are bounded to one functional core period as in functional mode and have no hold check, and no scan chain crosses.
+if {![info exists ::fex_core_period]} {
+  set ::fex_core_period 1111
+}
+set_max_delay $::fex_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay $::fex_core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]

@@ -2,13 +2,13 @@
 
 include tools/backend.mk
 
-BACKEND_DIR := $(CURDIR)/build/backend
+BACKEND_DIR := $(BUILD_ROOT)/backend
 BACKEND_RESULTS := $(BACKEND_DIR)/results/asap7/fex/base
 ECO_RESULTS := $(BACKEND_DIR)/results/asap7/fex/eco
 BACKEND_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/backend.mk \
-	WORK_HOME=$(BACKEND_DIR) NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_VARIABLES) $(LAYOUT_BACKEND_VARIABLES) \
+	WORK_HOME=$(BACKEND_DIR) NUM_CORES=$(NUM_CORES) $(LAYOUT_FLOW_VARIABLES) $(LAYOUT_BACKEND_VARIABLES) $(GRADE_FLOW_VARIABLES) \
 	DONT_USE_CELLS="$(DONT_USE)"
-BACKEND_SETTINGS := flow/config.mk flow/backend.mk tools/backend.mk
+BACKEND_SETTINGS := flow/config.mk flow/backend.mk tools/backend.mk $(GRADE_SETTINGS)
 
 # release 1.1, a functional ECO on this database
 include mk/eco1.mk
@@ -24,7 +24,7 @@ $(BACKEND_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
 # clock tree and timing repair
 cts: $(BACKEND_RESULTS)/4_cts.odb
 
-$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(BACKEND_SETTINGS) constraints/func.sdc \
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(BACKEND_SETTINGS) $(FUNC_SDC) \
 		flow/cts.tcl flow/cts_repair.tcl
 	$(BACKEND_FLOW) do-cts
 
@@ -50,10 +50,11 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.def
 	$(BACKEND_FLOW) do-gds
 
 # hand-off views
-# Every view comes from release 1.1's database, which the functional and timing ECO left.
+# The 900 MHz part's views come from release 1.1's database, which the functional and timing ECO left.
+# A grade's come from its own timing ECO.
 VIEWS_DIR := $(BACKEND_DIR)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
-VIEWS_RESULTS := $(ECO1_RESULTS)
+VIEWS_RESULTS := $(if $(GRADE),$(ECO_RESULTS),$(ECO1_RESULTS))
 VIEWS_LAYOUT := $(VIEWS_RESULTS)/6_final.odb
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
@@ -93,7 +94,7 @@ $(VIEWS_SPEF) &: $(VIEWS_LAYOUT) flow/extract.tcl
 	$(VIEWS_SESSION) flow/extract.tcl 2>&1 | tee $(VIEWS_WORK)/extract.log
 
 # constraints with the port budgets resolved, kept only when they read as plain SDC
-$(VIEWS_DIR)/fex_%.sdc: constraints/%.sdc $(VIEWS_SPEF) flow/views_sdc.tcl flow/views_libraries.tcl \
+$(VIEWS_DIR)/fex_%.sdc: $(SDC_DIR)/%.sdc $(VIEWS_SPEF) flow/views_sdc.tcl flow/views_libraries.tcl \
 		scripts/check_plain_sdc.tcl
 	VIEWS_MODE=$* VIEWS_CONSTRAINTS=$< VIEWS_OUTPUT=$(VIEWS_WORK)/fex_$*.sdc \
 	  $(VIEWS_SESSION) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_WORK)/sdc_$*.log
@@ -147,7 +148,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 
 # The stage must act on a routed database that misses timing. Each case under tests/cases damages a copy of
 # the routed database: eco_hold_removed takes out hold buffers, eco_clock_tightened shortens the core clock.
-ECO_TEST_DIR = $(CURDIR)/build/eco-test/$*
+ECO_TEST_DIR = $(BUILD_ROOT)/eco-test/$*
 ECO_TEST_FLOW = $(BACKEND_FLOW) WORK_HOME=$(ECO_TEST_DIR) NUM_CORES=$(ECO_CORES)
 ECO_TEST_REPORT = $(ECO_TEST_DIR)/reports/asap7/fex/eco/eco.rpt
 
