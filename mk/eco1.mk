@@ -18,7 +18,7 @@ ECO1_FLOW = $(BACKEND_FLOW) WORK_HOME=$(ECO1_BACKEND) NUM_CORES=$(ECO_CORES)
 ECO1_REGISTERS := u_ahb_slave.state[*]
 ECO1_OUTPUTS := ahb_hreadyout ahb_hresp
 
-.PHONY: eco1 eco1-source eco1-synth eco1-checks check-release-def
+.PHONY: eco1 eco1-source eco1-synth eco1-checks check-release-def check-release-def-eco1
 
 # patched copy of the RTL, bench and design description
 # The copy's design description names the copy's files, so sign-off reads the patched sources.
@@ -91,6 +91,11 @@ eco1: $(ECO1_RESULTS)/6_final.gds
 check-release-def:
 	$(call run_check,check-release-def,release_def,sh -c 'sha256sum --check eco/release-1.0.sha256 \
 		&& echo "PASS check-release-def"')
+
+# release 1.1's final layout, byte for byte
+check-release-def-eco1:
+	$(call run_check,check-release-def-eco1,release_def_eco1,sh -c 'sha256sum --check eco/release-1.1.sha256 \
+		&& echo "PASS check-release-def-eco1"')
 
 # The new bench run must fail on release 1.0's RTL, which gives a one-cycle ERROR after a fabric reset.
 ECO1_FIRST_DIR := $(ECO1_DIR)/test_first
