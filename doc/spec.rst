@@ -1088,6 +1088,164 @@ Nets rerouted                    150    51 new nets, 30 leaf nets, the nets that
 The frozen check keeps ports, pins, pin order, outline, placement and the clock
 tree of release 1.0, and the M8 and M9 grid with its vias.
 
+1 GHz speed grade
+=================
+
+Release 2.0 is a faster speed grade of release 1.1. It has release 1.1's
+function, outline, pin sides and macro arrangement, and is closed with
+``clk_core`` at 1.000 ns (1 GHz), so it drops into the same slice slot as the
+900 MHz part. It is a new implementation of release 1.1's sources (the patched
+copy that ``make eco1-source`` writes), from synthesis at 1.000 ns through the
+same synthesis, floorplan, grid, scan, clock tree, routing and timing ECO
+scripts. Everything that differs between the grades stands in one settings
+file, ``flow/grade_1g.mk``, and ``make GRADE=1g`` builds the grade in
+``build/grade_1g``. Releases 1.0 and 1.1 keep their values and rebuild byte
+for byte (``make check-release-def`` and ``make check-release-def-eco1``).
+Its sign-off configuration is ``signoff/fex_1g.toml``.
+
+What changes
+------------
+
+=========================================  ==========================  ==========================
+Item                                       900 MHz part                1 GHz grade
+=========================================  ==========================  ==========================
+``clk_core`` in ``func``                   1.111 ns                    1.000 ns
+Crossing and asynchronous-input bound      1.111 ns                    1.000 ns, in both modes
+Inside budget, west / east / ``time_now``  359 / 636 / 526 ps          248 / 525 / 415 ps
+SRAM power for IR (256x256, 256x32,        6, 1.5, 3 mW                6.667, 1.667, 3.333 mW
+64x256)
+Core area                                  the die                     the die less its lowest
+                                                                       row (y from 0.270 um)
+Counter revisit span at the mark           2^23 cycles, 9.32 ms        2^23 cycles, 8.39 ms
+=========================================  ==========================  ==========================
+
+Everything else stays as in release 1.1: ``clk_fabric`` at 2.5 ns, both clocks
+at 10 ns in ``shift``, the uncertainties (30 and 8 ps on the core clock, 75
+and 8 ps on the fabric clock), the outside port budgets (722, 445 and 555 ps,
+1.1 ns for the AHB port), the outline of 236.032 by 354.048 um, the pin sides
+and layers, the macro places, the grid, the manufacturability rules,
+``BANK_QUEUE_DEPTH`` of 2, the locked bench, and the limits on skew (80 ps),
+insertion (350 ps), SLVT share (35%), IR drop (2.5%), latency (7 cycles) and
+throughput. The outside budgets are the neighbours' clock-to-output and wire
+flight, which do not scale with the clock, so the budgets inside the block
+lose the whole 111 ps.
+
+The constraints take the core period and the crossing bound from one
+variable, ``::fex_core_period``, which is 1111 ps unless set before them. The
+grade's build writes copies of ``constraints/func.sdc`` and
+``constraints/shift.sdc`` with the variable set to the settings file's period
+ahead of the project's own lines, and synthesis, the flow and sign-off all
+read these copies.
+
+Budgets at 1.000 ns
+-------------------
+
+The port budgets inside the block are the period less the outside budget and
+the setup uncertainty.
+
+==============================  ===========  =========  ===========
+Path                            Outside      Period     Inside
+==============================  ===========  =========  ===========
+West (``upd_*``, ``rel_*``)     722 ps       1,000 ps   248 ps
+East (``exp_*``)                445 ps       1,000 ps   525 ps
+``time_now``                    555 ps       1,000 ps   415 ps
+==============================  ===========  =========  ===========
+
+The SRAM access is 218 ps typical and 240 ps with the 10% derate, and its
+setup 50 ps and 55 ps derated. A macro read therefore leaves about 700 ps
+(1,000 less 240, 30 of uncertainty and about 25 of flop setup) of logic and
+wire before the next register. A path into a macro has about 825 ps after its
+register's clock-to-output (1,000 less 55, 30 and about 90). Crossings and the
+reset inputs are bounded to one core period, 1,000 ps, in ``func`` and
+``shift``.
+
+At the west port, an ``SDFHx1`` takes about 90 ps from clock to output at
+the slow corner, which leaves about 150 ps for the reset gate of ``upd_ready``
+and ``rel_valid``, the output buffer and the wire, and an input has about 220
+ps from the pin to the D input after 25 ps of setup. The west port registers
+therefore stay beside their pins, and the synchronized reset must reach the
+output gates of ``upd_ready`` and ``rel_valid`` within the same budget.
+
+Closure plan
+------------
+
+Release 1.1's routed database, timed at 1.000 ns (run record Release 1.1
+timed at 1 GHz, run measure-1g), fails setup on 108 endpoints at the slow
+corner in ``func``, by up to 42.7 ps. Nothing fails at the fast corner, in
+``shift`` or on hold. The plan for each class follows from the cause of its
+worst paths.
+
+=================  ============  =================================================
+Class              Failing       Plan
+                   (worst, ps)
+=================  ============  =================================================
+Sweeper decision   38 (-42.7)    Synthesis at 1.000 ns, which replaces the
+                                 ripple-carry deadline add and the 32-bit compare
+                                 sized for 1.111 ns
+Wheel              35 (-29.4)    Synthesis at 1.000 ns, the same adder and compares
+Bank queue         22 (-20.5)    Synthesis at 1.000 ns for the 40-bit tail merge add
+Merge and          2 (-12.4)     Sizing and SLVT on the forward select, and a
+forwarding                       placed clock gate near its enable logic, whose
+                                 check loses 133 ps to its place high in the tree
+Other              11 (-23.9)    Synthesis at 1.000 ns and SLVT for the counter
+                                 adders of the core registers, sizing for the
+                                 ingress credit fan-out
+West ports         0 (+0.1)      Port registers beside their pins, and the
+                                 synchronized reset driven early to the output
+                                 gates of ``upd_ready`` and ``rel_valid``
+Macro write, read  0 (+24.8,     Held by the new synthesis and placement, and
+                   +38.9)        watched at every stage
+East, time_now,    0             No action, watched at every stage
+crossings, resets
+Hold               0             The release's hold margin of 10 ps in repair
+=================  ============  =================================================
+
+The worst paths all lose 31 to 56 ps to clock skew, because their launching
+flops sit at the late end of the tree. The tree keeps the release's skew bound
+of 50 ps and insertion must stay below 350 ps. The RTL changes only for a
+path that a timing report shows placement and sizing cannot close.
+
+Counter revisit rule
+--------------------
+
+The third rule of section Time limits holds in cycles, not in time. From its
+count-limit mark a flow must be visited within 2^23 core cycles, because at
+one update per cycle its packet count wraps 2^23 updates later. At 1 GHz that
+is 8.39 ms, against 9.32 ms at 900 MHz. The span ``REVISIT_LIMIT <<
+TICK_SHIFT`` us, plus the sweeper lateness *L*, plus the longest wait for
+``rel_ready``, must stay below 2^23 cycles of the core clock.
+
+At the reset values (``REVISIT_LIMIT`` 8, ``TICK_SHIFT`` 10) the span is 8.19
+ms, which leaves only 0.2 ms at 1 GHz, less than one tick of lateness. For the
+1 GHz part, software must write ``REVISIT_LIMIT`` 7 or less at ``TICK_SHIFT``
+10 (7.17 ms, leaving 1.22 ms) before it sets ``CONTROL`` bit 0, which resets
+to 0 (design review V1). The reset value stays 8, because the released bench
+and model hold it. The integration notes give the setting.
+
+Edges
+-----
+
+In the 900 MHz layout the core fills the die, so the first row's VSS rail is
+centred on the south edge. Its M1 and M2 rail, the via stacks of the rail,
+the M3 and M5 shapes of those stacks and the ends of the M9 straps reach up
+to 0.023 um below the outline. The grade's core starts one row above the
+south edge, at y = 0.270 um, so the rails, their vias and the straps, which
+the grid ends at the core edge, lie inside the outline. The die and the macro
+places stay as they are, so the south row of macros extends below the core
+edge by 0.246 um, as the die bounds the macros and not the core. Every shape
+of the grade's layout lies inside the outline on every layer, and its
+abstract shows exactly what the layout has at each edge
+(``make check-abstract``, which fails on any shape outside the outline).
+
+Utilization
+-----------
+
+Utilization is measured as in section Outline, on the grade's placed design.
+The 52% figure set the outline at RTL freeze, and the outline stays, so the
+grade is not held to it (design review V2). It is held instead to legal
+padded placement, no overflow in global routing and no markers of the
+detailed router.
+
 Protocol models
 ===============
 

@@ -27,3 +27,20 @@ GRADE_SYNTH_VARIABLES := SYNTH_SDC=$(FUNC_SDC)
 GRADE_FLOW_VARIABLES := FEX_BUILD=$(BUILD_DIR) SDC_FILE=$(FUNC_SDC) FEX_SDC=$(FUNC_SDC) CORE_AREA="$(GRADE_CORE_AREA)"
 
 $(BUILD_DIR)/synth/fex.v: $(GRADE_DESIGN)
+
+# design description for sign-off
+# The grade's copy names release 1.1's patched sources, the grade's core period and its constraints.
+GRADE_DESIGN_JSON := $(BUILD_ROOT)/design.json
+
+$(GRADE_DESIGN_JSON): $(GRADE_DESIGN) $(GRADE_SETTINGS) $(FUNC_SDC)
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); period = float(sys.argv[2]) / 1000; \
+	  clock = [clock for clock in design["clocks"] if clock["port"] == "clk_core"][0]; \
+	  clock["period_ns"] = clock["target_ns"] = period; \
+	  design["flow"]["sdc"] = [sys.argv[3]]; \
+	  json.dump(design, open(sys.argv[4], "w"), indent=2)' \
+	  $(GRADE_DESIGN) $(GRADE_CORE_PERIOD) $(patsubst $(CURDIR)/%,%,$(FUNC_SDC)) $@
+	@echo "grade $(GRADE): design description in $@"
+
+.PHONY: grade-sources
+grade-sources: $(GRADE_DESIGN_JSON) $(FUNC_SDC) $(SDC_DIR)/shift.sdc
