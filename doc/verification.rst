@@ -161,6 +161,18 @@ because the bench can still print ``BENCH PASS`` after one. On the RTL of
 commit c7567aa it passed in 199.2 s (run count-limit-c7567aa, record
 ``runs/count_limit.rst``), and ``COUNT_LIMIT_TEST=count_limt`` failed it.
 
+The 1 GHz speed grade runs its bench at ``+period_ns=1.0`` on release 1.1's
+patched RTL and bench. You run its count-limit case with ``make
+bench-count-limit-1g``, which makes the patched copy and builds the bench
+from it in ``build/checks/grade_1g/bench``. The test writes ``TICK_SHIFT`` 10
+and ``REVISIT_LIMIT`` 2 before it sets ``CONTROL`` bit 0, which is inside the
+grade's setting of ``REVISIT_LIMIT`` 7 or less at ``TICK_SHIFT`` 10 (design
+review V1). On the working tree after commit 6a3984c it passed in 152.6 s
+(run count-limit-1g, same record). The flow reached 8,388,608 packets and was
+exported once with reason count limit, after 8,392,180 cycles. The eleven
+runs of the patched bench list, release 1.1's ``fabric_release`` included,
+each passed once at 1.0 ns on the same build, in 0.1 s to 0.6 s each.
+
 Protocol models
 ===============
 

@@ -183,14 +183,17 @@ mutant-proofs:
 	$(call run_check,mutant-proofs,mutant_proofs,python3 formal/mutant_equivalence.py --work $(CHECKS_DIR)/mutant_proofs)
 
 # bench on the RTL, built as sign-off builds it
-bench_setting = $(shell python3 -c 'import json; value = json.load(open("design.json"))["bench"]["$(1)"]; \
+# BENCH_SOURCE_DIR (with a trailing slash) and BENCH_DESIGN select a release's patched copy instead.
+BENCH_SOURCE_DIR ?=
+BENCH_DESIGN ?= design.json
+bench_setting = $(shell python3 -c 'import json; value = json.load(open("$(BENCH_DESIGN)"))["bench"]["$(1)"]; \
 	print(" ".join(value) if isinstance(value, list) else value)')
 BENCH_DIR ?= $(CHECKS_DIR)/bench
 BENCH_BINARY = $(BENCH_DIR)/obj/V$(call bench_setting,top)
-BENCH_SOURCES = $(CHECK_MODELS) $(CHECK_RTL_CELLS) $(CHECK_RTL) $(call bench_setting,files)
+BENCH_SOURCES = $(addprefix $(BENCH_SOURCE_DIR),$(CHECK_MODELS) $(CHECK_RTL_CELLS) $(CHECK_RTL)) $(call bench_setting,files)
 BENCH_WARNINGS := -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY
 
-$(BENCH_BINARY): $(BENCH_SOURCES) design.json
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building $@"
 	@verilator --binary --timing --timescale $(call bench_setting,timescale) $(BENCH_WARNINGS) \
@@ -202,7 +205,17 @@ $(BENCH_BINARY): $(BENCH_SOURCES) design.json
 # Run the count-limit case of review R5 alone. It takes 2^23 updates, far past the bench budget, so it
 # stays out of the bench list and CI.
 COUNT_LIMIT_TEST ?= count_limit
+COUNT_LIMIT_PERIOD_NS ?= 1.111
 
 bench-count-limit: $(BENCH_BINARY)
 	$(call run_check,bench-count-limit,count_limit,python3 scripts/bench_run.py bench-count-limit \
-		$(BENCH_DIR)/$(COUNT_LIMIT_TEST).log -- $(BENCH_BINARY) +test=$(COUNT_LIMIT_TEST) +period_ns=1.111)
+		$(BENCH_DIR)/$(COUNT_LIMIT_TEST).log -- $(BENCH_BINARY) +test=$(COUNT_LIMIT_TEST) \
+		+period_ns=$(COUNT_LIMIT_PERIOD_NS))
+
+# count-limit case of the 1 GHz grade, on release 1.1's patched copy
+# The test writes REVISIT_LIMIT 2 at TICK_SHIFT 10 before it enables the sweep, within the grade's
+# setting of 7 or less.
+.PHONY: bench-count-limit-1g
+bench-count-limit-1g: eco1-source
+	@$(CHECK_MAKE) bench-count-limit CHECKS_DIR=build/checks/grade_1g BENCH_DIR=build/checks/grade_1g/bench \
+	  BENCH_SOURCE_DIR=build/eco1/source/ BENCH_DESIGN=build/eco1/design.json COUNT_LIMIT_PERIOD_NS=1.0
