@@ -150,9 +150,11 @@ ABSTRACT_LEF ?= build/backend/views/fex.lef
 ABSTRACT_DEF ?= build/backend/results/asap7/fex/base/6_final.def
 ABSTRACT_TECH_LEF ?= $(wildcard build/fex/platform/asap7/lef/*_tech_*.lef)
 
+ABSTRACT_KNOWN_OUTSIDE ?=
+
 check-abstract:
 	$(call run_check,check-abstract,abstract,python3 scripts/check_abstract.py $(ABSTRACT_LEF) \
-		--tech-lef $(ABSTRACT_TECH_LEF) --def $(ABSTRACT_DEF))
+		--tech-lef $(ABSTRACT_TECH_LEF) --def $(ABSTRACT_DEF) $(addprefix --known-outside ,$(ABSTRACT_KNOWN_OUTSIDE)))
 
 # hand-off constraints read as plain SDC
 PLAIN_SDC ?= $(wildcard build/backend/views/fex_*.sdc)
