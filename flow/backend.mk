@@ -1,7 +1,7 @@
 # Clock tree, routing and finishing settings for fex
 
 # The flow may be started on this file alone, which then reads the main settings first.
-ifndef FEX_BUILD
+ifndef DESIGN_NAME
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 endif
 

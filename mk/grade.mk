@@ -24,7 +24,8 @@ $(SDC_DIR)/%.sdc: constraints/%.sdc $(GRADE_SETTINGS)
 
 # settings passed to synthesis and the flow
 GRADE_SYNTH_VARIABLES := SYNTH_SDC=$(FUNC_SDC)
-GRADE_FLOW_VARIABLES := FEX_BUILD=$(BUILD_DIR) SDC_FILE=$(FUNC_SDC) FEX_SDC=$(FUNC_SDC) CORE_AREA="$(GRADE_CORE_AREA)"
+GRADE_FLOW_VARIABLES := FEX_BUILD=$(BUILD_DIR) SDC_FILE=$(FUNC_SDC) FEX_SDC=$(FUNC_SDC) CORE_AREA="$(GRADE_CORE_AREA)" \
+	$(GRADE_FLOW_SETTINGS)
 
 $(BUILD_DIR)/synth/fex.v: $(GRADE_DESIGN)
 
@@ -44,3 +45,11 @@ $(GRADE_DESIGN_JSON): $(GRADE_DESIGN) $(GRADE_SETTINGS) $(FUNC_SDC)
 
 .PHONY: grade-sources
 grade-sources: $(GRADE_DESIGN_JSON) $(FUNC_SDC) $(SDC_DIR)/shift.sdc
+
+# project checks on the grade's databases and release 1.1's patched sources
+# Utilization is taken on the placed design, as the specification defines it.
+.PHONY: grade-checks
+grade-checks: grade-sources
+	$(MAKE) -k checks GRADE=$(GRADE) CHECKS_DIR=$(BUILD_ROOT)/checks CHECK_RTL_DIR=build/eco1/source/rtl \
+	  SYNTH_NETLIST=$(NETLIST) CHECK_RESULTS=$(RESULTS) CHECK_REPORTS=$(BUILD_DIR)/reports/asap7/fex/base \
+	  FINAL_LAYOUT=$(ECO_RESULTS)/6_final.def UTILIZATION_LAYOUT=$(RESULTS)/3_place.def CLOCK_SDC=$(FUNC_SDC)
