@@ -24,7 +24,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # M6 and M7 one-track straps
 # Each strap takes the middle track of a group of four (0.064 um pitch from 0.016), so tracks 0, 4, 8 and so on stay reserved.
 # The macros get denser one-track straps of their own after the grid is built.
-add_pdn_stripe -grid core -layer M6 -width 0.032 -spacing 2.528 -pitch 5.12 -offset 0.144
+# Offsets count from the core edge and tracks from the die origin, so a core raised off the south edge moves the
+# horizontal M6 offset back onto the same track.
+set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set m6_offset 0.144
+if {$core_y != 0} {
+  set m6_offset [expr {fmod(fmod(0.144 - $core_y, 0.256) + 0.256, 0.256)}]
+}
+add_pdn_stripe -grid core -layer M6 -width 0.032 -spacing 2.528 -pitch 5.12 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 2.528 -pitch 5.12 -offset 0.144
 
 # M8 mesh

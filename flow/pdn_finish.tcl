@@ -76,6 +76,10 @@ proc add_crossing_vias {net lower upper via_name x_offsets y_pitch only_own} {
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 set half [expr {[$m6 getWidth] / 2}]
+
+# Count M6 groups from the core straps, which a core raised off the south edge moves up by whole groups.
+set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set m6_group_shift [expr {$core_y == 0 ? 0 : int(ceil(($core_y - 0.144) / 0.256 - 1e-9))}]
 set rows_y [[$block findTrackGrid $m6] getGridY]
 set columns_x [[$block findTrackGrid $m7] getGridX]
 set straps [dict create VDD [odb::dbSWire_create [$block findNet VDD] ROUTED] VSS [odb::dbSWire_create [$block findNet VSS] ROUTED]]
@@ -88,7 +92,7 @@ foreach inst [$block getInsts] {
     for {set index 2} {$index < [llength $tracks]} {incr index 4} {
       set position [lindex $tracks $index]
       if {$position - $half < $low || $position + $half > $high} continue
-      set group [expr {$index / 4}]
+      set group [expr {$index / 4 - ($layer eq $m6 ? $m6_group_shift : 0)}]
       if {$group % 10 == 0} continue
       switch [expr {$group % 4}] {
         0 { set net_name VSS }
