@@ -108,6 +108,18 @@ set export_y [expr {round((($spine_bottom + $spine_top - $seam_gap) / 2 - $expor
 place [dict get $export 0] $export_x $export_y R0
 place [dict get $export 1] $export_x [expr {$export_y + $export_height + $seam_gap}] R0
 
+# export macro pin face
+# A grade may keep global placement off a strip along the west face of the export macros, where their write data
+# and the stream's data registers meet. The blockage is soft, as at the channel mouths.
+if {[info exists ::env(FEX_EXPORT_FACE_STRIP)] && $::env(FEX_EXPORT_FACE_STRIP) > 0} {
+  set strip [um $::env(FEX_EXPORT_FACE_STRIP)]
+  set lower [[dict get $export 0] getBBox]
+  set upper [[dict get $export 1] getBBox]
+  set blockage [odb::dbBlockage_create $block [expr {[$lower xMin] - $strip}] [$lower yMin] [$lower xMin] [$upper yMax]]
+  $blockage setSoft
+  puts [format "macros: soft blockage %.3f um wide on the export macros' pin face" $::env(FEX_EXPORT_FACE_STRIP)]
+}
+
 # channel mouths
 # Keep global placement out of the mouths beside each record macro's read-data end, where the spine buses meet the read-to-write loops. The blockages are soft, so detailed placement may still use them.
 set mouth_width 8.0

@@ -30,6 +30,14 @@ foreach layer_name {M6 M7} {
 set_global_routing_layer_adjustment M2-M7 0.15
 set_global_routing_layer_adjustment M5-M6 0.05
 
+# Apply a grade's own adjustments, pairs of layer range and figure, after these.
+if {[info exists ::env(FEX_ROUTE_ADJUSTMENTS)]} {
+  foreach {layers adjustment} $::env(FEX_ROUTE_ADJUSTMENTS) {
+    puts "route: capacity adjustment $adjustment on $layers"
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
+
 # Return whether a buffer or inverter of the clock tree lies below a net, through clock gates too, and
 # collect every net of the tree with that answer.
 proc mark_trunk {net} {
