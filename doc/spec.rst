@@ -751,28 +751,33 @@ covers, so the counts add up to more than the excepted endpoints.
 Timing exceptions
 -----------------
 
-The table gives the endpoints that each exception changes, counted on the
-released database (run release-110256a) by ``make check-exceptions``. The
-count takes the paths that the exception names with every other exception
-removed, under the case analysis of its mode, at the path delay it changes:
-maximum for ``set_max_delay`` and minimum for ``set_false_path -hold``. The
-sign-off column is the per-exception figure of the sign-off exceptions check
-of the same run, whose sum is the 7,627 excepted endpoints of 110,920 timed.
+The table gives the endpoints that each exception changes on release 1.1's
+routed layout, counted by ``make check-exceptions`` (run exceptions-eco1) with
+the constraints' values of release 1.1 (core period and bound 1,111 ps). The
+line numbers are those of the current constraint files. The count takes the
+paths that the exception names with every other exception removed, under the
+case analysis of its mode, at the path delay it changes: maximum for
+``set_max_delay`` and minimum for ``set_false_path -hold``. A
+``set_max_delay`` is searched a second time with its own bound applied,
+because the bound also ends paths at pins that have no timing check, and the
+endpoints of both searches are counted. The sign-off column is the
+per-exception figure of the sign-off exceptions check on the same layout,
+whose sum is release 1.1's 7,626 excepted endpoints of 110,921 timed.
 
 =====  ====  ===============  =========  ========  ==========================================
 Mode   Line  Exception        Endpoints  Sign-off  Endpoints covered
 =====  ====  ===============  =========  ========  ==========================================
-func   66    set_max_delay    2,057      2,059     reset pins, up to 1,111 ps
-func   67    set_false_path   2,057      2,059     reset pins, hold
-func   70    set_false_path   5          5         reset pins to the outputs
-func   74    set_max_delay    34         34        ``clk_core`` to ``clk_fabric``, 1,111 ps
-func   75    set_max_delay    842        842       ``clk_fabric`` to ``clk_core``, 1,111 ps
-func   76    set_false_path   34         34        ``clk_core`` to ``clk_fabric``, hold
-func   77    set_false_path   842        842       ``clk_fabric`` to ``clk_core``, hold
-shift  71    set_max_delay    2          34        ``clk_core`` to ``clk_fabric``, 1,111 ps
-shift  72    set_max_delay    1          842       ``clk_fabric`` to ``clk_core``, 1,111 ps
-shift  73    set_false_path   2          34        ``clk_core`` to ``clk_fabric``, hold
-shift  74    set_false_path   1          842       ``clk_fabric`` to ``clk_core``, hold
+func   70    set_max_delay    2,059      2,059     reset pins, up to 1,111 ps
+func   71    set_false_path   2,056      2,059     reset pins, hold
+func   74    set_false_path   4          4         reset pins to the outputs
+func   78    set_max_delay    34         34        ``clk_core`` to ``clk_fabric``, 1,111 ps
+func   79    set_max_delay    842        842       ``clk_fabric`` to ``clk_core``, 1,111 ps
+func   80    set_false_path   34         34        ``clk_core`` to ``clk_fabric``, hold
+func   81    set_false_path   842        842       ``clk_fabric`` to ``clk_core``, hold
+shift  74    set_max_delay    2          34        ``clk_core`` to ``clk_fabric``, 1,111 ps
+shift  75    set_max_delay    1          842       ``clk_fabric`` to ``clk_core``, 1,111 ps
+shift  76    set_false_path   2          34        ``clk_core`` to ``clk_fabric``, hold
+shift  77    set_false_path   1          842       ``clk_fabric`` to ``clk_core``, hold
 =====  ====  ===============  =========  ========  ==========================================
 
 The other five of the 16 statements that sign-off counts as exceptions are
@@ -792,25 +797,42 @@ first stage of the request synchronizer (842). In ``shift`` every scan flop
 takes its scan input, so of these only the three synchronizer first stages,
 which are not stitched, still have a timed data input (2 and 1).
 
-The reset exceptions reach further than their reason says. The reason names
-only the asynchronous set pins of the two synchronizer flops of each domain (4
-endpoints). Lines 66 and 67 also cover the 2,009 data inputs and 39 clock gate
-enables that take a synchronized reset, and the five outputs of line 70, so
-the timer finds paths from the reset pins into the synchronized reset that the
-``test_mode`` case value does not cut. The reason of line 70 gives this effect
-for the outputs. The bound of 1,111 ps holds on all of these paths in the
-release, but the reason in ``constraints/func.sdc`` should name them.
+The reset exceptions cover what their reason in ``constraints/func.sdc``
+states. Each reset pin drives the asynchronous set pins of the two flops of
+its own synchronizer (4 endpoints, timed by recovery and removal checks).
+Synthesis merges the test-mode bypass of each synchronizer into an
+``OA222x2`` gate, which passes the reset pin when ``test_mode`` is high and
+the synchronized reset when it is low. The case value of ``test_mode`` holds
+the gate's A1 input high, which blocks the pin at its A2 input, but the pin
+also enters at C1, which the case value does not block. Lines 70 and 71 thus
+also cover the 2,009 data inputs and 39 clock gate enables that take the
+synchronized reset, and lines 70 and 74 the four outputs that it gates
+(``upd_ready``, ``rel_valid``, ``exp_tvalid`` and ``ahb_hreadyout``). These
+paths carry no event while ``test_mode`` is low, and the bound of 1,111 ps
+holds on all of them.
 
-The two counts differ in two places. In ``shift`` sign-off also counts the
-data inputs of scan flops that the case value of ``scan_en`` leaves untimed
-(1,746 in all). On the reset lines it counts 2,059 where the project count
-finds 2,057 at the maximum delay, 2,057 at the minimum and 2,057 in their
-union. Those two endpoints on each line (four in all) have not been
-identified. The project count adds up to 5,877 (5,871 in ``func`` and 6 in
-``shift``), which is 1,750 below 7,627. In ``func`` 2,122 distinct endpoints lie under at least one
-exception. Every crossing endpoint is under two (the bound and the hold
-cut), and a profile register bit under four, because it also takes the
-synchronized reset.
+The other three endpoints of line 70 are the blocked A2 inputs of the bypass
+gates: ``_101076_/A2`` of the core reset, and ``_081882_/A2`` and
+``eco1_cell_15/A2`` of the fabric reset (the ECO's copy of the gate). The
+timer ends the reset pin's path at a blocked input, and only the bound of
+line 70 times that end (a path delay end without a check, 943 ps of slack
+at the core gate). Without the bound the timer reports nothing there, which
+is why the count applies it. These pins have no hold check, so line 71 does
+not change them. Sign-off lists, for every exception, the endpoints of its
+paths at both delays with every delay bound applied, so it counts the three
+pins under line 71 as well. This is the whole difference on the reset lines.
+Release 1.0 has no ``eco1_cell_15``, so sign-off counted two such pins more on
+each reset line (2,059 against the 2,057 of run release-110256a, whose count
+did not yet apply the bound). Its fifth output under line 74, ``ahb_hresp``,
+no longer takes the reset in release 1.1.
+
+The other difference lies in ``shift``, where sign-off also counts the data
+inputs of scan flops that the case value of ``scan_en`` leaves untimed (1,746
+in all). The project count adds up to 5,877 (5,871 in ``func`` and 6 in
+``shift``), which is 1,749 below 7,626. In ``func`` 2,124 distinct endpoints
+lie under at least one exception. Every crossing endpoint is under two (the
+bound and the hold cut), and a profile register bit under four, because it
+also takes the synchronized reset.
 
 Clock tree
 ==========
@@ -1159,12 +1181,19 @@ register's clock-to-output (1,000 less 55, 30 and about 90). Crossings and the
 reset inputs are bounded to one core period, 1,000 ps, in ``func`` and
 ``shift``.
 
-At the west port, an ``SDFHx1`` takes about 90 ps from clock to output at
-the slow corner, which leaves about 150 ps for the reset gate of ``upd_ready``
-and ``rel_valid``, the output buffer and the wire, and an input has about 220
-ps from the pin to the D input after 25 ps of setup. The west port registers
-therefore stay beside their pins, and the synchronized reset must reach the
-output gates of ``upd_ready`` and ``rel_valid`` within the same budget.
+The port registers may lie up to 30 ps from the mean clock arrival, so the
+west budget leaves 218 ps for a port register. An ``SDFHx1`` takes about 90
+ps from clock to output at the slow corner, which leaves about 128 ps for the
+reset gate of ``upd_ready`` and ``rel_valid``, the output buffer and the
+wire, and an input has about 193 ps from the pin to the D input after 25 ps of
+setup. The west port registers therefore stay beside their pins, and the
+synchronized core reset, whose second stage also drives the output gates of
+``upd_ready`` and ``rel_valid``, must reach those gates within the same
+budget.
+
+The hold buffers on a macro input (about five, some 110 ps at the slow
+corner) come out of the 825 ps of a path into a macro, which leaves about 715
+ps of logic and wire.
 
 Closure plan
 ------------
@@ -1172,38 +1201,85 @@ Closure plan
 Release 1.1's routed database, timed at 1.000 ns (run record Release 1.1
 timed at 1 GHz, run measure-1g), fails setup on 108 endpoints at the slow
 corner in ``func``, by up to 42.7 ps. Nothing fails at the fast corner, in
-``shift`` or on hold. The plan for each class follows from the cause of its
-worst paths.
+``shift`` or on hold. Every failing path is cell delay over a deep cone, sized
+for 1.111 ns, and loses 31 to 56 ps to clock skew.
+
+Synthesis at 1.000 ns alone does not close these classes. In the grade's
+synthesis the sweeper deadline add is still a ripple-carry chain, at an
+estimated +27.7 ps before derates and skew. The classes are closed by the
+timing repair that runs after the clock tree and again at global routing,
+with SLVT cells allowed, and the last endpoints by the timing ECO on the
+routed database. The table gives the step that is expected to close each
+class and what it acts on.
 
 =================  ============  =================================================
-Class              Failing       Plan
+Class              Failing       Closed by
                    (worst, ps)
 =================  ============  =================================================
-Sweeper decision   38 (-42.7)    Synthesis at 1.000 ns, which replaces the
-                                 ripple-carry deadline add and the 32-bit compare
-                                 sized for 1.111 ns
-Wheel              35 (-29.4)    Synthesis at 1.000 ns, the same adder and compares
-Bank queue         22 (-20.5)    Synthesis at 1.000 ns for the 40-bit tail merge add
+Sweeper decision   38 (-42.7)    Synthesis at 1.000 ns, then sizing and SLVT on
+                                 the deadline add and the idle and active compare
+Wheel              35 (-29.4)    The same, on the due deadline add and compares
+Bank queue         22 (-20.5)    Sizing and SLVT on the 40-bit tail merge add,
+                                 which must stay in one cycle
 Merge and          2 (-12.4)     Sizing and SLVT on the forward select, and a
-forwarding                       placed clock gate near its enable logic, whose
-                                 check loses 133 ps to its place high in the tree
-Other              11 (-23.9)    Synthesis at 1.000 ns and SLVT for the counter
-                                 adders of the core registers, sizing for the
-                                 ingress credit fan-out
-West ports         0 (+0.1)      Port registers beside their pins, and the
-                                 synchronized reset driven early to the output
-                                 gates of ``upd_ready`` and ``rel_valid``
-Macro write, read  0 (+24.8,     Held by the new synthesis and placement, and
-                   +38.9)        watched at every stage
-East, time_now,    0             No action, watched at every stage
+forwarding                       stronger driver on the enable of the write buffer
+                                 clock gate, whose check loses 133 ps to its
+                                 place high in the tree
+Other              11 (-23.9)    Sizing and SLVT on the counter adders of the core
+                                 registers and the ingress credit fan-out
+West ports         0 (+0.1)      Port registers beside their pins, and repair of
+                                 the reset branch into the output gates
+Macro write, read  0 (+24.8,     Watched at every stage, with the hold buffers of
+                   +38.9)        the macro inputs counted
+East, time_now,    0             Watched at every stage
 crossings, resets
 Hold               0             The release's hold margin of 10 ps in repair
 =================  ============  =================================================
 
-The worst paths all lose 31 to 56 ps to clock skew, because their launching
-flops sit at the late end of the tree. The tree keeps the release's skew bound
-of 50 ps and insertion must stay below 350 ps. The RTL changes only for a
-path that a timing report shows placement and sizing cannot close.
+The RTL changes only for a path that a timing report shows placement and
+sizing cannot close, as a patch on release 1.1's sources.
+
+Timing exceptions of the grade
+------------------------------
+
+The grade's constraint copies hold the exceptions of section Timing
+exceptions two lines further down, with both bounds at 1,000 ps. The table
+gives their endpoints on the grade's placed design, counted in the same way
+on the copies by ``make check-exceptions`` (run exceptions-1g-placed), with
+the line numbers of the copies. The sign-off column is the per-exception
+figure of the early sign-off run on the same placed design, whose sum is
+7,624 excepted endpoints of 110,920 timed.
+
+=====  ====  ===============  =========  ========  ==========================================
+Mode   Line  Exception        Endpoints  Sign-off  Endpoints covered
+=====  ====  ===============  =========  ========  ==========================================
+func   72    set_max_delay    2,058      2,058     reset pins, up to 1,000 ps
+func   73    set_false_path   2,056      2,058     reset pins, hold
+func   76    set_false_path   4          4         reset pins to the outputs
+func   80    set_max_delay    34         34        ``clk_core`` to ``clk_fabric``, 1,000 ps
+func   81    set_max_delay    842        842       ``clk_fabric`` to ``clk_core``, 1,000 ps
+func   82    set_false_path   34         34        ``clk_core`` to ``clk_fabric``, hold
+func   83    set_false_path   842        842       ``clk_fabric`` to ``clk_core``, hold
+shift  76    set_max_delay    2          34        ``clk_core`` to ``clk_fabric``, 1,000 ps
+shift  77    set_max_delay    1          842       ``clk_fabric`` to ``clk_core``, 1,000 ps
+shift  78    set_false_path   2          34        ``clk_core`` to ``clk_fabric``, hold
+shift  79    set_false_path   1          842       ``clk_fabric`` to ``clk_core``, hold
+=====  ====  ===============  =========  ========  ==========================================
+
+The exceptions cover the same kinds of endpoint as in release 1.1, and the
+two counts differ for the same reasons. The new synthesis has one bypass gate
+for each reset and no ECO copy, so two blocked A2 inputs (``_098838_/A2`` and
+``_086072_/A2``) are timed by the bound of line 72 alone, and sign-off also
+counts them under line 73. In ``shift`` sign-off again counts the scan data
+inputs that the case value of ``scan_en`` leaves untimed.
+
+The table is of the placed design (``3_place.def``). Once the routed layout
+is built, you recount it with the command below, which fails on every figure
+that differs from the table, and then enter the new figures::
+
+   make check-exceptions EXCEPTIONS_LAYOUT=build/grade_1g/backend/results/asap7/fex/eco/6_final.def \
+       EXCEPTIONS_SDC_DIR=build/grade_1g/constraints EXCEPTIONS_SECTION='Timing exceptions of the grade' \
+       PLATFORM_DIR=build/grade_1g/fex/platform/asap7 CHECKS_DIR=build/checks/exceptions_1g
 
 Counter revisit rule
 --------------------
@@ -1232,7 +1308,12 @@ to 0.023 um below the outline. The grade's core starts one row above the
 south edge, at y = 0.270 um, so the rails, their vias and the straps, which
 the grid ends at the core edge, lie inside the outline. The die and the macro
 places stay as they are, so the south row of macros extends below the core
-edge by 0.246 um, as the die bounds the macros and not the core. Every shape
+edge by 0.246 um, as the die bounds the macros and not the core. The grid
+places its straps from the core edge and the tracks count from the die
+origin, so the grade's horizontal M6 straps take an offset that puts them back
+on the middle track of their group of four (0.130 um from the core edge
+instead of 0.144), and the M6 straps over the macros count their groups from
+those core straps. Every shape
 of the grade's layout lies inside the outline on every layer, and its
 abstract shows exactly what the layout has at each edge
 (``make check-abstract``, which fails on any shape outside the outline).

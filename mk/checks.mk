@@ -165,16 +165,18 @@ check-plain-sdc:
 # endpoints under each timing exception, against the figures of the specification (outside CI)
 EXCEPTIONS_LAYOUT ?= $(FINAL_LAYOUT)
 EXCEPTIONS_SPEC ?= doc/spec.rst
+EXCEPTIONS_SECTION ?= Timing exceptions
+EXCEPTIONS_SDC_DIR ?= constraints
 
 check-exceptions: check-exceptions-func check-exceptions-shift
 	$(call run_check,check-exceptions,exceptions,python3 scripts/check_exceptions.py $(EXCEPTIONS_SPEC) \
-		$(CHECKS_DIR)/exceptions_func.tsv $(CHECKS_DIR)/exceptions_shift.tsv)
+		--section '$(EXCEPTIONS_SECTION)' $(CHECKS_DIR)/exceptions_func.tsv $(CHECKS_DIR)/exceptions_shift.tsv)
 
 check-exceptions-func check-exceptions-shift: check-exceptions-%:
 	$(call write_def,$(EXCEPTIONS_LAYOUT),check-exceptions)
 	$(call run_check,check-exceptions-count,exceptions_$*,env EXCEPTIONS_MODE=$* \
-		EXCEPTIONS_LAYOUT=$(call layout_def,$(EXCEPTIONS_LAYOUT)) EXCEPTIONS_OUTPUT=$(CHECKS_DIR)/exceptions_$*.tsv \
-		$(CHECK_OPENROAD) scripts/count_exceptions.tcl)
+		EXCEPTIONS_SDC=$(EXCEPTIONS_SDC_DIR)/$*.sdc EXCEPTIONS_LAYOUT=$(call layout_def,$(EXCEPTIONS_LAYOUT)) \
+		EXCEPTIONS_OUTPUT=$(CHECKS_DIR)/exceptions_$*.tsv $(CHECK_OPENROAD) scripts/count_exceptions.tcl)
 
 # every check against its good and faulty inputs under tests/cases
 check-cases:

@@ -96,6 +96,19 @@ proc endpoint_group {name} {
   return $name
 }
 
+# Find the endpoints of the paths that a search reaches
+proc find_endpoints {search delays} {
+  set endpoints [dict create]
+  foreach delay $delays {
+    set ends [find_timing_paths {*}$search -path_delay $delay -group_path_count 10000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach end $ends {
+      dict set endpoints [get_full_name [$end pin]] 1
+    }
+  }
+  return $endpoints
+}
+
 # Count the endpoints of every exception under the path delays it changes
 set handle [open $output w]
 puts $handle "mode\tline\tcommand\tendpoints"
@@ -124,13 +137,20 @@ foreach exception $exceptions {
   if {[dict get $options from] ne {}} { lappend search -from [dict get $options from] }
   foreach through [dict get $options through] { lappend search -through $through }
   if {[dict get $options to] ne {}} { lappend search -to [dict get $options to] }
-  set endpoints [dict create]
-  foreach delay $delays {
-    set ends [find_timing_paths {*}$search -path_delay $delay -group_path_count 10000000 \
-      -endpoint_path_count 1 -unique_paths_to_endpoint]
-    foreach end $ends {
-      dict set endpoints [get_full_name [$end pin]] 1
+  set endpoints [find_endpoints $search $delays]
+
+  # Count a delay bound again with the bound applied, because it also ends paths at pins that have no check
+  # of their own, such as a gate input that a case value on another input blocks. Then remove it again.
+  if {$command in {set_max_delay set_min_delay}} {
+    set before [dict size $endpoints]
+    uplevel #0 $text
+    set endpoints [dict merge $endpoints [find_endpoints $search $delays]]
+    set bound_only [expr {[dict size $endpoints] - $before}]
+    uplevel #0 [list unset_path_exceptions [expr {$command eq "set_max_delay" ? "-setup" : "-hold"}] {*}$search]
+    if {[dict size [find_endpoints $search $delays]] != $before} {
+      fail_check check-exceptions "line $number still applies after unset_path_exceptions"
     }
+    puts "check-exceptions: $mode line $number $command: $bound_only endpoints that only the bound itself times"
   }
   set count [dict size $endpoints]
   incr total $count
