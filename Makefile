@@ -133,6 +133,7 @@ clean_layout:
 # later stages, project checks, protocol models, continuous integration
 include mk/layout.mk
 include mk/checks.mk
+include mk/reports.mk
 include mk/timing.mk
 include mk/model.mk
 include mk/ci.mk
