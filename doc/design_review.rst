@@ -8,7 +8,8 @@ concrete cases through it step by step, recomputed its budgets, and reported
 only faults they could show with a failing case. The plan was then fixed. A
 second review of the fixed design found six more cases, S1 to S6. Later work
 found S7 to S11 in bench runs, the protocol models and the project checks, the
-power grid review G1 to G7, and the review of release 1.1 E1 to E5.
+power grid review G1 to G7, the review of release 1.1 E1 to E5, and the
+review of the 1 GHz speed grade V1 to V3 and W1 to W6.
 The other documents cite each row by its ID. Severity is high where data, a
 handle or an access can be lost, the block can hang or the block cannot be
 handed off, and medium where only rate, margin, a counter or the verification
@@ -447,3 +448,132 @@ address phases in the reset's last cycles and in the first three cycles after
 the release for every kind of access, back-to-back transfers around the
 release, IDLE transfers, the 15-cycle recovery count after a cut request, both
 resets together, test mode, and four-state start-up of the synthesized slave.
+
+1 GHz speed grade
+=================
+
+The speed grade was reviewed twice. Before it was specified, the plan of the
+grade and its locked limits were worked against the 1.000 ns period (V1 to
+V3). The grade's section of the specification was then given, with the
+requirements and the timing of release 1.1 at 1.000 ns (run measure-1g), to a
+reviewer who had no part in them. It worked the budgets, the rules stated in
+time, the clock tree, the edges, utilization, IR and the closure plan, and
+showed W1 to W6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - A counter must be visited within 2^23 cycles of its count-limit mark,
+       8.39 ms at 1 GHz. At the reset values (``REVISIT_LIMIT`` 8,
+       ``TICK_SHIFT`` 10) the span is 8.19 ms, which leaves 0.2 ms for
+       sweeper lateness and the release wait. A flow at one update per cycle
+       with the sweeper one tick late is next visited after 17,604,608
+       packets, and its 24-bit count wraps.
+     - high
+     - The specification states the rule in cycles. For the 1 GHz part,
+       software writes ``REVISIT_LIMIT`` 7 or less at ``TICK_SHIFT`` 10
+       (7.17 ms) before it sets ``CONTROL`` bit 0. The reset value stays,
+       because the released bench and model hold it.
+     - ``make bench-count-limit-1g`` (run count-limit-1g, ``+period_ns=1.0``,
+       ``REVISIT_LIMIT`` 2 at ``TICK_SHIFT`` 10). Integration notes, section
+       1 GHz grade.
+   * - V2
+     - Release 1.1 stands at 51.95% utilization, 42 um2 under 52%. One more
+       256-bit register stage or one site of upsizing on 8% of the cells
+       exceeds it in the locked outline.
+     - high
+     - The grade reports its utilization, keeps the outline, and is held to
+       legal padded placement, no global-route overflow and no detailed
+       router markers.
+     - ``make GRADE=1g check_floorplan`` and ``check-utilization`` in
+       ``make GRADE=1g grade-checks``. Run 1g-m4-0 (no overflow, no marker).
+   * - V3
+     - With the core equal to the die, the first row's VSS rail is centred on
+       the south edge. Insetting the core in the shared floorplan scripts
+       would change release 1.0's final DEF.
+     - low
+     - The core area is a setting of the grade. Releases 1.0 and 1.1 keep
+       their values.
+     - ``make check-release-def`` and ``make check-release-def-eco1``. The
+       grade's abstract check in ``make GRADE=1g views``, with every shape
+       inside the outline and no fault listed.
+   * - W1
+     - The integration notes still gave the 900 MHz figures: 2^23 cycles as
+       9.32 ms, a stall and sweeper lateness of about 1.1 ms together, the
+       1.111 ns bounds and the 900 MHz SRAM powers. A system built to them
+       at 1 GHz lets a 1.1 ms stall wrap a packet count silently.
+     - high
+     - The integration notes give the grade's clock, bounds, budgets, SRAM
+       powers, edges and the software setting with the time it leaves for a
+       stall.
+     - Integration notes, section 1 GHz grade (reading of the document).
+       V1's bench run.
+   * - W2
+     - The grade's text left out the 30 ps that the port registers may lie
+       from the mean clock arrival, so it gave 150 and 220 ps at the west
+       port where 128 and 193 ps remain. The west outputs had +0.1 ps in
+       release 1.1 at 1.000 ns, and the grade's synthesis estimated -55 ps on
+       the path from the core reset synchronizer to ``upd_ready`` and
+       ``rel_valid``.
+     - medium
+     - The budgets are corrected in the specification. The path is closed in
+       layout by the timing repair, without an exception, because a
+       multicycle path there would need a proof that the locked bench cannot
+       give.
+     - West port paths in sign-off (``make signoff-1g``), at the slow and
+       fast corners.
+   * - W3
+     - The closure plan expected synthesis at 1.000 ns to close the sweeper,
+       wheel and bank queue classes, but the grade's synthesis still builds
+       the deadline add as a ripple-carry chain, and placing the clock gate
+       near its enable does not recover the 133 ps it loses to its level in
+       the tree.
+     - medium
+     - The plan names the repair after the tree and at global routing, with
+       SLVT cells, as the step that closes each class, and a stronger driver
+       on the gate's enable.
+     - The flow's slack at each stage and sign-off slack (run record 1 GHz
+       grade, placement and global routing. ``make signoff-1g``).
+   * - W4
+     - The grid places its straps from the core edge and the tracks count
+       from the die origin. With the core 0.270 um up, the horizontal M6
+       straps lay across tracks 6 and 7 of every group, 3.4% less M6 for
+       signals.
+     - medium
+     - The grid takes an M6 offset that keeps the straps on the middle track
+       of their group, and the straps over the macros count their groups
+       from the core straps.
+     - Run 1g-m6-grid. ``check-rules`` on the grade's final layout (reserved
+       tracks).
+   * - W5
+     - The grade's first global routing overflowed two edges, and the text
+       set no bound in place of the 52% figure.
+     - medium
+     - The bound is legal padded placement, no overflow and no marker (V2).
+       The overflow was traced to its cause and cleared by settings of the
+       grade (run record 1 GHz grade, placement and global routing).
+     - Run 1g-m4-0. The detailed routing step refuses to start on any
+       overflow.
+   * - W6
+     - The 825 ps of a path into a macro leave out the hold buffers of the
+       macro inputs, about 110 ps at the slow corner.
+     - low
+     - The specification gives the budget of about 715 ps after the hold
+       buffers.
+     - Macro write paths in sign-off (``make signoff-1g``).
+
+The reviewer also worked these and found them sound: the inside budgets of
+248, 525 and 415 ps, the macro read budget of about 705 ps, the crossing bound
+of one core period in both modes, hold, which does not depend on the period,
+the 15-cycle fabric wait (37.5 core cycles at 1 GHz), initialization and the
+synchronizers counted in cycles, time-limit rules 1 and 2 in microseconds,
+the clock tree of the grade's first run (skew 28.9 ps, insertion near 340
+ps), the scaled SRAM powers and the IR estimate of about 1%, latency and
+throughput in cycles, and the SLVT share of the grade's synthesis.

@@ -36,6 +36,14 @@ eco1-work               ECO              68.3   0      3.0    n/a       0      4
 eco1-record             sign-off         72.3   0      6.5    n/a       0      47,022      `eco1.rst`_
 clean-b54b822           sign-off, both   72.3   0      6.5    0         0      47,022      `signoff_eco1.rst`_
 clean-f814ff5           sign-off, both   72.3   0      6.5    0         0      47,022      `signoff_eco1.rst`_
+1g-first                global route     40.3   0      10.0   2         n/a    n/a         `grade_1g_layout.rst`_
+1g-iterations           global route     40.3   0      10.0   2         n/a    n/a         `grade_1g_layout.rst`_
+1g-density-60           global route     30.1   0      10.0   6         n/a    n/a         `grade_1g_layout.rst`_
+1g-m6-grid              global route     33.5   0      10.0   1         n/a    n/a         `grade_1g_layout.rst`_
+1g-export-face          global route     25.3   0      10.0   3         n/a    n/a         `grade_1g_layout.rst`_
+1g-density-70           global route     40.4   0      10.0   4         n/a    n/a         `grade_1g_layout.rst`_
+1g-m4-5                 global route     26.8   0      10.0   1         n/a    n/a         `grade_1g_layout.rst`_
+1g-m4-0                 ECO              29.5   0      3.0    0         0      47,363      `grade_1g_layout.rst`_
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_
@@ -61,8 +69,14 @@ release-f814ff5, read the same database. The test of the release 1.1 bench run
 on release 1.0's RTL is recorded in `eco1_test_first.rst`_, and the count-limit
 bench run in `count_limit.rst`_.
 
+Rows 1g-first to 1g-m4-0 are the 1 GHz grade, release 1.1's sources laid out
+anew at 1.000 ns (``make GRADE=1g``). Their slack is at 1.000 ns, and their
+record gives the cause of each change. Release 1.1 timed at 1.000 ns is
+recorded in `grade_1g_measure.rst`_.
+
 The hand-off views of the routed database are recorded in `views.rst`_.
 
+.. _grade_1g_layout.rst: grade_1g_layout.rst
 .. _cts_macro_clocks.rst: cts_macro_clocks.rst
 .. _route_channel_mouths.rst: route_channel_mouths.rst
 .. _signoff_first.rst: signoff_first.rst
@@ -70,6 +84,7 @@ The hand-off views of the routed database are recorded in `views.rst`_.
 .. _signoff_third.rst: signoff_third.rst
 .. _signoff_clean.rst: signoff_clean.rst
 .. _views.rst: views.rst
+.. _grade_1g_measure.rst: grade_1g_measure.rst
 .. _eco1.rst: eco1.rst
 .. _signoff_eco1.rst: signoff_eco1.rst
 .. _eco1_test_first.rst: eco1_test_first.rst
