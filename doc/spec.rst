@@ -1244,11 +1244,12 @@ Timing exceptions of the grade
 
 The grade's constraint copies hold the exceptions of section Timing
 exceptions two lines further down, with both bounds at 1,000 ps. The table
-gives their endpoints on the grade's placed design, counted in the same way
-on the copies by ``make check-exceptions`` (run exceptions-1g-placed), with
-the line numbers of the copies. The sign-off column is the per-exception
-figure of the early sign-off run on the same placed design, whose sum is
-7,624 excepted endpoints of 110,920 timed.
+gives their endpoints on the grade's routed layout (run 1g-m4-0), counted in
+the same way on the copies by ``make check-exceptions`` (run exceptions-1g),
+with the line numbers of the copies. The placed design gave the same counts
+(run exceptions-1g-placed). The sign-off column is the per-exception figure
+of the early sign-off run on the placed design, whose sum is 7,624 excepted
+endpoints of 110,920 timed.
 
 =====  ====  ===============  =========  ========  ==========================================
 Mode   Line  Exception        Endpoints  Sign-off  Endpoints covered
@@ -1273,9 +1274,8 @@ for each reset and no ECO copy, so two blocked A2 inputs (``_098838_/A2`` and
 counts them under line 73. In ``shift`` sign-off again counts the scan data
 inputs that the case value of ``scan_en`` leaves untimed.
 
-The table is of the placed design (``3_place.def``). Once the routed layout
-is built, you recount it with the command below, which fails on every figure
-that differs from the table, and then enter the new figures::
+You recount the table on the routed layout with the command below, which
+fails on every figure that differs from it::
 
    make check-exceptions EXCEPTIONS_LAYOUT=build/grade_1g/backend/results/asap7/fex/eco/6_final.def \
        EXCEPTIONS_SDC_DIR=build/grade_1g/constraints EXCEPTIONS_SECTION='Timing exceptions of the grade' \

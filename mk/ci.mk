@@ -1,14 +1,17 @@
 # Continuous integration
 
 CI_DIR := build/ci
-CI_STEPS := function function-eco1 place floorplan-check floorplan-check-fails equivalence early
+CI_STEPS := function function-eco1 place floorplan-check floorplan-check-fails equivalence early \
+	place-1g floorplan-check-1g equivalence-1g early-1g
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 # Run every step, record each verdict, and print one summary line.
-# The two function steps run beside the layout steps, and the four steps on the placed design run side by side.
+# The two function steps and the 1 GHz grade's steps run beside the release's layout steps, and the steps on each
+# placed design run side by side.
 # Each step keeps its own pinned thread count, so a run repeats whatever else the machine is doing.
 CI_AFTER_PLACE := floorplan-check floorplan-check-fails equivalence early
+CI_AFTER_PLACE_1G := floorplan-check-1g equivalence-1g early-1g
 
 define ci_step
 echo "ci: step $(1) started"; \
@@ -26,6 +29,13 @@ ci:
 	@start=$$(date +%s); \
 	{ $(call ci_step,function); } & \
 	{ $(call ci_step,function-eco1); } & \
+	{ $(call ci_step,place-1g); \
+	  if grep -q '^PASS' $(CI_DIR)/place-1g.verdict; then \
+	    $(foreach step,$(CI_AFTER_PLACE_1G),{ $(call ci_step,$(step)); } &) \
+	    wait; \
+	  else \
+	    for step in $(CI_AFTER_PLACE_1G); do echo "FAIL ci-$$step, not run because placement failed" | tee $(CI_DIR)/$$step.verdict; done; \
+	  fi; } & \
 	$(call ci_step,place); \
 	if grep -q '^PASS' $(CI_DIR)/place.verdict; then \
 	  $(foreach step,$(CI_AFTER_PLACE),{ $(call ci_step,$(step)); } &) \
@@ -64,3 +74,21 @@ ci-equivalence: equivalence
 # constraints and taps on the placed design
 ci-early:
 	signoff run signoff/fex.toml --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
+
+# the 1 GHz grade: synthesis, floorplan and placement with the stage gates
+ci-place-1g:
+	$(MAKE) --no-print-directory GRADE=1g place
+	$(MAKE) --no-print-directory GRADE=1g check_stage_gates
+
+# floorplan and scan targets on the grade's placed design
+ci-floorplan-check-1g:
+	$(MAKE) --no-print-directory GRADE=1g check_floorplan
+
+# the grade's placed netlist against release 1.1's patched RTL
+ci-equivalence-1g:
+	$(MAKE) --no-print-directory GRADE=1g equivalence
+
+# constraints and taps on the grade's placed design
+ci-early-1g:
+	$(MAKE) --no-print-directory GRADE=1g grade-sources
+	signoff run signoff/fex_1g.toml --early build/grade_1g/fex/results/asap7/fex/base/3_place.def --out $(CI_DIR)/early_1g
