@@ -710,3 +710,140 @@ arrival without the helper. The port drivers name no library, so that any
 corner's cell is found. ``make views`` keeps each SDC only when
 ``check-plain-sdc`` reads it in an interpreter that knows SDC commands and
 ``list`` alone, in which a sourced file, a procedure or a variable fails.
+
+1 GHz grade
+===========
+
+Release 2.0 is the 1 GHz speed grade of release 1.1. It has the same
+function, registers, ports, pin sides and layers, outline and macro places,
+so it drops into the same slice slot, and everything above holds for it
+except what this section gives. Its views come from its own layout (section
+Hand-off views of the grade below).
+
+Clocks and budgets
+------------------
+
+``clk_core`` runs at 1 GHz (1.000 ns) in ``func``. ``clk_fabric`` and both
+clocks in ``shift`` are unchanged, and so are the uncertainties and the
+budgets outside the block (722, 445 and 555 ps, 1.1 ns on the AHB port). The
+resets are bounded at 1.000 ns to their synchronizers, and every crossing at
+one core period in both modes. The block keeps its skew and insertion limits
+of 80 and 350 ps. The grade's clock tree is its own, so balance the chip's
+clock to these figures of run signoff-1g-06922e3, not to those of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - FF
+     - Source
+   * - ``clk_core`` mean arrival at the registers
+     - 309.0 ps
+     - 206.1 ps
+     - sign-off
+   * - ``clk_core`` latest arrival (insertion delay)
+     - 325.4 ps
+     - 221.4 ps
+     - check-clock
+   * - ``clk_core`` skew, latest less earliest
+     - 36.1 ps
+     - 39.6 ps
+     - check-clock
+   * - ``clk_fabric`` mean arrival at the registers
+     - 80.1 ps
+     - 46.5 ps
+     - sign-off
+
+Flow control and time
+---------------------
+
+At 1 GHz, 2^23 core cycles are 8.39 ms, so the rule of section Flow control
+and time leaves far less room. With the reset values of ``TICK_SHIFT`` (10)
+and ``REVISIT_LIMIT`` (8) the revisit span is 8.19 ms, which leaves 0.2 ms for
+a stall and the lateness of the sweeper together, less than one tick. Software
+for the 1 GHz part must therefore write ``REVISIT_LIMIT`` 7 or less at
+``TICK_SHIFT`` 10 before it sets ``CONTROL`` bit 0. At 7 the span is 7.17 ms,
+which leaves 1.22 ms, and with up to one tick (1.02 ms) of sweeper lateness a
+stall on ``rel_ready`` may take about 0.2 ms. Lower ``REVISIT_LIMIT`` further
+for longer stalls. If you raise ``TICK_SHIFT``, keep ``REVISIT_LIMIT <<
+TICK_SHIFT`` plus the lateness and the longest stall below 8.39 ms. The reset
+value of ``REVISIT_LIMIT`` stays 8 in both grades.
+
+Power feed and IR drop
+----------------------
+
+The feed is the same as for the 900 MHz part. The grade's IR analysis takes
+the SRAM powers scaled by the clock ratio, 6.667 mW for each 256x256, 1.667 mW
+for each 256x32 and 3.333 mW for each 64x256.
+
+The grade's static drop at the slow corner is 1.03% of the supply (6.47 mV)
+in run signoff-1g-06922e3, against the 2.5% share of the block.
+
+Block edges of the grade
+------------------------
+
+The grade's core starts one row above the south edge, at y = 0.270 um, so no
+shape of its layout reaches past the outline on any layer, and its abstract
+shows exactly what the layout has at each edge. The west, east and north
+edges hold what section Block edges gives, with the grade's own signal pins
+(223 west, 259 east and 180 north, on the same layers). Along the south edge,
+only the macros and their own grid come closer than the first row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 12 24
+
+   * - Layer
+     - What the grade has along the south edge
+     - Nearest
+     - Keep
+     - Rule
+   * - M1, M2, V1
+     - VSS rail of the first row, with its V1 cuts
+     - 0.261
+     - 0
+     - ``SPACING`` 0.018
+   * - M3, V2, V3
+     - via stacks from that rail to the M5 straps
+     - 0.253
+     - 0
+     - as for the 900 MHz part
+   * - M5, V4
+     - M5 straps of the south macros' grid, and their vias
+     - 0.072
+     - 0
+     - as for the 900 MHz part
+   * - M1 to M4
+     - obstructions of four record and two state macros, no signal pins
+     - 0.024
+     - covered by the rows above
+     -
+   * - M7
+     - ends of the M7 straps over the macros
+     - 0.024
+     - 0.026
+     - ``LEF58_EOLKEEPOUT`` 0.05
+   * - M8
+     - nearest strap of the M8 mesh
+     - 0.520
+     - 0.480
+     - ``SPACINGTABLE`` 1.0
+   * - M9
+     - ends of the 2 um straps, also pins of the abstract
+     - 0.261
+     - 0.739
+     - ``SPACINGTABLE`` 1.0
+
+Distances are in um from the edge, from the grade's final layout of run
+signoff-1g-06922e3, and the clearance is taken as in section Block edges.
+
+Hand-off views of the grade
+---------------------------
+
+``make GRADE=1g views`` writes the grade's views into
+``build/grade_1g/backend/views/``, the same files as for release 1.1, from the
+grade's database after its timing ECO. The abstract check runs with no edge
+fault listed. The timing views are written one corner a session, as for
+release 1.1, and hold the ``func`` mode at 1.000 ns.

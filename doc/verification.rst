@@ -666,6 +666,78 @@ the content stamp rule, gave the same figures.
      - same checksum as run release-110256a
      - ``make check-release-def``
 
+1 GHz grade
+-----------
+
+The 1 GHz grade (release 2.0) runs release 1.1's patched sources and bench,
+so every bench run, gate-level run, mutant and coverage figure is taken on the
+same copy as for release 1.1, with the bench at ``+period_ns=1.0``. Sign-off
+adds ``+period_ns=1.0`` itself from the grade's design description. The grade
+has its own synthesis, layout and constraints, so equivalence, timing, the
+rules and the project checks are run on its own databases (``make
+signoff-1g``). The figures below are from run signoff-1g-06922e3, the first
+whole sign-off of the grade's database on the working tree of commit 06922e3,
+which passed every check but the record of its figures, and from ``make
+GRADE=1g grade-checks`` after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 22 24
+
+   * - Figure
+     - Target
+     - Measured
+     - Source
+   * - Bench runs on the patched copy at 1.0 ns
+     - every run passes
+     - 11 of 11
+     - sign-off, bench
+   * - Count-limit run at 1.0 ns, ``REVISIT_LIMIT`` 2 at ``TICK_SHIFT`` 10
+     - passes
+     - export with reason count limit after 8,392,180 cycles
+     - ``make bench-count-limit-1g`` (run count-limit-1g)
+   * - Gate-level runs, synthesized and final netlists
+     - every run passes
+     - 22 of 22
+     - sign-off, gatesim
+   * - Coverage, lines and branches
+     - 90%
+     - 99.3% and 98.7%
+     - sign-off, coverage
+   * - Mutants caught, all modules and control logic
+     - 70%
+     - 96.7% and 95%
+     - sign-off, mutants
+   * - Final netlist against release 1.1's patched RTL
+     - every point proved
+     - 6 of 6 items
+     - sign-off, equiv. CI proves the placed netlist too
+   * - Setup and hold slack, both modes, SS, TT and FF
+     - 0 or better
+     - setup +30.1 ps, hold +5.0 ps
+     - sign-off, slack (estimates where a path meets an SRAM)
+   * - Failing endpoints by class at 1.000 ns
+     - none
+     - none, worst class +29.2 ps
+     - ``make measure-grade`` (run measure-1g-final)
+   * - Project checks on the grade's databases
+     - each passes
+     - latency 6 cycles, reset 7 of 7, scan 28 chains, SLVT 4.15%,
+       utilization 51.96%, rules
+     - ``make GRADE=1g grade-checks``
+   * - Abstract and hand-off constraints
+     - every shape inside the outline, plain SDC
+     - pass, no fault listed
+     - ``make GRADE=1g views``
+   * - Final DEFs of releases 1.0 and 1.1
+     - unchanged
+     - same checksums as released
+     - ``make check-release-def`` and ``make check-release-def-eco1``
+
+CI runs the grade's flow through placement with the stage gates, its
+floorplan and scan check, the equivalence of its placed netlist with release
+1.1's patched RTL and its early sign-off, beside the steps of the 900 MHz part.
+
 Known weaknesses
 ----------------
 
@@ -685,3 +757,11 @@ Known weaknesses
 * The two surviving mutants are proved equivalent at their units only. That
   equal unit outputs give equal ports of ``fex`` is an argument (section
   Surviving mutants).
+* The count-limit run at 1.0 ns advances ``time_now`` by one for every core
+  cycle, so it shows the export at the next visit but not the revisit span in
+  microseconds against 8.39 ms. The grade's rule rests on the specification
+  (section Counter revisit rule) and the integration notes. The run uses one
+  seed and the RTL only, and the reset value of ``REVISIT_LIMIT`` is not run
+  at 1.0 ns.
+* The grade's hold margin at the fast corner is +5.0 ps in sign-off, of the
+  same order as release 1.1's +6.5 ps.

@@ -97,3 +97,44 @@ setting, and must end with no marker.
 The soft blockage on the export macros' pin face (3 um) stays in the
 settings. It cleared the M6 edge beside the export macros, where the stream's
 data multiplexers meet the macros' write data.
+
+Closure by class
+----------------
+
+Run 1g-m4-0 went on through detailed routing (0 markers), finishing and the
+timing ECO, which found nothing to fix (+29.5 ps setup at the slow corner and
++3.0 ps hold at the fast corner, by the flow's own report). ``make
+measure-grade`` on its final database (run measure-1g-final, the same
+loading as run measure-1g) finds no failing endpoint in any class, mode or
+corner. The worst path of each class at the slow corner in ``func``, from a
+session with the same loading outside the make target, against release 1.1 at
+1.000 ns (run measure-1g):
+
+=====================  ===========================  ============================
+Class                  Release 1.1 at 1.000 ns      Grade, run 1g-m4-0
+                       (failing, worst ps)          (worst ps)
+=====================  ===========================  ============================
+Sweeper decision       38, -42.7                    +45.6
+Wheel                  35, -29.4                    +29.5
+Bank queue             22, -20.5                    +72.0
+Merge and forwarding   2, -12.4                     +29.2 or better
+Other                  11, -23.9                    +29.2 or better
+West outputs           0, +0.1                      +59.4
+West inputs            0, +9.5                      +29.2
+Macro writes           0, +24.8                     +139.5
+Macro reads            0, +38.9                     +103.8
+Reset ports            0, +44.6                     +104.4
+East inputs            0, +73.3                     +122.9
+Crossings              0, +78.2                     +192.4
+``time_now``           0, +139.3                    +147.7
+=====================  ===========================  ============================
+
+The worst path of the grade is now a west input (``upd_data[41]`` to
+``u_ingress.timestamp_pin[14]``, +29.2 ps), and the sweeper, wheel and bank
+queue classes closed by sizing and SLVT after the new synthesis, with 4.15% of
+the cells in SLVT. The west outputs, which the grade's synthesis estimated at
+-55 ps behind the synchronized core reset, have +59.4 ps, so no exception was
+needed there. The first whole sign-off of this database, on the working tree
+of commit 06922e3 (run signoff-1g-06922e3), passed every check but the
+record, which had no row for the grade yet: setup +30.1 ps at SS and hold
++5.0 ps at FF, skew 33.2 ps, IR drop 1.03%, no router or rule violation.

@@ -149,7 +149,17 @@ The grade's figures come from::
 
 on the grade's final layout (``build/grade_1g/backend/results/asap7/fex/eco/6_final.def``)
 with the grade's platform copy, into ``build/checks/leakage/fex_1g_TT.tsv``.
-They are recorded here once the grade's layout is released.
+On the database of run 1g-m4-0 (run leakage-1g, TT)::
+
+   standard cells         118953  100.00%     18093.88  100.00%      322.816  100.00%
+   SLVT                     4936    4.15%       650.81    3.60%      134.923   41.80%
+   SLVT as LVT twins        4936                                      13.300    4.12%
+   SLVT leakage cost                                                 121.622   37.68%
+
+The grade has twice release 1.1's SLVT cells (4,936 against 2,468), and they
+cost 121.6 uW against 91.5 uW. The sign-off power figure of the same database
+is 146.1 mW at the workload, of which 4.9 mW is leakage (run
+signoff-1g-06922e3), so the SLVT cells cost under 0.1% of the power.
 
 Not run or not checked
 ----------------------
