@@ -51,7 +51,7 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.def
 
 # hand-off views
 # The 900 MHz part's views come from release 1.1's database, which the functional and timing ECO left.
-# A grade's come from its own timing ECO.
+# A grade's come from its own timing ECO, and make views without a grade also writes the 1 GHz grade's.
 VIEWS_DIR := $(BACKEND_DIR)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_RESULTS := $(if $(GRADE),$(ECO_RESULTS),$(ECO1_RESULTS))
@@ -70,6 +70,9 @@ VIEWS_SESSION = PLATFORM_DIR=$(RUN_PLATFORM) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_
 views: $(VIEWS_DIR)/fex.gds $(VIEWS_DIR)/fex.lef $(VIEWS_DIR)/fex.v $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBERTY)
 	@echo "views: $(VIEWS_DIR)"
 	@ls -l $^
+ifeq ($(GRADE),)
+	$(MAKE) GRADE=1g views
+endif
 
 # layout and netlist as finished
 $(VIEWS_DIR)/fex.gds: $(VIEWS_RESULTS)/6_final.gds
