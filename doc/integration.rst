@@ -842,8 +842,9 @@ signoff-1g-06922e3, and the clearance is taken as in section Block edges.
 Hand-off views of the grade
 ---------------------------
 
-``make GRADE=1g views`` writes the grade's views into
-``build/grade_1g/backend/views/``, the same files as for release 1.1, from the
-grade's database after its timing ECO. The abstract check runs with no edge
+``make views`` also writes the grade's views, into
+``build/grade_1g/backend/views/`` (``make GRADE=1g views`` writes them alone).
+They are the same files as for release 1.1, from the grade's database after
+its timing ECO. The abstract check runs with no edge
 fault listed. The timing views are written one corner a session, as for
 release 1.1, and hold the ``func`` mode at 1.000 ns.
