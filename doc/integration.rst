@@ -467,7 +467,7 @@ inside the macro.
      - M3 to M5, V2 to V4
      - via stacks from that rail to the M5 straps, and the VSS M5 straps
        (0.12 wide) that start at the rail
-     - -0.023
+     - M5 -0.023, M3 -0.017, M4, V3 and V4 -0.012, V2 -0.009
      - M3 0.037, M4 0.048, M5 0.095, V2 0.027, V3 and V4 0.046
      - ``LEF58_CORNERSPACING`` 0.02, ``SPACINGTABLE`` 0.072, V2
        ``SPACING`` 0.018, V3 and V4 ``LEF58_SPACINGTABLE`` ``DEFAULT``
