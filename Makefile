@@ -106,10 +106,12 @@ picture: $(RESULTS)/3_place.def
 	PLATFORM_DIR=$(RUN_PLATFORM) RESULTS_DIR=$(RESULTS) PICTURE=$(BUILD_DIR)/place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-# small picture of the routed layout for the README
+# small picture of the routed layout for the README, of release 1.1 or of a grade
+PICTURE_ROUTED_DEF = $(if $(GRADE),$(ECO_RESULTS),$(CURDIR)/build/eco1/backend/results/asap7/fex/eco)/6_final.def
+
 picture_routed:
-	PLATFORM_DIR=$(RUN_PLATFORM) RESULTS_DIR=$(RESULTS) PICTURE=runs/layout.png PICTURE_RESOLUTION=0.5 \
-	  PICTURE_DEF=$(CURDIR)/build/eco1/backend/results/asap7/fex/eco/6_final.def \
+	PLATFORM_DIR=$(RUN_PLATFORM) RESULTS_DIR=$(RESULTS) PICTURE=runs/layout$(if $(GRADE),_$(GRADE)).png \
+	  PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(PICTURE_ROUTED_DEF) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 check_floorplan: $(RESULTS)/3_place.def
