@@ -44,6 +44,8 @@ clean-f814ff5           sign-off, both   72.3   0      6.5    0         0      4
 1g-density-70           global route     40.4   0      10.0   4         n/a    n/a         `grade_1g_layout.rst`_
 1g-m4-5                 global route     26.8   0      10.0   1         n/a    n/a         `grade_1g_layout.rst`_
 1g-m4-0                 ECO              29.5   0      3.0    0         0      47,363      `grade_1g_layout.rst`_
+signoff-1g-06922e3      sign-off         30.1   0      5.0    0         0      47,363      `signoff_1g.rst`_
+record-1g-5ede794       sign-off         30.1   0      5.0    0         0      47,363      `signoff_1g.rst`_
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_
@@ -69,7 +71,7 @@ release-f814ff5, read the same database. The test of the release 1.1 bench run
 on release 1.0's RTL is recorded in `eco1_test_first.rst`_, and the count-limit
 bench run in `count_limit.rst`_.
 
-Rows 1g-first to 1g-m4-0 are the 1 GHz grade, release 1.1's sources laid out
+Rows 1g-first to record-1g-5ede794 are the 1 GHz grade, release 1.1's sources laid out
 anew at 1.000 ns (``make GRADE=1g``). Their slack is at 1.000 ns, and their
 record gives the cause of each change. Release 1.1 timed at 1.000 ns is
 recorded in `grade_1g_measure.rst`_.
@@ -77,6 +79,7 @@ recorded in `grade_1g_measure.rst`_.
 The hand-off views of the routed database are recorded in `views.rst`_.
 
 .. _grade_1g_layout.rst: grade_1g_layout.rst
+.. _signoff_1g.rst: signoff_1g.rst
 .. _cts_macro_clocks.rst: cts_macro_clocks.rst
 .. _route_channel_mouths.rst: route_channel_mouths.rst
 .. _signoff_first.rst: signoff_first.rst

@@ -1,0 +1,83 @@
+Whole sign-off of the 1 GHz grade
+=================================
+
+The grade's database is that of run 1g-m4-0 (run record 1 GHz grade,
+placement and global routing). A fresh clone of commit c6a3ab2 rebuilt it
+with the same final DEF (sha256 a0a38e79...) and rebuilt releases 1.0 and 1.1
+with their released final DEFs (``make check-release-def`` and ``make
+check-release-def-eco1`` passed).
+
+Run signoff-1g-06922e3
+----------------------
+
+``make signoff-1g`` on the working tree of commit 06922e3 built the views,
+ran ``signoff run signoff/fex_1g.toml`` and then the project checks. Every
+sign-off check passed but the record, because ``runs/signoff.csv`` had no row
+for the grade yet::
+
+   PASS  slack        45 of 45 items passed, 1336 s
+   PASS  clocks       16 of 16 items passed, 2985 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for fex_1g: run once with --record, and commit it
+   SIGNOFF FAIL fex_1g (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every project check passed on the grade's databases (``make GRADE=1g
+grade-checks``)::
+
+   PASS check-latency: 6 cycles within 7
+   PASS check-reset-x: 7 control outputs known after reset
+   PASS check-scan: 28 chains
+   PASS check-slvt: 4.15% SLVT within 35%
+   PASS check-utilization: 51.96% within 52.0%
+   PASS check-rules
+   PASS check-clock: SS
+   PASS check-clock: FF
+
+The abstract check of the grade's views ran with no fault listed::
+
+   PASS outline: 6237876 shapes of the layout and 3169 of the abstract lie inside the outline
+   PASS edge south: the abstract shows what the layout has at the edge
+
+Run record-1g-5ede794
+---------------------
+
+``signoff run signoff/fex_1g.toml --record`` on the same database, started on
+commit 5ede794, wrote the grade's 22 figures into ``runs/signoff.csv`` and
+passed every other check, in 3,354 s::
+
+   PASS  slack        45 of 45 items passed, 1660 s
+   PASS  drc          3 of 3 items passed, 2446 s
+   PASS  exceptions   3 of 3 items passed, 3352 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fex_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures
+-------
+
+Both runs gave the same figures.
+
+=================================  ===============  =========================
+Figure                             Value            Source
+=================================  ===============  =========================
+Setup slack, func, SS / TT / FF    +30.1 / +98.2 /  sign-off slack
+                                   +132.1 ps
+Hold slack, func, SS / TT / FF     +20.1 / +13.0 /  sign-off slack
+                                   +5.0 ps
+Setup slack, shift, SS             +207.5 ps        sign-off slack
+Mean arrival, clk_core, SS / FF    309.0 / 206.1    sign-off clocks
+                                   ps
+Mean arrival, clk_fabric, SS / FF  80.1 / 46.5 ps   sign-off clocks
+Skew, sign-off                     33.2 ps          sign-off clocks
+Insertion and skew, SS             325.4 / 36.1 ps  check-clock
+Insertion and skew, FF             221.4 / 39.6 ps  check-clock
+Power, workload at 1 GHz           146.1 mW         sign-off power (estimate)
+Static IR drop                     1.03%, 6.47 mV   sign-off ir (estimate)
+Router and rule violations         0 and 0          sign-off routing and drc
+Excepted endpoints                 7,624 of         sign-off exceptions
+                                   110,920
+Mutants, all and control           96.7% and 95%    sign-off mutants
+Coverage, lines and branches       99.3% and 98.7%  sign-off coverage
+=================================  ===============  =========================
+
+Not yet run: a whole ``make signoff`` of all three releases from a clean
+checkout, and ``signoff run signoff/fex_1g.toml --release``.
