@@ -8,7 +8,7 @@ reach below it as well. The M9 supply straps and their pins end 0.009 um below
 the edge. The abstract obstructs M1 to M5 exactly to the outline, so it does
 not show the rail, the stacks or the M5 straps (integration notes, section
 Block edges). The 1 GHz grade moves its core one row up so that every shape
-lies inside the outline (the specification, section The 1 GHz speed grade).
+lies inside the outline (the specification, section 1 GHz speed grade).
 
 The abstract check
 ------------------

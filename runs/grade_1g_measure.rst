@@ -3,7 +3,7 @@ Release 1.1 timed at 1 GHz
 
 The 1 GHz speed grade starts from release 1.1's routed database, timed with
 the core clock at 1.000 ns and every other constraint unchanged (the
-specification, section The 1 GHz speed grade). This record lists the
+specification, section 1 GHz speed grade). This record lists the
 endpoints that fail there, sorts them by class and gives the cause of the
 worst paths of each class.
 

@@ -2,7 +2,7 @@ SLVT share and leakage
 ======================
 
 The 1 GHz grade may use SLVT cells where its paths need them, up to the 35%
-limit, and the leakage they cost is reported (specification, section The
+limit, and the leakage they cost is reported (specification, section
 1 GHz speed grade). ``make report-slvt-leakage`` gives that report for one
 routed layout at one corner. It is a report, not a check, and it has no
 limit of its own. The SLVT limit is judged by ``check-slvt``.
