@@ -96,8 +96,8 @@ Run count-limit-1g
 The 1 GHz speed grade implements release 1.1's sources, so its count-limit
 run builds the bench from the patched copy of the RTL and bench that the
 release 1.1 build makes under ``build/eco1/source``. The bench is the locked
-one, unchanged. The run was made on the working tree after commit 6a3984c, whose RTL and bench are release 1.1's.
-You run it with::
+one, unchanged. The run was made on the working tree after commit 6a3984c, whose RTL and
+bench are release 1.1's. You run it with::
 
    make bench-count-limit-1g NUM_CORES=4
 
@@ -156,10 +156,10 @@ Exports                        1, reason count limit       1, reason count limit
 The packet count reaches 2^23 (8,388,608) in both runs, and the flow is
 exported once with reason count limit and the counts that the reference
 model expects. The runs differ by one merge, one walk step and ten cycles.
-The sources differ (release 1.1 patches the AHB slave and the bench), and the
-fabric clock stays at 2.5 ns while the core clock is faster, so the setup
-over AHB ends at another core cycle and the updates meet the sweeper at
-other points.
+The difference was not traced. The sources differ (release 1.1 patches the
+AHB slave and the bench), and the fabric clock stays at 2.5 ns while the core
+clock is faster, so the setup over AHB is expected to end at another core
+cycle and the updates to meet the sweeper at other points.
 
 Regular bench runs at 1.0 ns
 ----------------------------
