@@ -156,10 +156,18 @@ On the database of run 1g-m4-0 (run leakage-1g, TT)::
    SLVT as LVT twins        4936                                      13.300    4.12%
    SLVT leakage cost                                                 121.622   37.68%
 
+At SS (run leakage-1g-ss)::
+
+   standard cells         118953  100.00%     18093.88  100.00%     2634.821  100.00%
+   SLVT                     4936    4.15%       650.81    3.60%      815.720   30.96%
+   SLVT as LVT twins        4936                                     128.067    4.86%
+   SLVT leakage cost                                                 687.654   26.10%
+
 The grade has twice release 1.1's SLVT cells (4,936 against 2,468), and they
-cost 121.6 uW against 91.5 uW. The sign-off power figure of the same database
-is 146.1 mW at the workload, of which 4.9 mW is leakage (run
-signoff-1g-06922e3), so the SLVT cells cost under 0.1% of the power.
+cost 121.6 uW at TT and 687.7 uW at SS, against 91.5 and 515.3 uW. The
+sign-off power figure of the same database, at SS as the limits set it, is
+146.1 mW at the workload, of which 4.9 mW is leakage (run
+signoff-1g-06922e3), so the SLVT cells cost about 0.5% of the power at SS.
 
 Not run or not checked
 ----------------------
