@@ -1239,6 +1239,13 @@ Hold               0             The release's hold margin of 10 ps in repair
 The RTL changes only for a path that a timing report shows placement and
 sizing cannot close, as a patch on release 1.1's sources.
 
+The plan held without an RTL change. The grade's final database has no
+failing endpoint in any class, and its worst path is a west input at +29.2 ps
+(run record 1 GHz grade, placement and global routing, section Closure by
+class). The clock tree, built with the release's settings and its skew bound
+of 50 ps, has 325.4 ps of insertion and 36.1 ps of skew at the slow corner,
+within the limits of 350 and 80 ps (check-clock, run signoff-1g-06922e3).
+
 Timing exceptions of the grade
 ------------------------------
 
@@ -1325,7 +1332,10 @@ Utilization is measured as in section Outline, on the grade's placed design.
 The 52% figure set the outline at RTL freeze, and the outline stays, so the
 grade is not held to it (design review V2). It is held instead to legal
 padded placement, no overflow in global routing and no markers of the
-detailed router.
+detailed router. The grade's placed design measures 51.96% of its core,
+against 51.95% for release 1.1, and routes with no overflow and no marker
+(run signoff-1g-06922e3 and run record 1 GHz grade, placement and global
+routing).
 
 Protocol models
 ===============
