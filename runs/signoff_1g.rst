@@ -79,5 +79,27 @@ Mutants, all and control           96.7% and 95%    sign-off mutants
 Coverage, lines and branches       99.3% and 98.7%  sign-off coverage
 =================================  ===============  =========================
 
+The 900 MHz releases on the grade's commits
+-------------------------------------------
+
+The grade changed files that releases 1.0 and 1.1 read: the constraints,
+which now take the period from a variable and state the real coverage of the
+reset exceptions, the grid, macro and routing scripts, which take the grade's
+settings, and the backend settings. In a fresh clone of commit c0d2d29 (runs
+rebuild-c6a3ab2 and signoff-900-c0d2d29), ``make eco1`` rebuilt both released
+final DEFs byte for byte, and the sign-off of each release on that build
+gave::
+
+   SIGNOFF FAIL fex (not signed off): 27 passed; failed: drc, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
+           error run: files.gds: there is no file build/backend/results/asap7/fex/eco/6_final.gds
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS fex_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.0's GDS had not been built, because ``make eco1`` needs only its
+DEF. After ``make eco`` wrote it, ``signoff run signoff/fex.toml --only
+drc,lvs`` passed both groups (``PASS lvs 7 of 7``, ``PASS drc 3 of 3``). Both
+runs recorded figures within 2% of ``runs/signoff.csv``. A whole ``make
+signoff`` builds every GDS before it signs off.
+
 Not yet run: a whole ``make signoff`` of all three releases from a clean
 checkout, and ``signoff run signoff/fex_1g.toml --release``.
