@@ -85,10 +85,14 @@ The 900 MHz releases on the grade's commits
 The grade changed files that releases 1.0 and 1.1 read: the constraints,
 which now take the period from a variable and state the real coverage of the
 reset exceptions, the grid, macro and routing scripts, which take the grade's
-settings, and the backend settings. In a fresh clone of commit c0d2d29 (runs
-rebuild-c6a3ab2 and signoff-900-c0d2d29), ``make eco1`` rebuilt both released
-final DEFs byte for byte, and the sign-off of each release on that build
-gave::
+settings, and the backend settings. In a fresh clone of commit c6a3ab2,
+``make eco1`` rebuilt both released final DEFs byte for byte (run
+rebuild-c6a3ab2). The clone was then brought to commit 4495dce, where ``make
+views`` wrote release 1.1's views with its south-edge fault listed and the
+grade's views with nothing listed, and rebuilt the grade's final DEF with the
+same checksum, and then to commit c0d2d29, whose changes the release builds do
+not read. The sign-off of each release on that build (run
+signoff-900-c0d2d29) gave::
 
    SIGNOFF FAIL fex (not signed off): 27 passed; failed: drc, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
            error run: files.gds: there is no file build/backend/results/asap7/fex/eco/6_final.gds
