@@ -2,10 +2,10 @@ Whole sign-off of the 1 GHz grade
 =================================
 
 The grade's database is that of run 1g-m4-0 (run record 1 GHz grade,
-placement and global routing). A fresh clone of commit c6a3ab2 rebuilt it
-with the same final DEF (sha256 a0a38e79...) and rebuilt releases 1.0 and 1.1
-with their released final DEFs (``make check-release-def`` and ``make
-check-release-def-eco1`` passed).
+placement and global routing). A fresh clone rebuilt it from the committed
+files with the same final DEF (sha256 a0a38e79...), and rebuilt releases 1.0
+and 1.1 with their released final DEFs (``make check-release-def`` and
+``make check-release-def-eco1`` passed), as the last section gives.
 
 Run signoff-1g-06922e3
 ----------------------
