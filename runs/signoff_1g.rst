@@ -54,7 +54,9 @@ passed every other check, in 3,354 s::
 Figures
 -------
 
-Both runs gave the same figures.
+Both runs gave the same figures, and so did runs clean-4079bcc and
+release-4079bcc below, but for the clock check's skew that the section of
+run clean-4079bcc gives.
 
 =================================  ===============  =========================
 Figure                             Value            Source
@@ -105,5 +107,122 @@ drc,lvs`` passed both groups (``PASS lvs 7 of 7``, ``PASS drc 3 of 3``). Both
 runs recorded figures within 2% of ``runs/signoff.csv``. A whole ``make
 signoff`` builds every GDS before it signs off.
 
-Not yet run: a whole ``make signoff`` of all three releases from a clean
-checkout, and ``signoff run signoff/fex_1g.toml --release``.
+Run clean-4079bcc: a new user's pass
+------------------------------------
+
+A fresh clone of commit 4079bcc, on a new machine, with a copy of the locked
+sign-off files beside it where the sign-off's lock check looks for them, run
+as the README gives: first ``bash .ci/run`` with an empty environment
+(``env -i PATH="$PATH" HOME= CI=true``), then ``make signoff``, then the
+release run below, one after the other in the same checkout and with nothing
+else running on the machine.
+
+``bash .ci/run`` installed its packages, emptied ``build/``, passed the
+content stamp race test and ran ``make ci``, 921 s in all::
+
+   PASS stamp-race: 80 makes in 10 rounds of 8, no error, stamp correct
+   PASS ci-place-1g
+   PASS ci-floorplan-check-1g
+   PASS ci-equivalence-1g
+   PASS ci-early-1g
+   ci: finished in 913 s
+   ci: 11 passed, 0 failed
+
+``make signoff`` then built all three releases from synthesis and signed them
+off one after the other, with exit status 0, in 11,849 s (3 h 17 min). Its
+summary lines, in the order the target runs them::
+
+   SIGNOFF PASS fex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS check-latency: 6 cycles within 7
+   PASS check-reset-x: 7 control outputs known after reset
+   PASS check-reset-x: 7 control outputs known after reset
+   PASS check-scan: 28 chains
+   PASS check-slvt: 2.17% SLVT within 35%
+   PASS check-utilization: 51.90% within 52.0%
+   PASS check-rules
+   PASS check-clock: SS
+   PASS check-clock: FF
+   PASS check-release-def
+   SIGNOFF PASS fex_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS check-latency: 6 cycles within 7
+   PASS check-reset-x: 7 control outputs known after reset
+   PASS check-reset-x: 7 control outputs known after reset
+   PASS check-scan: 28 chains
+   PASS check-slvt: 2.16% SLVT within 35%
+   PASS check-utilization: 51.95% within 52.0%
+   PASS check-rules
+   PASS check-clock: SS
+   PASS check-clock: FF
+   PASS check-release-def-eco1
+   SIGNOFF PASS fex_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS check-latency: 6 cycles within 7
+   PASS check-reset-x: 7 control outputs known after reset
+   PASS check-reset-x: 7 control outputs known after reset
+   PASS check-scan: 28 chains
+   PASS check-slvt: 4.15% SLVT within 35%
+   PASS check-utilization: 51.96% within 52.0%
+   PASS check-rules
+   PASS check-clock: SS
+   PASS check-clock: FF
+
+Each sign-off included its record, which compares the run's figures with
+``runs/signoff.csv`` (``PASS record 24 of 24`` in each). The check of
+reset values runs twice for each release, on the RTL and on the synthesized
+netlist. Before the sign-off runs, ``make
+views`` wrote the hand-off views of release 1.1 and of the grade, and their
+abstract and plain SDC checks passed (release 1.1's with its known south-edge
+shapes listed, the grade's with nothing listed). The grade's routed final DEF
+has sha256 a0a38e79..., the same as the database of the earlier runs above,
+and release 1.1's has a01a6f3b....
+
+The grade's sign-off took 2,612 s, its slack group 1,102 s::
+
+   PASS  gatesim      22 of 22 items passed, 666 s
+   PASS  slack        45 of 45 items passed, 1102 s
+   PASS  ir           2 of 2 items passed, 1897 s
+   PASS  drc          3 of 3 items passed, 2048 s
+   PASS  routing      6 of 6 items passed, 2384 s
+   PASS  exceptions   3 of 3 items passed, 2610 s
+   PASS  clocks       16 of 16 items passed, 2611 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS fex_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of the table above, to the last digit given there,
+with one exception: the project's clock check read 36.2 ps of skew at SS and
+39.5 ps at FF on the same final DEF, where the earlier run had given 36.1
+and 39.6 ps; the insertion delays were the same (325.4 and 221.4 ps). The
+check was run once more in the same checkout on the same DEF, with the
+grade's constraints and its own output folder, and read 36.2 and 39.5 ps
+again, so it repeats on this machine. The earlier run was made on another
+machine. The cause of the 0.1 ps difference was not looked into. At SS the
+check gives the earliest clock pin at 289.3 ps
+(``u_bank_7.u_state.u_macro/clk``) and the latest at 325.4 ps
+(``u_bank_2.u_record.u_macro/clk``), each rounded to 0.1 ps, so the skew
+lies within 0.1 ps of their difference either way. The rule compliance
+report of this run is ``runs/rule_compliance_1g.rpt``.
+
+Run release-4079bcc
+-------------------
+
+In the same checkout, after ``make signoff``, ``signoff run
+signoff/fex_1g.toml --release --out build/signoff/grade_1g_release`` read
+the same database with the release bars and passed, in 2,623 s, with the
+figures of run clean-4079bcc to the last digit of its figure line (setup
++30.114 ps, hold +5.02 ps, skew 33.2 ps, IR drop 1.03%, power 146.07 mW,
+no router or DRC violation)::
+
+   signoff 1.6d: fex_1g (block, asap7); logs in build/signoff/grade_1g_release
+   PASS  bench        15 of 15 items passed, 94 s
+   PASS  gatesim      22 of 22 items passed, 641 s
+   PASS  lvs          7 of 7 items passed, 868 s
+   PASS  slack        45 of 45 items passed, 1050 s
+   PASS  ir           2 of 2 items passed, 1858 s
+   PASS  drc          3 of 3 items passed, 2062 s
+   PASS  routing      6 of 6 items passed, 2462 s
+   PASS  exceptions   3 of 3 items passed, 2606 s
+   PASS  clocks       16 of 16 items passed, 2607 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS fex_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``"release": true`` and no check left unrun. Release 2.0 is
+commit 4079bcc.

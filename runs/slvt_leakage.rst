@@ -169,6 +169,15 @@ sign-off power figure of the same database, at SS as the limits set it, is
 146.1 mW at the workload, of which 4.9 mW is leakage (run
 signoff-1g-06922e3), so the SLVT cells cost about 0.5% of the power at SS.
 
+Run leakage-4079bcc repeated both corners on the clean checkout of commit
+4079bcc, after its ``make signoff`` (run clean-4079bcc), with
+``make GRADE=1g report-slvt-leakage`` and the same with
+``LEAKAGE_CORNER=SS``. Its final DEF is the same file, and the figures are
+the same to the last digit::
+
+   SLVT leakage cost                                                 121.622   37.68%
+   SLVT leakage cost                                                 687.654   26.10%
+
 Not run or not checked
 ----------------------
 
