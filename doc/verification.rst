@@ -675,10 +675,13 @@ same copy as for release 1.1, with the bench at ``+period_ns=1.0``. Sign-off
 adds ``+period_ns=1.0`` itself from the grade's design description. The grade
 has its own synthesis, layout and constraints, so equivalence, timing, the
 rules and the project checks are run on its own databases (``make
-signoff-1g``). The figures below are from run signoff-1g-06922e3, the first
-whole sign-off of the grade's database on the working tree of commit 06922e3,
-which passed every check but the record of its figures, and from ``make
-GRADE=1g grade-checks`` after it.
+signoff-1g``). The figures below are from run clean-4079bcc, the whole
+``make signoff`` of a clean checkout of commit 4079bcc after its CI run, which
+signed off all three releases and ran ``make GRADE=1g grade-checks`` on the
+grade's databases (run record Whole sign-off of the 1 GHz grade). Its release
+run, release-4079bcc, repeated the sign-off figures. The earlier run
+signoff-1g-06922e3 on the same final DEF gave the same figures, but for 0.1 ps
+in the skew of the clock check.
 
 .. list-table::
    :header-rows: 1
@@ -723,7 +726,7 @@ GRADE=1g grade-checks`` after it.
    * - Project checks on the grade's databases
      - each passes
      - latency 6 cycles, reset 7 of 7, scan 28 chains, SLVT 4.15%,
-       utilization 51.96%, rules
+       utilization 51.96%, rules, clock 36.2 ps and 325.4 ps at SS
      - ``make GRADE=1g grade-checks``
    * - Abstract and hand-off constraints
      - every shape inside the outline, plain SDC
