@@ -49,8 +49,8 @@ synth: $(NETLIST)
 STAMPS := $(BUILD_DIR)/stamps
 
 define content_stamp
-$(STAMPS)/$(1).sum: $(2) FORCE
-	@mkdir -p $(STAMPS)
+$(or $(4),$(STAMPS))/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
 	@new=$$@.$$$$$$$$.new; { echo "$(3)"; sha256sum $(2); } > $$$$new; \
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp $(1): inputs changed"; fi
 endef

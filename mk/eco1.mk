@@ -22,24 +22,17 @@ ECO1_OUTPUTS := ahb_hreadyout ahb_hresp
 
 # patched copy of the RTL, bench and design description
 # The copy's design description names the copy's files, so sign-off reads the patched sources.
+# The copy's stamp lies in the copy's folder, whatever grade is built, so that a grade's build finds
+# the copy that the release's build made; scripts/eco1_source.sh lets one builder at a time make it.
+ECO1_STAMPS := $(ECO1_DIR)/stamps
+
 eco1-source: $(ECO1_DESIGN)
 
 $(eval $(call content_stamp,eco1_source,design.json $(RTL) tb/fex_tb.sv model/fex_model.sv $(wildcard model/sram/*.sv) \
-	$(ECO1_PATCHES),))
+	$(ECO1_PATCHES),,$(ECO1_STAMPS)))
 
-$(ECO1_DESIGN): $(STAMPS)/eco1_source.sum
-	rm -rf $(ECO1_SOURCE)
-	mkdir -p $(ECO1_SOURCE)
-	cp -r design.json rtl tb model $(ECO1_SOURCE)/
-	for patch in $(ECO1_PATCHES); do echo "eco1: applying $$patch"; patch -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 -c 'import json, sys; \
-	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2]; \
-	  design["files"] = [prefix + name for name in design["files"]]; \
-	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
-	  design["model"] = prefix + design["model"]; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
-	  $(ECO1_SOURCE)/design.json build/eco1/source/ $@
-	@echo "eco1: patched sources in $(ECO1_SOURCE)"
+$(ECO1_DESIGN): $(ECO1_STAMPS)/eco1_source.sum scripts/eco1_source.sh
+	bash scripts/eco1_source.sh $< $(ECO1_SOURCE) $@ build/eco1/source/ $(ECO1_PATCHES)
 
 # synthesis of the patched RTL, with the release's script and settings
 ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))' 2>/dev/null)
