@@ -729,7 +729,7 @@ budgets outside the block (722, 445 and 555 ps, 1.1 ns on the AHB port). The
 resets are bounded at 1.000 ns to their synchronizers, and every crossing at
 one core period in both modes. The block keeps its skew and insertion limits
 of 80 and 350 ps. The grade's clock tree is its own, so balance the chip's
-clock to these figures of run clean-4079bcc, the clean sign-off of release 2.0,
+clock to these figures of run clean-8c6c7ba, the clean sign-off of release 2.0,
 not to those of release 1.1:
 
 .. list-table::
@@ -780,7 +780,7 @@ the SRAM powers scaled by the clock ratio, 6.667 mW for each 256x256, 1.667 mW
 for each 256x32 and 3.333 mW for each 64x256.
 
 The grade's static drop at the slow corner is 1.03% of the supply (6.47 mV)
-in run clean-4079bcc, as in run signoff-1g-06922e3, against the 2.5% share of
+in run clean-8c6c7ba, as in run signoff-1g-06922e3, against the 2.5% share of
 the block.
 
 Block edges of the grade
@@ -839,7 +839,7 @@ only the macros and their own grid come closer than the first row:
      - ``SPACINGTABLE`` 1.0
 
 Distances are in um from the edge, from the grade's final layout of run
-signoff-1g-06922e3, which run clean-4079bcc rebuilt byte for byte, and the
+signoff-1g-06922e3, which run clean-8c6c7ba rebuilt byte for byte, and the
 clearance is taken as in section Block edges.
 
 Hand-off views of the grade

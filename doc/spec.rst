@@ -1244,7 +1244,7 @@ failing endpoint in any class, and its worst path is a west input at +29.2 ps
 (run record 1 GHz grade, placement and global routing, section Closure by
 class). The clock tree, built with the release's settings and its skew bound
 of 50 ps, has 325.4 ps of insertion and 36.2 ps of skew at the slow corner,
-within the limits of 350 and 80 ps (check-clock, run clean-4079bcc).
+within the limits of 350 and 80 ps (check-clock, run clean-8c6c7ba).
 
 Timing exceptions of the grade
 ------------------------------
@@ -1334,7 +1334,7 @@ grade is not held to it (design review V2). It is held instead to legal
 padded placement, no overflow in global routing and no markers of the
 detailed router. The grade's placed design measures 51.96% of its core,
 against 51.95% for release 1.1, and routes with no overflow and no marker
-(run clean-4079bcc and run record 1 GHz grade, placement and global
+(run clean-8c6c7ba and run record 1 GHz grade, placement and global
 routing).
 
 Protocol models

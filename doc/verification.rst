@@ -675,13 +675,16 @@ same copy as for release 1.1, with the bench at ``+period_ns=1.0``. Sign-off
 adds ``+period_ns=1.0`` itself from the grade's design description. The grade
 has its own synthesis, layout and constraints, so equivalence, timing, the
 rules and the project checks are run on its own databases (``make
-signoff-1g``). The figures below are from run clean-4079bcc, the whole
-``make signoff`` of a clean checkout of commit 4079bcc after its CI run, which
+signoff-1g``). The figures below are from run clean-8c6c7ba, the whole
+``make signoff`` of a clean checkout of commit 8c6c7ba after its CI run, which
 signed off all three releases and ran ``make GRADE=1g grade-checks`` on the
 grade's databases (run record Whole sign-off of the 1 GHz grade). Its release
-run, release-4079bcc, repeated the sign-off figures. The earlier run
+run, release-8c6c7ba, repeated the sign-off figures, and so did runs
+clean-4079bcc and release-4079bcc on commit 4079bcc. The earlier run
 signoff-1g-06922e3 on the same final DEF gave the same figures, but for 0.1 ps
-in the skew of the clock check.
+in the skew of the clock check, whose unrounded values lie within 0.02 ps of
+a rounding boundary (run record Whole sign-off of the 1 GHz grade, section The
+clock check's last digit).
 
 .. list-table::
    :header-rows: 1

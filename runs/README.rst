@@ -48,6 +48,8 @@ signoff-1g-06922e3      sign-off         30.1   0      5.0    0         0      4
 record-1g-5ede794       sign-off         30.1   0      5.0    0         0      47,363      `signoff_1g.rst`_
 clean-4079bcc           sign-off, all    30.1   0      5.0    0         0      47,363      `signoff_1g.rst`_
 release-4079bcc         sign-off         30.1   0      5.0    0         0      47,363      `signoff_1g.rst`_
+clean-8c6c7ba           sign-off, all    30.1   0      5.0    0         0      47,363      `signoff_1g.rst`_
+release-8c6c7ba         sign-off         30.1   0      5.0    0         0      47,363      `signoff_1g.rst`_
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_
@@ -73,13 +75,16 @@ release-f814ff5, read the same database. The test of the release 1.1 bench run
 on release 1.0's RTL is recorded in `eco1_test_first.rst`_, and the count-limit
 bench run in `count_limit.rst`_.
 
-Rows 1g-first to release-4079bcc are the 1 GHz grade, release 1.1's sources laid out
+Rows 1g-first to release-8c6c7ba are the 1 GHz grade, release 1.1's sources laid out
 anew at 1.000 ns (``make GRADE=1g``). Their slack is at 1.000 ns, and their
-record gives the cause of each change. clean-4079bcc signed off all three
-releases in one ``make signoff`` of a clean clone of commit 4079bcc, and its
-row gives the grade's figures; release-4079bcc is the grade's release run in
-the same checkout. Release 2.0 is commit 4079bcc. Release 1.1 timed at 1.000 ns is
-recorded in `grade_1g_measure.rst`_.
+record gives the cause of each change. clean-4079bcc and clean-8c6c7ba each
+signed off all three releases in one ``make signoff`` of a clean clone, of
+commits 4079bcc and 8c6c7ba, and their rows give the grade's figures;
+release-4079bcc and release-8c6c7ba are the grade's release runs in the same
+checkouts. Release 2.0 is commit 8c6c7ba: clean-8c6c7ba repeated every figure
+of clean-4079bcc after the fix of the patched copy's stamp, which a failed CI
+run of commit 85b51ca showed. Release 1.1 timed at 1.000 ns is recorded in
+`grade_1g_measure.rst`_.
 
 The hand-off views of the routed database are recorded in `views.rst`_.
 

@@ -178,6 +178,14 @@ the same to the last digit::
    SLVT leakage cost                                                 121.622   37.68%
    SLVT leakage cost                                                 687.654   26.10%
 
+Run leakage-8c6c7ba did the same on the clean checkout of commit 8c6c7ba,
+after its ``make signoff`` (run clean-8c6c7ba) and beside its release run,
+on the same final DEF (sha256 a0a38e79...), with the same figures to the
+last digit::
+
+   SLVT leakage cost                                                 121.622   37.68%
+   SLVT leakage cost                                                 687.654   26.10%
+
 Not run or not checked
 ----------------------
 
