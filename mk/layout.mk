@@ -145,6 +145,7 @@ signoff-1g:
 	status=0; \
 	signoff run signoff/fex_1g.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_1G_DIR) 2>&1 | tee $(SIGNOFF_1G_DIR).log || status=1; \
 	$(MAKE) -k GRADE=1g grade-checks || status=1; \
+	$(MAKE) check-release-def-1g || status=1; \
 	exit $$status
 
 # timing ECO on the routed design
