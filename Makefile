@@ -9,8 +9,9 @@ NUM_CORES ?= 8
 
 include tools/tools.mk
 
-# speed grade
-# Empty for the 900 MHz part. GRADE=NAME builds the grade set in flow/grade_NAME.mk, in a build folder of its own.
+# speed grade or derivative
+# Empty for the 900 MHz part. GRADE=NAME builds the grade or derivative set in flow/grade_NAME.mk, in a build
+# folder of its own (GRADE=1g for release 2.0, GRADE=compact for release 3.0).
 GRADE ?=
 BUILD_ROOT := $(CURDIR)/build$(if $(GRADE),/grade_$(GRADE))
 
@@ -134,6 +135,7 @@ clean_layout:
 
 # later stages, project checks, protocol models, continuous integration
 include mk/layout.mk
+include mk/trial.mk
 include mk/checks.mk
 include mk/reports.mk
 include mk/timing.mk

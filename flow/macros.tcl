@@ -57,6 +57,9 @@ set export_height [expr {double([$export_master getHeight]) / $dbu}]
 # Macro pins sit on M4 tracks (pitch 0.048) when a row's lower edge is on that pitch in N and a quarter track above it in MX.
 set track 0.048
 set band_height 38.0
+if {[info exists ::env(FEX_BAND_HEIGHT)]} {
+  set band_height $::env(FEX_BAND_HEIGHT)
+}
 set channel_width [expr {($die_width - 4 * $record_width) / 2}]
 set south_y 0.024
 set north_y [expr {floor(($die_height - $band_height - $record_height) / $track) * $track}]
@@ -85,13 +88,35 @@ for {set column 0} {$column < 4} {incr column} {
 # state macros, one column on each channel's centre line
 # The engine of the lower-numbered bank of a pair gets the state macro next to the spine.
 # Stacked macros stand four M4 tracks apart, because a pin that ends at the seam cannot be reached without coming too close to the other macro.
+# A derivative may instead set the pair of each channel side by side at the channel's outer end, pins facing out, which
+# leaves the whole channel width open at the mouth.
 set seam_gap [expr {4 * $track}]
+set state_arrangement column
+if {[info exists ::env(FEX_STATE_ARRANGEMENT)]} {
+  set state_arrangement $::env(FEX_STATE_ARRANGEMENT)
+}
 foreach {west east channel_x} [list 0 1 $record_width 2 3 [expr {3 * $record_width + $channel_width}]] {
-  set x [expr {round(($channel_x + ($channel_width - $state_width) / 2) / $track) * $track}]
-  place [dict get $state $west] $x [expr {$south_y + $state_height + $seam_gap}] MX
-  place [dict get $state $east] $x $south_y R180
-  place [dict get $state [expr {$west + 4}]] $x $north_y R0
-  place [dict get $state [expr {$east + 4}]] $x [expr {$north_y + $state_height + $seam_gap}] MY
+  switch $state_arrangement {
+    column {
+      set x [expr {round(($channel_x + ($channel_width - $state_width) / 2) / $track) * $track}]
+      place [dict get $state $west] $x [expr {$south_y + $state_height + $seam_gap}] MX
+      place [dict get $state $east] $x $south_y R180
+      place [dict get $state [expr {$west + 4}]] $x $north_y R0
+      place [dict get $state [expr {$east + 4}]] $x [expr {$north_y + $state_height + $seam_gap}] MY
+    }
+    outer {
+      set west_x [expr {round(($channel_x + $channel_width / 2 - $seam_gap / 2 - $state_width) / $track) * $track}]
+      set east_x [expr {$west_x + $state_width + $seam_gap}]
+      set top_y [expr {$north_y + $record_height - $state_height}]
+      place [dict get $state $west] $west_x $south_y MX
+      place [dict get $state $east] $east_x $south_y R180
+      place [dict get $state [expr {$west + 4}]] $west_x $top_y R0
+      place [dict get $state [expr {$east + 4}]] $east_x $top_y MY
+    }
+    default {
+      error "macros: unknown state arrangement $state_arrangement"
+    }
+  }
 }
 
 # wheel macros facing the sweeper at the spine centre

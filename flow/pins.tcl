@@ -9,6 +9,9 @@ set die_height [expr {double([$die dy]) / $dbu}]
 # spine edges, as the macro rows leave them
 set record_height [expr {double([[[ord::get_db] findMaster fakeram7_256x256] getHeight]) / $dbu}]
 set band_height 38.0
+if {[info exists ::env(FEX_BAND_HEIGHT)]} {
+  set band_height $::env(FEX_BAND_HEIGHT)
+}
 set spine_bottom [expr {$record_height + 2.0}]
 set spine_top [expr {$die_height - $band_height - $record_height - 2.0}]
 

@@ -115,11 +115,12 @@ check-slvt:
 
 # utilization as the plan defines it, on the placed layout
 UTILIZATION_LAYOUT ?= $(PLACED_LAYOUT)
+UTILIZATION_LIMIT_PCT ?= 52.0
 
 check-utilization:
 	$(call write_def,$(UTILIZATION_LAYOUT),check-utilization)
 	$(call run_check,check-utilization,utilization,env UTILIZATION_LAYOUT=$(call layout_def,$(UTILIZATION_LAYOUT)) \
-		$(CHECK_OPENROAD) scripts/check_utilization.tcl)
+		UTILIZATION_LIMIT_PCT=$(UTILIZATION_LIMIT_PCT) $(CHECK_OPENROAD) scripts/check_utilization.tcl)
 
 # manufacturability rules on the routed layout
 RULES_LAYOUT ?= $(FINAL_LAYOUT)

@@ -1,4 +1,4 @@
-# Speed grade build
+# Speed grade and derivative builds
 
 GRADE_SETTINGS := flow/grade_$(GRADE).mk
 include $(GRADE_SETTINGS)
@@ -24,8 +24,9 @@ $(SDC_DIR)/%.sdc: constraints/%.sdc $(GRADE_SETTINGS)
 
 # settings passed to synthesis and the flow
 GRADE_SYNTH_VARIABLES := SYNTH_SDC=$(FUNC_SDC)
+# A grade that keeps the 900 MHz part's die leaves GRADE_DIE_AREA unset.
 GRADE_FLOW_VARIABLES := FEX_BUILD=$(BUILD_DIR) SDC_FILE=$(FUNC_SDC) FEX_SDC=$(FUNC_SDC) CORE_AREA="$(GRADE_CORE_AREA)" \
-	$(GRADE_FLOW_SETTINGS)
+	$(if $(GRADE_DIE_AREA),DIE_AREA="$(GRADE_DIE_AREA)") $(GRADE_FLOW_SETTINGS)
 
 $(BUILD_DIR)/synth/fex.v: $(GRADE_DESIGN)
 
@@ -52,4 +53,5 @@ grade-sources: $(GRADE_DESIGN_JSON) $(FUNC_SDC) $(SDC_DIR)/shift.sdc
 grade-checks: grade-sources
 	$(MAKE) -k checks GRADE=$(GRADE) CHECKS_DIR=$(BUILD_ROOT)/checks CHECK_RTL_DIR=build/eco1/source/rtl \
 	  SYNTH_NETLIST=$(NETLIST) CHECK_RESULTS=$(RESULTS) CHECK_REPORTS=$(BUILD_DIR)/reports/asap7/fex/base \
-	  FINAL_LAYOUT=$(ECO_RESULTS)/6_final.def UTILIZATION_LAYOUT=$(RESULTS)/3_place.def CLOCK_SDC=$(FUNC_SDC)
+	  FINAL_LAYOUT=$(ECO_RESULTS)/6_final.def UTILIZATION_LAYOUT=$(RESULTS)/3_place.def CLOCK_SDC=$(FUNC_SDC) \
+	  $(if $(GRADE_UTILIZATION_LIMIT_PCT),UTILIZATION_LIMIT_PCT=$(GRADE_UTILIZATION_LIMIT_PCT))

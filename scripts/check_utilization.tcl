@@ -12,8 +12,8 @@ set dbu [$block getDefUnits]
 set added_patterns {clkbuf_* clkload* rebuffer* split* hold* wire* max_cap* max_length* input[0-9]* output[0-9]*}
 
 # Sum the areas by kind
-set groups [dict create cells 0 macros 0 taps 0 fill 0 added 0]
-set areas [dict create cells 0.0 macros 0.0 taps 0.0 fill 0.0 added 0.0]
+set groups [dict create cells 0 spares 0 macros 0 taps 0 fill 0 added 0]
+set areas [dict create cells 0.0 spares 0.0 macros 0.0 taps 0.0 fill 0.0 added 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -24,6 +24,8 @@ foreach inst [$block getInsts] {
     set group taps
   } elseif {$type eq "CORE_SPACER"} {
     set group fill
+  } elseif {[string match spare_* [$inst getName]]} {
+    set group spares
   } elseif {[$inst getSourceType] eq "TIMING"} {
     set group added
   } else {
@@ -38,7 +40,7 @@ foreach inst [$block getInsts] {
   dict incr groups $group
   dict set areas $group [expr {[dict get $areas $group] + $area}]
 }
-foreach group {cells macros taps fill added} {
+foreach group {cells spares macros taps fill added} {
   puts [format "check-utilization: %-6s %6d instances %10.1f um2" $group [dict get $groups $group] [dict get $areas $group]]
 }
 
@@ -51,12 +53,15 @@ if {$core_area <= 0} {
 if {[dict get $groups cells] == 0} {
   fail_check check-utilization "no standard cells counted"
 }
-set used [expr {[dict get $areas cells] + [dict get $areas macros]}]
+# Count the spare cells in, and give the figure without them too.
+set used [expr {[dict get $areas cells] + [dict get $areas spares] + [dict get $areas macros]}]
 # Judge the figure as reported, to two decimals (about 8 um2 of this core).
 set percent [expr {round(10000.0 * $used / $core_area) / 100.0}]
+set without_spares [expr {round(10000.0 * ($used - [dict get $areas spares]) / $core_area) / 100.0}]
 puts [format "check-utilization: core %.3f x %.3f um, %.1f um2" \
   [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $core_area]
 puts [format "utilization_pct %.2f" $percent]
+puts [format "utilization_without_spares_pct %.2f" $without_spares]
 if {$percent > $limit} {
   puts [format "FAIL check-utilization: %.2f%% over the %.1f%% the outline is sized for" $percent $limit]
   exit 1

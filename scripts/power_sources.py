@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Bump feed points for the IR analysis"""
 
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -14,7 +15,7 @@ END_KEY = "sources.VSS = ["
 
 
 def die_size(config):
-    match = re.search(r"^export DIE_AREA = 0 0 ([0-9.]+) ([0-9.]+)", config.read_text(), re.M)
+    match = re.search(r"^(?:export DIE_AREA|GRADE_DIE_AREA) = 0 0 ([0-9.]+) ([0-9.]+)", config.read_text(), re.M)
     if not match:
         sys.exit("power_sources: no DIE_AREA in " + str(config))
     return float(match.group(1)), float(match.group(2))
@@ -61,11 +62,16 @@ def block(points):
     return "\n".join(lines) + "\n"
 
 
-# Rewrite the [power] block of signoff/fex.toml from the die size in flow/config.mk.
+# Rewrite the [power] block of a sign-off configuration from the die size in a settings file.
 def main():
     root = Path(__file__).resolve().parent.parent
-    config = root / "signoff" / "fex.toml"
-    width, height = die_size(root / "flow" / "config.mk")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", default=str(root / "flow" / "config.mk"),
+                        help="flow settings or a derivative's settings file with the die area")
+    parser.add_argument("--config", default=str(root / "signoff" / "fex.toml"), help="sign-off configuration")
+    args = parser.parse_args()
+    config = Path(args.config)
+    width, height = die_size(Path(args.settings))
     points = sources(width, height)
     text = config.read_text()
     start = text.index(BEGIN)

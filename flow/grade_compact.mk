@@ -1,0 +1,25 @@
+# Compact derivative
+
+# sources
+# The derivative implements release 1.1, the released RTL with the patches in eco/, at 900 MHz.
+GRADE_SOURCE = eco1
+
+# core clock in ps
+GRADE_CORE_PERIOD = 1111
+
+# floorplan
+# The die is 223.744 by 335.616 um, 874 by 1,311 groups of four M6 and M7 tracks. The core holds 1,241 whole
+# rows from one row above the south edge, which leaves 0.276 um above its top rail at the north edge for the
+# rail's via stacks and the ends of the M5 and M9 straps, which the grid stops at the core edge.
+GRADE_DIE_AREA = 0 0 223.744 335.616
+GRADE_CORE_AREA = 0 0.270 223.744 335.340
+
+# The north band gives up most of the height, so the spine keeps its 147.6 um and the west and east pins
+# their 143.6 um of edge.
+GRADE_FLOW_SETTINGS = FEX_BAND_HEIGHT=20.0
+GRADE_FLOW_SETTINGS += FEX_STATE_ARRANGEMENT=column
+
+# checks
+# The 52% figure sized release 1.1's outline. The derivative's outline is set by the area target instead, and
+# release 1.1's cells and macros with the spares fill about 58% of its core, so the check is held to 58.5%.
+GRADE_UTILIZATION_LIMIT_PCT = 58.5
