@@ -1337,6 +1337,248 @@ against 51.95% for release 1.1, and routes with no overflow and no marker
 (run clean-8c6c7ba and run record 1 GHz grade, placement and global
 routing).
 
+Compact derivative
+==================
+
+Release 3.0 is a cost-down derivative of release 1.1 for the chip's smaller
+variant, which carries the slice in a smaller slot. It has release 1.1's
+function at 900 MHz in an outline 10% smaller, and its base layers carry spare
+cells, so that a fix found after the masks are cut can be made in metal alone.
+It is a new implementation of release 1.1's sources (the patched copy that
+``make eco1-source`` writes), from synthesis through the same synthesis,
+floorplan, grid, scan, clock tree, routing and timing ECO scripts as the other
+releases. Everything that differs stands in one settings file,
+``flow/grade_compact.mk``, and ``make GRADE=compact`` builds the derivative in
+``build/grade_compact``. Releases 1.0, 1.1 and 2.0 keep their values and
+rebuild byte for byte (``make check-release-def``, ``check-release-def-eco1``
+and ``check-release-def-1g``). Its sign-off configuration is
+``signoff/fex_compact.toml``.
+
+What changes
+------------
+
+=============================  ==============================  ==============================================
+Item                           Release 1.1                     Compact derivative
+=============================  ==============================  ==============================================
+Outline                        236.032 by 354.048 um,          223.744 by 335.616 um, 75,092.1 um2
+                               83,566.7 um2
+Core                           the die                         1,241 whole rows, y from 0.270 to 335.340 um
+North band                     38.0 um                         20.0 um
+Channels                       51.516 um wide                  45.372 um wide
+Utilization                    51.95%                          about 58%, spares included and given apart
+Pins                           west and east along the spine,  the same sides and layers, over the shorter
+                               north on M5                     edges
+M9 straps and bumps            from the die size               re-derived from the same rules for the new die
+Spare cells                    none                            a lattice of spare modules in every logic region
+=============================  ==============================  ==============================================
+
+Everything else stays as in release 1.1: the clocks, uncertainties, modes,
+port budgets, crossing bound and derates, ``BANK_QUEUE_DEPTH`` of 2, the
+locked bench, the macro kinds, count and orientations, the trunk rule, the
+padding and reserved-track rules, and the limits on skew (80 ps), insertion
+(350 ps), SLVT share (35%), IR drop (2.5%), chain length (1,000 flops),
+latency (7 cycles) and throughput.
+
+Outline and regions
+-------------------
+
+The outline is the largest 1.5:1 outline on the 0.512 um width grid that is at
+least 10% smaller than release 1.1's 83,566.7 um2. The die is **223.744 by
+335.616 um** (75,092.1 um2, 10.14% smaller), 874 by 1,311 groups of four M6
+and M7 tracks, so the reserved-track pattern continues across neighbouring
+slices. The next width, 224.256 um, gives 75,436 um2, only 9.7% smaller.
+
+The rows of record macros stay 84 um tall, so the spine and the north band
+share H - 168 um, 167.6 um in the compact outline against 186 um in release
+1.1. The north band of release 1.1 is mostly empty, so it gives up 18 um and
+the spine keeps its height.
+
+=============  ====================  ==============================================================
+Region         y (um)                Contents
+=============  ====================  ==============================================================
+South row      0.024 to 84.024       banks 0 to 3
+Spine          84.024 to 231.600     ingress and release at the west end, bank queues, wheel and
+                                     sweeper at the centre, export at the east end
+North row      231.600 to 315.600    banks 4 to 7
+North band     315.600 to 335.616    AHB slave, fabric half of the handshake, ``time_now`` pin
+                                     registers, clock entry
+=============  ====================  ==============================================================
+
+Each channel is (223.744 - 4 x 33.25) / 2 = 45.372 um wide, and the open
+width beside its state column falls from 43.2 to 37.0 um, 86% of release
+1.1's. The bank engine's channel half narrows from about 21.6 to 18.5 um.
+
+Macro places
+------------
+
+The macros keep release 1.1's arrangement, fitted to the narrower channels.
+The outer record macros are flush with the west and east edges, each
+channel's two state macros are stacked on its centre line, the wheel macros
+face the sweeper at the spine centre, and the export macros stand at the east
+end of the spine, 10 um from the east edge, with their pins facing west.
+Orientations are those of release 1.1, so read data faces the spine.
+
+==========================  ======  ================  ====================================
+Macros                      Orient  x (um)            y (um)
+==========================  ======  ================  ====================================
+Records, banks 0 to 3       R180,   0, 78.622,        0.024
+                            MX      111.872, 190.494
+Records, banks 4 to 7       MY, R0  as above          231.600
+State, banks 0 and 2        MX      51.744, 163.632   42.216
+State, banks 1 and 3        R180    as above          0.024
+State, banks 4 and 6        R0      as above          231.600
+State, banks 5 and 7        MY      as above          273.792
+Wheel A and B               MY, R0  91.512, 123.872   136.800
+Export beats 0 and 1        R0      180.494           110.928, 157.920
+==========================  ======  ================  ====================================
+
+The arrangement was chosen by a trial at global routing (run record Compact
+derivative, trial at global routing). The limit in the smaller outline is the
+routing at the four channel mouths, the 20 um of each channel next to the
+spine, where the queue, sweeper and close buses meet the read-to-write loops.
+The trial first measured the mouths on release 1.1's routed database with the
+trial's gcells and capacity adjustments (vertical load 64.6% to 69.6%), and
+then took both the released arrangement and one with each channel's state
+macros side by side at the channel's outer end to global routing in the
+compact outline. The released arrangement routed with no overflow, its worst
+mouth at 75.5% of its vertical capacity and placed setup slack of +63.5 ps at
+the slow corner. The other left the mouths fully open (worst 64.4%) but
+overflowed one gcell in the sweeper gap between the wheel macros, so the
+released arrangement is kept.
+
+Pins
+----
+
+The pins keep their sides and layers. West pins (223, ``upd_*`` and
+``rel_*``) and east pins (259, ``exp_*``) are spread on M4 along the spine's
+west and east edges, from 2 um above the south row to 2 um below the north
+row, 143.6 um of each edge. At the placer's minimum distance of 0.5 um the east
+pins need 129.5 um of it. The north pins (180) use M5 over the whole north
+edge, with ``clk_core`` within 1 um of the middle (x = 111.872 um). No pin is
+on the south edge.
+
+Edges
+-----
+
+As in release 2.0, the core starts one row above the south edge, at y = 0.270
+um, so the first row's VSS rail, its via stacks and the ends of the M5 and M9
+straps, which the grid stops at the core edge, lie inside the outline. At the
+north edge a core of whole rows from 0.270 um would end with its 1,242nd row at
+335.610 um, whose rail reaches 0.003 um past the outline and its M3 and M5 via
+stacks 0.011 and 0.017 um past it (design review C1). The core therefore ends
+on the 1,241st row at 335.340 um, and 0.276 um are left above its top rail.
+Both insets are settings (``GRADE_CORE_AREA``). The south row of macros starts
+at y = 0.024 um and extends below the core edge, as in release 2.0. The
+abstract check (``make check-abstract``), which fails on any shape outside the
+outline, runs on the trial layouts (``make trial-abstract``) and on the
+derivative's views.
+
+Power grid and bumps
+--------------------
+
+The grid keeps release 1.1's layers, widths and pitches, which the grid script
+lays from the core edge and the die size, and the M6 and M7 straps keep to the
+middle track of their groups as in release 2.0. The bump arrays are derived
+from the same rules for the new die: pad columns and rows 25 um apart from the
+die centre, VSS on the middle column and row. The 223.744 by 335.616 um die
+gets 24 VDD bumps (4 columns by 6 rows) and 35 VSS bumps (5 by 7). The nearest
+VSS bump to the origin is centred at (11.872, 17.808) um and the nearest VDD
+bump at (36.872, 42.808) um. ``scripts/power_sources.py --settings
+flow/grade_compact.mk --config signoff/fex_compact.toml`` writes the feed
+points, twelve for each bump.
+
+The worst place is again the south-west and south-east strips, each a record
+macro, a state column and logic fed down the M9 of one VDD column. The lowest
+VDD bump row is now at y = 42.8 um, so the feed points stop at y = 36.8 um
+instead of 46 um. The macros and their currents are those of release 1.1, so
+the M9 term becomes 0.025 ohm/um x 0.324 mA/um x 36.8^2 / 2 = 5.5 mV, and the
+other terms of section Power grid and IR drop, Budget, stay.
+
+==============================  =============  =============
+Part of the path                Release 1.1    Compact
+                                (mV)           (mV)
+==============================  =============  =============
+M9 straps, bump to mesh         8.6            5.5
+M8 mesh                         2.7            2.7
+M7 and M6 straps and vias       1.0            1.0
+M5 straps and V5                0.1            0.1
+V4 and the macro M4 pins        0.2            0.2
+Sum at the south-west state     12.6 (2.0%)    9.5 (1.5%)
+column
+Limit                           15.75 (2.5%)   15.75 (2.5%)
+==============================  =============  =============
+
+These are one-dimensional estimates, and sign-off measures the drop on the
+routed layout.
+
+Clock tree
+----------
+
+The clock tree keeps its entry at the middle of the north edge, the trunk
+rule and the tree settings of release 1.1. The longest route from the root to
+a corner of the die is 24 um shorter than in release 1.1, whose tree measured
+342.2 ps of insertion at the slow corner, so the derivative is held to the
+same targets: insertion of at most 350 ps and skew of at most 80 ps at the
+slow corner.
+
+Spare cells
+-----------
+
+The spares are about 1% of the instances, in modules of one fixed mix of the
+kit's LVT cells, each in a small drive. The kit has no two-input multiplexer,
+so an AO22 stands in for it, with a spare inverter for the select.
+
+==============  ========================  =========  ==============================================
+Kind            Cell                      Per module Use
+==============  ========================  =========  ==============================================
+Inverter        ``INVx1_ASAP7_75t_L``     2
+Buffer          ``BUFx2_ASAP7_75t_L``     1
+NAND2           ``NAND2x1_ASAP7_75t_L``   2
+NOR2            ``NOR2x1_ASAP7_75t_L``    2
+AND2            ``AND2x2_ASAP7_75t_L``    1
+OR2             ``OR2x2_ASAP7_75t_L``     1
+XOR2            ``XOR2x1_ASAP7_75t_L``    1
+AOI22           ``AOI22x1_ASAP7_75t_L``   1
+OAI22           ``OAI22x1_ASAP7_75t_L``   1
+Multiplexer     ``AO22x1_ASAP7_75t_L``    1          with a spare inverter on the select
+Clock gate      ``ICGx1_ASAP7_75t_L``     1          test enable to ``scan_en`` when used
+Flip-flop       ``DFFHQNx1_ASAP7_75t_L``  2          the design's plain flop
+Flip-flop with  ``DFFASRHQNx1_ASAP7_75t_L`` 1        the reset synchronizers' flop
+set and reset
+Tie cells       ``TIEHIx1``, ``TIELOx1``  1 each     drive the spares' inputs
+==============  ========================  =========  ==============================================
+
+The modules are placed by footprint, on a lattice over every logic region
+(channels, spine and north band), so that every placement site lies within 35
+um of Manhattan distance, from the site's centre to the spare cell's centre,
+of a spare of each kind. At the derivative's mean density, about 38% over the
+logic area, a lattice by logic area would not reach 35 um (design review C5).
+The lattice keeps clear of the channel mouths.
+
+The spares are created after global placement and timing-driven resizing and
+before detailed placement. Their inputs are tied through tie cells in the
+module, their outputs are left open, and the clock pins of the spare
+flip-flops and clock gate are tied inactive. The gates and tie cells are
+dont_touch. The flip-flops are left free, because a dont_touch flip-flop stops
+the tree builder. The spares follow the padding rule like any cell, are not
+scan flops and are on no chain. The scan check names them as spares and still
+fails on any functional flip-flop off a chain. ``make check-spares`` reports
+the spares by kind and region and the farthest placement site from each kind.
+The equivalence of the placed and final netlists to release 1.1's RTL and the
+bench on the final netlist show that the spares change nothing.
+
+Utilization
+-----------
+
+Utilization is measured as in section Outline, on the derivative's placed
+design, with and without the spares, next to release 1.1's 51.95%. Release
+1.1's cells and macros, 43,347 um2 on the first placement of the derivative
+(before spares), fill 57.83% of the 74,962.5 um2 of its rows, and the spares
+add a fraction of a point. The check is held to 58.5%, since the 52% figure
+sized release 1.1's outline and the derivative's outline is set by the area
+target. The derivative is held to legal padded placement, no overflow in
+global routing and no markers of the detailed router.
+
 Protocol models
 ===============
 
