@@ -82,7 +82,8 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sum $(RUN_PLATFORM)/rules.tcl
 
 FLOORPLAN_SETTINGS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
 	flow/pdn_finish.tcl flow/scan_swap.tcl $(GRADE_SETTINGS)
-PLACE_SETTINGS := flow/config.mk flow/place.tcl flow/scan_stitch.tcl flow/placed.tcl $(GRADE_SETTINGS)
+PLACE_SETTINGS := flow/config.mk flow/place.tcl flow/detail_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/placed.tcl \
+	$(GRADE_SETTINGS)
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SETTINGS),))
 $(eval $(call content_stamp,place,$(PLACE_SETTINGS),))
 
@@ -137,6 +138,7 @@ clean_layout:
 include mk/layout.mk
 include mk/trial.mk
 include mk/checks.mk
+include mk/spares.mk
 include mk/reports.mk
 include mk/timing.mk
 include mk/model.mk

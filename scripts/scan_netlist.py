@@ -5,7 +5,11 @@ import argparse
 import re
 import sys
 
-SCAN_FLOP = re.compile(r"^\s*SDF[HL]x\d+_ASAP7_75t_(R|L|SL)\s", re.M)
+SCAN_FLOP = re.compile(r"^\s*SDF[HL]x\d+_ASAP7_75t_(?:R|L|SL)\s+(\\\S+|[A-Za-z_][\w$]*)", re.M)
+PLAIN_FLOP = re.compile(r"^\s*((?:ASYNC_)?DFF\w*|DHL\w*|DLL\w*)_ASAP7_75t_(?:R|L|SL|SRAM)\s+"
+                        r"(\\\S+|[A-Za-z_][\w$]*)", re.M)
+SPARE = re.compile(r"^spare_m\d+_")
+SYNCHRONIZER = "u_reset_sync_"
 PORT = re.compile(r"\b(input|output)\s*(?:wire\s*)?\[(\d+):(\d+)\]\s*scan_(in|out)\b")
 
 
@@ -46,11 +50,34 @@ def main():
     widths = {}
     for _, high, low, name in PORT.findall(text):
         widths[name] = abs(int(high) - int(low)) + 1
-    flops = len(SCAN_FLOP.findall(text))
+    scan_names = [name.lstrip("\\") for name in SCAN_FLOP.findall(text)]
+    flops = len(scan_names)
     if widths.get("in") is None or widths.get("in") != widths.get("out"):
         fail(f"scan ports not found or unequal in {args.netlist}: {widths}")
     if flops == 0:
         fail(f"no scan flops in {args.netlist}")
+
+    # Exclude spare flops and reset synchronizer stages, which are on no chain, and fail on any other flop
+    # or latch that is not a scan flop.
+    spare_scan = [name for name in scan_names if SPARE.match(name)]
+    if spare_scan:
+        fail(f"{len(spare_scan)} spares are scan flops, first: {spare_scan[0]}")
+    spares = []
+    synchronizers = []
+    strays = []
+    for master, name in PLAIN_FLOP.findall(text):
+        name = name.lstrip("\\")
+        if SPARE.match(name):
+            spares.append(name)
+        elif SYNCHRONIZER in name:
+            synchronizers.append(name)
+        else:
+            strays.append(f"{name} ({master})")
+    print(f"check-scan: {len(spares)} spare flops and {len(synchronizers)} reset synchronizer stages found, "
+          f"excluded from the chains", file=sys.stderr)
+    if strays:
+        fail(f"{len(strays)} non-scan flops or latches are neither spares nor reset synchronizer stages, "
+             f"first: {strays[0]}")
 
     # write the lengths the stitch gave each chain
     lengths = chain_lengths(args.table)

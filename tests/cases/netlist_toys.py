@@ -18,8 +18,12 @@ def slvt_toy(slvt_cells):
     return "\n".join(lines) + "\n"
 
 
-def scan_toy(broken):
-    """Three chains: plain, with an inverter pair and a hold buffer, and behind a clock gate."""
+def scan_toy(broken, stray=False):
+    """Three chains: plain, with an inverter pair and a hold buffer, and behind a clock gate.
+
+    Beside the chains stand a reset synchronizer stage and a spare flop, which the check leaves out, and
+    for the stray case a plain flop that belongs to neither.
+    """
     lines = [
         "module fex (clk_core, clk_fabric, rst_core_n, rst_fabric_n, scan_en, test_mode, scan_in, scan_out);",
         "  input clk_core, clk_fabric, rst_core_n, rst_fabric_n, scan_en, test_mode;",
@@ -48,6 +52,18 @@ def scan_toy(broken):
                     previous = f"x_{chain}_{number}"
         lines.append(f"  AND2x2_ASAP7_75t_L u_scan_out_{chain} (.A({previous}), .B(test_mode), "
                      f".Y(scan_out[{chain}]));")
+    lines += [
+        "  wire sync_q, spare_m000_tie_low, spare_m000_tie_high;",
+        "  DFFASRHQNx1_ASAP7_75t_L \\u_reset_sync_core.first_stage  (.CLK(clk_core), .D(1'b1), .RESETN(rst_core_n), "
+        ".SETN(1'b1), .QN(sync_q));",
+        "  TIELOx1_ASAP7_75t_L spare_m000_tielo (.L(spare_m000_tie_low));",
+        "  TIEHIx1_ASAP7_75t_L spare_m000_tiehi (.H(spare_m000_tie_high));",
+        "  DFFHQNx1_ASAP7_75t_L spare_m000_dff (.CLK(spare_m000_tie_low), .D(spare_m000_tie_low), .QN());",
+        "  DFFASRHQNx1_ASAP7_75t_L spare_m000_dffrs (.CLK(spare_m000_tie_low), .D(spare_m000_tie_low), "
+        ".RESETN(spare_m000_tie_high), .SETN(spare_m000_tie_high), .QN());",
+    ]
+    if stray:
+        lines.append("  DFFHQNx1_ASAP7_75t_L u_stray_reg (.CLK(clk_core), .D(sync_q), .QN());")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -62,6 +78,7 @@ def main():
         "slvt_bad.v": slvt_toy(4),
         "scan_good.v": scan_toy(False),
         "scan_broken.v": scan_toy(True),
+        "scan_stray.v": scan_toy(False, stray=True),
         "scan_chains.txt": "# chain clock flops head tail\n"
                            "  0 clk_core       5 u_reg_0_0 u_reg_0_4\n"
                            "  1 clk_core       3 u_reg_1_0 u_reg_1_2\n"

@@ -40,6 +40,8 @@ CASES = [
      "pass", "PASS check-scan"),
     ("scan_broken", "check-scan", {"SCAN_NETLIST": "scan_broken.v", "SCAN_CHAIN_TABLE": "scan_chains.txt"},
      "fail", "FAIL chain 1"),
+    ("scan_stray", "check-scan", {"SCAN_NETLIST": "scan_stray.v", "SCAN_CHAIN_TABLE": "scan_chains.txt"},
+     "fail", "neither spares nor reset synchronizer stages, first: u_stray_reg"),
     ("abstract_good", "check-abstract", {"ABSTRACT_LEF": "abstract_good.lef", "ABSTRACT_DEF": "abstract_layout.def",
                                          "ABSTRACT_TECH_LEF": "abstract_tech.lef"}, "pass", "PASS check-abstract"),
     ("abstract_track", "check-abstract", {"ABSTRACT_LEF": "abstract_track.lef", "ABSTRACT_DEF": "abstract_layout.def",
