@@ -19,6 +19,21 @@ GRADE_CORE_AREA = 0 0.270 223.744 335.340
 GRADE_FLOW_SETTINGS = FEX_BAND_HEIGHT=20.0
 GRADE_FLOW_SETTINGS += FEX_STATE_ARRANGEMENT=column
 
+# Keep global placement off a 3 um strip along each wheel macro's pin face. The first routing overflowed the
+# last gcell column over the west wheel's pin edge, where the wires that cross the macro on M6 drop to the
+# sweeper cells packed against its face.
+GRADE_FLOW_SETTINGS += FEX_WHEEL_FACE_STRIP=3.0
+
+# placement
+# Spare modules on a lattice of 62 um, so that no placement site lies more than 31 um from a lattice point,
+# leaving 4 um of the 35 um reach for the spread of a module and for legalization.
+GRADE_FLOW_SETTINGS += FEX_SPARE_PITCH=62
+
+# global routing
+# Take nothing off M4 beyond its obstructions, as in release 2.0. The first routing overflowed one M4 edge in an
+# M5 strap column of the spine (x = 140.2 um), whose via pads already come off M4 as obstructions.
+GRADE_FLOW_SETTINGS += FEX_ROUTE_ADJUSTMENTS="M4 0.0"
+
 # checks
 # The 52% figure sized release 1.1's outline. The derivative's outline is set by the area target instead, and
 # release 1.1's cells and macros with the spares fill about 58% of its core, so the check is held to 58.5%.

@@ -145,6 +145,19 @@ if {[info exists ::env(FEX_EXPORT_FACE_STRIP)] && $::env(FEX_EXPORT_FACE_STRIP) 
   puts [format "macros: soft blockage %.3f um wide on the export macros' pin face" $::env(FEX_EXPORT_FACE_STRIP)]
 }
 
+# wheel macro pin faces
+# A derivative may keep global placement off a strip along the pin faces of the wheel macros, which face the
+# sweeper gap. The first routing of the compact derivative overflowed the last gcell column over the west wheel's
+# pin edge, where the wires over the macro drop to the sweeper cells packed against it. The blockages are soft.
+if {[info exists ::env(FEX_WHEEL_FACE_STRIP)] && $::env(FEX_WHEEL_FACE_STRIP) > 0} {
+  set strip [um $::env(FEX_WHEEL_FACE_STRIP)]
+  set west_box [[dict get $wheel a] getBBox]
+  set east_box [[dict get $wheel b] getBBox]
+  [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [expr {[$west_box xMax] + $strip}] [$west_box yMax]] setSoft
+  [odb::dbBlockage_create $block [expr {[$east_box xMin] - $strip}] [$east_box yMin] [$east_box xMin] [$east_box yMax]] setSoft
+  puts [format "macros: soft blockages %.3f um wide on the wheel macros' pin faces" $::env(FEX_WHEEL_FACE_STRIP)]
+}
+
 # channel mouths
 # Keep global placement out of the mouths beside each record macro's read-data end, where the spine buses meet the read-to-write loops. The blockages are soft, so detailed placement may still use them.
 set mouth_width 8.0
