@@ -117,7 +117,8 @@ picture_routed:
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 check_floorplan: $(RESULTS)/3_place.def
-	$(CHECK_VARIABLES) CHECK_DEF=$< openroad -no_splash -exit flow/check_floorplan.tcl
+	$(CHECK_VARIABLES) CHECK_DEF=$< UTILIZATION_TARGET_PCT=$(GRADE_UTILIZATION_TARGET_PCT) \
+	  openroad -no_splash -exit flow/check_floorplan.tcl
 
 # The check must fail on a placement with one macro flipped.
 check_floorplan_flipped: $(RESULTS)/3_place.def

@@ -71,9 +71,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The compact derivative's outline is set by its area target, so its settings give another target.
+set target 52.0
+if {[info exists ::env(UTILIZATION_TARGET_PCT)] && $::env(UTILIZATION_TARGET_PCT) ne ""} {
+  set target $::env(UTILIZATION_TARGET_PCT)
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
-verdict [expr {abs($utilization - 52.0) <= 1.0}] \
-  [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2), target 52%% within 1 point" $utilization $cell_area $macro_area]
+verdict [expr {abs($utilization - $target) <= 1.0}] \
+  [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2), target %g%% within 1 point" \
+    $utilization $cell_area $macro_area $target]
 
 # macros, orientation by role
 set record_faces {0 R180 1 MX 2 R180 3 MX 4 MY 5 R0 6 MY 7 R0}

@@ -38,3 +38,6 @@ GRADE_FLOW_SETTINGS += FEX_ROUTE_ADJUSTMENTS="M4 0.0"
 # The 52% figure sized release 1.1's outline. The derivative's outline is set by the area target instead, and
 # release 1.1's cells and macros with the spares fill about 58% of its core, so the check is held to 58.5%.
 GRADE_UTILIZATION_LIMIT_PCT = 58.5
+
+# The floorplan check takes the plan's figure over the die, 43,349 um2 of cells and macros in 75,092.1 um2.
+GRADE_UTILIZATION_TARGET_PCT = 57.7
