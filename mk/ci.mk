@@ -2,16 +2,18 @@
 
 CI_DIR := build/ci
 CI_STEPS := function function-eco1 place floorplan-check floorplan-check-fails equivalence early \
-	place-1g floorplan-check-1g equivalence-1g early-1g
+	place-1g floorplan-check-1g equivalence-1g early-1g \
+	place-compact floorplan-check-compact spares-compact equivalence-compact early-compact
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 # Run every step, record each verdict, and print one summary line.
-# The two function steps and the 1 GHz grade's steps run beside the release's layout steps, and the steps on each
-# placed design run side by side.
+# The two function steps and the steps of the 1 GHz grade and of the compact derivative run beside the release's
+# layout steps, and the steps on each placed design run side by side.
 # Each step keeps its own pinned thread count, so a run repeats whatever else the machine is doing.
 CI_AFTER_PLACE := floorplan-check floorplan-check-fails equivalence early
 CI_AFTER_PLACE_1G := floorplan-check-1g equivalence-1g early-1g
+CI_AFTER_PLACE_COMPACT := floorplan-check-compact spares-compact equivalence-compact early-compact
 
 define ci_step
 echo "ci: step $(1) started"; \
@@ -35,6 +37,13 @@ ci:
 	    wait; \
 	  else \
 	    for step in $(CI_AFTER_PLACE_1G); do echo "FAIL ci-$$step, not run because placement failed" | tee $(CI_DIR)/$$step.verdict; done; \
+	  fi; } & \
+	{ $(call ci_step,place-compact); \
+	  if grep -q '^PASS' $(CI_DIR)/place-compact.verdict; then \
+	    $(foreach step,$(CI_AFTER_PLACE_COMPACT),{ $(call ci_step,$(step)); } &) \
+	    wait; \
+	  else \
+	    for step in $(CI_AFTER_PLACE_COMPACT); do echo "FAIL ci-$$step, not run because placement failed" | tee $(CI_DIR)/$$step.verdict; done; \
 	  fi; } & \
 	$(call ci_step,place); \
 	if grep -q '^PASS' $(CI_DIR)/place.verdict; then \
@@ -92,3 +101,27 @@ ci-equivalence-1g:
 ci-early-1g:
 	$(MAKE) --no-print-directory GRADE=1g grade-sources
 	signoff run signoff/fex_1g.toml --early build/grade_1g/fex/results/asap7/fex/base/3_place.def --out $(CI_DIR)/early_1g
+
+# the compact derivative: synthesis, floorplan and placement with its spares, with the stage gates
+ci-place-compact:
+	$(MAKE) --no-print-directory GRADE=compact place
+	$(MAKE) --no-print-directory GRADE=compact check_stage_gates
+
+# floorplan and scan targets on the derivative's placed design
+ci-floorplan-check-compact:
+	$(MAKE) --no-print-directory GRADE=compact check_floorplan
+
+# spare lattice of the placed design, and the check failing on a copy with a module taken out
+ci-spares-compact:
+	$(MAKE) --no-print-directory GRADE=compact check-spares-placed check-spares-removed \
+	  CHECKS_DIR=build/grade_compact/checks/placed
+
+# the derivative's placed netlist against release 1.1's patched RTL
+ci-equivalence-compact:
+	$(MAKE) --no-print-directory GRADE=compact equivalence
+
+# constraints and taps on the derivative's placed design
+ci-early-compact:
+	$(MAKE) --no-print-directory GRADE=compact grade-sources
+	signoff run signoff/fex_compact.toml --early build/grade_compact/fex/results/asap7/fex/base/3_place.def \
+	  --out $(CI_DIR)/early_compact

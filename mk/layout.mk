@@ -13,7 +13,7 @@ BACKEND_SETTINGS := flow/config.mk flow/backend.mk tools/backend.mk $(GRADE_SETT
 # release 1.1, a functional ECO on this database
 include mk/eco1.mk
 
-.PHONY: cts route final gds views eco signoff signoff-1g
+.PHONY: cts route final gds views views-own eco signoff signoff-1g build-1g judge-1g signoff-compact build-compact judge-compact
 
 # placed design from the main flow
 $(BACKEND_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
@@ -51,7 +51,8 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.def
 
 # hand-off views
 # The 900 MHz part's views come from release 1.1's database, which the functional and timing ECO left.
-# A grade's come from its own timing ECO, and make views without a grade also writes the 1 GHz grade's.
+# A grade's come from its own timing ECO, and make views without a grade also writes those of the 1 GHz grade and
+# of the compact derivative.
 VIEWS_DIR := $(BACKEND_DIR)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_RESULTS := $(if $(GRADE),$(ECO_RESULTS),$(ECO1_RESULTS))
@@ -67,12 +68,15 @@ VIEWS_SESSION = PLATFORM_DIR=$(RUN_PLATFORM) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_
 	VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_SPEF=$(VIEWS_DIR)/fex_%CORNER%.spef \
 	$(LAYOUT_TOOL) -no_init -threads $(VIEWS_THREADS) -exit
 
-views: $(VIEWS_DIR)/fex.gds $(VIEWS_DIR)/fex.lef $(VIEWS_DIR)/fex.v $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBERTY)
-	@echo "views: $(VIEWS_DIR)"
-	@ls -l $^
+views: views-own
 ifeq ($(GRADE),)
 	$(MAKE) GRADE=1g views
+	$(MAKE) GRADE=compact views
 endif
+
+views-own: $(VIEWS_DIR)/fex.gds $(VIEWS_DIR)/fex.lef $(VIEWS_DIR)/fex.v $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBERTY)
+	@echo "views: $(VIEWS_DIR)"
+	@ls -l $^
 
 # layout and netlist as finished
 $(VIEWS_DIR)/fex.gds: $(VIEWS_RESULTS)/6_final.gds
@@ -116,36 +120,63 @@ $(VIEWS_DIR)/fex_%.lib: $(VIEWS_DIR)/fex_%.spef $(VIEWS_DIR)/fex_func.sdc flow/v
 	  $(VIEWS_SESSION) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/liberty_$*.log
 	cp $(VIEWS_WORK)/fex_$*.lib $@
 
-# whole sign-off and the project's own checks of all three releases, from the synthesized netlist on
-# The sign-off runs go one after the other, because two at once do not fit in memory.
+# whole sign-off and the project's own checks of all four releases, from the synthesized netlist on
+# The sign-off runs go one after the other, because two at once do not fit in memory. The layouts of the
+# 1 GHz grade and of the compact derivative are built one after the other beside release 1.0's and 1.1's
+# sign-off runs, each at its own pinned thread count.
 SIGNOFF_DIR := build/signoff/full
 SIGNOFF_ECO1_DIR := build/signoff/eco1
 SIGNOFF_1G_DIR := build/signoff/grade_1g
+SIGNOFF_COMPACT_DIR := build/signoff/grade_compact
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) place
-	$(MAKE) eco eco1 views
+	$(MAKE) eco eco1 views-own
 	mkdir -p $(dir $(SIGNOFF_DIR))
 	status=0; \
+	{ $(MAKE) build-1g && $(MAKE) build-compact; } > build/signoff/grade_builds.log 2>&1 & builds=$$!; \
 	signoff run signoff/fex.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log || status=1; \
 	$(MAKE) -k checks FINAL_LAYOUT=$(ECO_RESULTS)/6_final.def || status=1; \
 	$(MAKE) check-release-def || status=1; \
 	signoff run signoff/fex_eco1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO1_DIR) 2>&1 | tee $(SIGNOFF_ECO1_DIR).log || status=1; \
 	$(MAKE) -k eco1-checks || status=1; \
 	$(MAKE) check-release-def-eco1 || status=1; \
-	$(MAKE) signoff-1g || status=1; \
+	wait $$builds || { tail -n 30 build/signoff/grade_builds.log; echo "signoff: the grade builds failed"; status=1; }; \
+	$(MAKE) judge-1g || status=1; \
+	$(MAKE) judge-compact || status=1; \
 	exit $$status
 
 # the 1 GHz grade alone, built, signed off and checked
-signoff-1g:
+signoff-1g: build-1g
+	$(MAKE) judge-1g
+
+build-1g:
 	$(MAKE) GRADE=1g place
 	$(MAKE) GRADE=1g eco views grade-sources
+
+judge-1g:
 	mkdir -p $(dir $(SIGNOFF_1G_DIR))
 	status=0; \
 	signoff run signoff/fex_1g.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_1G_DIR) 2>&1 | tee $(SIGNOFF_1G_DIR).log || status=1; \
 	$(MAKE) -k GRADE=1g grade-checks || status=1; \
 	$(MAKE) check-release-def-1g || status=1; \
+	exit $$status
+
+# the compact derivative alone, built, signed off and checked
+signoff-compact: build-compact
+	$(MAKE) judge-compact
+
+build-compact:
+	$(MAKE) GRADE=compact place
+	$(MAKE) GRADE=compact eco views grade-sources
+
+judge-compact:
+	mkdir -p $(dir $(SIGNOFF_COMPACT_DIR))
+	status=0; \
+	signoff run signoff/fex_compact.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_COMPACT_DIR) 2>&1 \
+	  | tee $(SIGNOFF_COMPACT_DIR).log || status=1; \
+	$(MAKE) -k GRADE=compact grade-checks || status=1; \
 	exit $$status
 
 # timing ECO on the routed design
