@@ -1526,27 +1526,32 @@ Spare cells
 
 The spares are about 1% of the instances, in modules of one fixed mix of the
 kit's LVT cells, each in a small drive. The kit has no two-input multiplexer,
-so an AO22 stands in for it, with a spare inverter for the select.
+so an AO22 stands in for it, with the module's inverter for the select.
 
-==============  ========================  =========  ==============================================
-Kind            Cell                      Per module Use
-==============  ========================  =========  ==============================================
-Inverter        ``INVx1_ASAP7_75t_L``     2
-Buffer          ``BUFx2_ASAP7_75t_L``     1
-NAND2           ``NAND2x1_ASAP7_75t_L``   2
-NOR2            ``NOR2x1_ASAP7_75t_L``    2
-AND2            ``AND2x2_ASAP7_75t_L``    1
-OR2             ``OR2x2_ASAP7_75t_L``     1
-XOR2            ``XOR2x1_ASAP7_75t_L``    1
-AOI22           ``AOI22x1_ASAP7_75t_L``   1
-OAI22           ``OAI22x1_ASAP7_75t_L``   1
-Multiplexer     ``AO22x1_ASAP7_75t_L``    1          with a spare inverter on the select
-Clock gate      ``ICGx1_ASAP7_75t_L``     1          test enable to ``scan_en`` when used
-Flip-flop       ``DFFHQNx1_ASAP7_75t_L``  2          the design's plain flop
-Flip-flop with  ``DFFASRHQNx1_ASAP7_75t_L`` 1        the reset synchronizers' flop
-set and reset
-Tie cells       ``TIEHIx1``, ``TIELOx1``  1 each     drive the spares' inputs
-==============  ========================  =========  ==============================================
+==============  ======================================  ==============================  ==========
+Kind                          Cell                            Per module
+============================  ==============================  ==========
+Inverter                      ``INVx1_ASAP7_75t_L``           1
+Buffer                        ``BUFx2_ASAP7_75t_L``           1
+NAND2                         ``NAND2x1_ASAP7_75t_L``         1
+NOR2                          ``NOR2x1_ASAP7_75t_L``          1
+AND2                          ``AND2x2_ASAP7_75t_L``          1
+OR2                           ``OR2x2_ASAP7_75t_L``           1
+XOR2                          ``XOR2x1_ASAP7_75t_L``          1
+AOI22                         ``AOI22x1_ASAP7_75t_L``         1
+OAI22                         ``OAI22x1_ASAP7_75t_L``         1
+Multiplexer                   ``AO22x1_ASAP7_75t_L``          1
+Clock gate                    ``ICGx1_ASAP7_75t_L``           1
+Flip-flop                     ``DFFHQNx1_ASAP7_75t_L``        1
+Flip-flop with set and reset  ``DFFASRHQNx1_ASAP7_75t_L``     1
+Tie cells                     ``TIEHIx1`` and ``TIELOx1``     1 each
+============================  ==============================  ==========
+
+The functional flops are all scan flops but the four reset synchronizer
+stages, which are ``DFFASRHQNx1``, so the spare flops are a plain
+``DFFHQNx1`` and a ``DFFASRHQNx1``. A module is 15 cells in about 2.2 by 1.1
+um. A spare flop has three signal pins, so it gets no padding, and the AOI22,
+OAI22, AO22, clock gate and set-reset flop are padded like any other cell.
 
 The modules are placed by footprint, on a lattice over every logic region
 (channels, spine and north band), so that every placement site lies within 35
