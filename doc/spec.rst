@@ -1528,7 +1528,7 @@ The spares are about 1% of the instances, in modules of one fixed mix of the
 kit's LVT cells, each in a small drive. The kit has no two-input multiplexer,
 so an AO22 stands in for it, with the module's inverter for the select.
 
-==============  ======================================  ==============================  ==========
+============================  ==============================  ==========
 Kind                          Cell                            Per module
 ============================  ==============================  ==========
 Inverter                      ``INVx1_ASAP7_75t_L``           1
