@@ -22,6 +22,12 @@ proc finish_report {} {
   close $file
 }
 
+# Hold slack in ps below which an end counts as a miss (FEX_ECO_HOLD_MARGIN, 0 unless a build sets it).
+set ::hold_margin 0
+if {[info exists ::env(FEX_ECO_HOLD_MARGIN)] && $::env(FEX_ECO_HOLD_MARGIN) ne ""} {
+  set ::hold_margin $::env(FEX_ECO_HOLD_MARGIN)
+}
+
 # Extract the routed wires into a SPEF and give it to every timing corner.
 proc time_routed {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -34,6 +40,7 @@ proc time_routed {spef} {
 # Time the design, write the slack table and limit counts to the report, and return what misses.
 proc note_timing {title} {
   note $title
+  if {$::hold_margin != 0} { note "  hold counts as missed below $::hold_margin ps" }
   note [format "  %-8s %12s %12s %12s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
   set misses {}
   foreach corner $::env(CORNERS) {
@@ -42,7 +49,7 @@ proc note_timing {title} {
     note [format "  %-8s %12.2f %12.2f %12.2f %12.2f" $corner $setup \
       [corner_negative_slack $corner max] $hold [corner_negative_slack $corner min]]
     if {$setup < 0} { lappend misses setup }
-    if {$hold < 0} { lappend misses hold }
+    if {$hold < $::hold_margin} { lappend misses hold }
   }
   set limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [sta::max_fanout_violation_count]]
@@ -135,7 +142,7 @@ for {set round 1} {$round <= $rounds && [llength $misses] > 0} {incr round} {
   set round_nets [net_pins]
 
   # repair only what misses
-  # The repairs take no margin, which would reach every end and net near a limit, so only what misses is changed.
+  # The repairs take no setup margin, which would reach every end and net near a limit, so only what misses is changed.
   global_route -start_incremental
   if {"limits" in $misses} {
     note "round $round repair: slew, capacitance and fanout"
@@ -147,8 +154,8 @@ for {set round 1} {$round <= $rounds && [llength $misses] > 0} {incr round} {
   }
   if {[llength $sides] > 0} {
     note "round $round repair: timing ([join [lmap side $sides {string range $side 1 end}] { and }])"
-    # The layout tool's own options keep placed cells where they are and aim the ends that miss hold past zero.
-    repair_timing {*}$sides -setup_margin 0 -hold_margin 0 {*}$::env(ECO_TOOL_ARGS) -verbose
+    # The layout tool's own options keep placed cells where they are and aim the ends that miss hold past the margin.
+    repair_timing {*}$sides -setup_margin 0 -hold_margin $::hold_margin {*}$::env(ECO_TOOL_ARGS) -verbose
   }
 
   # Lock the cells that the repair left alone, so that only new and resized cells move in legalization.

@@ -9,8 +9,8 @@ GRADE_CORE_PERIOD = 1111
 
 # floorplan
 # The die is 223.744 by 335.616 um, 874 by 1,311 groups of four M6 and M7 tracks. The core holds 1,241 whole
-# rows from one row above the south edge, which leaves 0.276 um above its top rail at the north edge for the
-# rail's via stacks and the ends of the M5 and M9 straps, which the grid stops at the core edge.
+# rows from one row above the south edge, which leaves 0.276 um above the core edge at the north edge, 0.267 um above
+# its top rail, for the rail's via stacks and the ends of the M5 and M9 straps, which the grid stops at the core edge.
 GRADE_DIE_AREA = 0 0 223.744 335.616
 GRADE_CORE_AREA = 0 0.270 223.744 335.340
 
@@ -28,6 +28,14 @@ GRADE_FLOW_SETTINGS += FEX_WHEEL_FACE_STRIP=3.0
 # Spare modules on a lattice of 62 um, so that no placement site lies more than 31 um from a lattice point,
 # leaving 4 um of the 35 um reach for the spread of a module and for legalization.
 GRADE_FLOW_SETTINGS += FEX_SPARE_PITCH=62
+
+# Spare modules also keep clear of the four channel mouths, which the spare script finds from the record macros.
+
+# timing ECO
+# Count hold below 5 ps as missed on the routed database. Run compact-record read the worst hold 1.5 ps lower at
+# sign-off (+0.4 ps) than the ECO's own timing of the same layout (+1.9 ps at the fast corner), so a layout that
+# passes the ECO at 0 ps could miss at sign-off. Ends below 5 ps are aimed 5 ps past it, as in the other releases.
+GRADE_FLOW_SETTINGS += FEX_ECO_HOLD_MARGIN=5
 
 # global routing
 # Take nothing off M4 beyond its obstructions, as in release 2.0. The first routing overflowed one M4 edge in an

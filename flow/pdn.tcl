@@ -41,7 +41,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1
 # Pad columns stand 25 um apart with the middle one on the die centre line, VSS on the middle one and the rails alternating.
 # Each 16 um pad gets four 2 um straps of its rail at 4 um pitch, since the kit allows M9 no wider than 2 um.
 # VDD has no pad column near the west and east edges, so it also gets two straps on each side of its columns, in the
-# gaps that the VSS columns leave. The repeats of the east ones reach the east edge, and two more run along the west edge.
+# gaps that the VSS columns leave. The repeats of the west ones reach the east edge, as far as they fit in the die.
+# Two more run along the west edge, centred 3 and 7 um from it, where they keep the kit's 2 um of M9 spacing from the
+# first VSS pad column's straps, which needs that column's centre at least 17 um from the edge. Where the column lies
+# closer, as in the compact derivative's die, the west edge gets none, and the log says so.
 set pad_columns [expr {int(floor(($die_width / 2 - 8.0) / 25.0))}]
 set first_column [expr {$die_width / 2 - 25.0 * $pad_columns}]
 set vss_column [expr {$first_column + 25.0 * ($pad_columns % 2)}]
@@ -50,7 +53,11 @@ add_pdn_stripe -grid core -layer M9 -nets {VSS VSS VSS VSS} -width 2.0 -spacing 
 add_pdn_stripe -grid core -layer M9 -nets {VDD VDD VDD VDD} -width 2.0 -spacing 2.0 -pitch 50.0 -offset [expr {$vdd_column - 6.0}]
 add_pdn_stripe -grid core -layer M9 -nets {VDD VDD} -width 2.0 -spacing 2.0 -pitch 50.0 -offset [expr {$vdd_column - 14.5}]
 add_pdn_stripe -grid core -layer M9 -nets {VDD VDD} -width 2.0 -spacing 2.0 -pitch 50.0 -offset [expr {$vdd_column + 10.5}]
-add_pdn_stripe -grid core -layer M9 -nets {VDD VDD} -width 2.0 -spacing 2.0 -pitch $die_width -offset 3.0
+if {$vss_column - 6.0 - 1.0 >= 3.0 + 4.0 + 1.0 + 2.0} {
+  add_pdn_stripe -grid core -layer M9 -nets {VDD VDD} -width 2.0 -spacing 2.0 -pitch $die_width -offset 3.0
+} else {
+  puts [format "pdn: no VDD straps along the west edge, whose first VSS pad column is centred %.3f um from it" $vss_column]
+}
 
 # vias
 # M5 to M6 vias are added after the grid is built. The cut pitches keep the V6 and V8 arrays at the kit's spacing.

@@ -117,8 +117,7 @@ set row_ys [lsort -integer [dict keys $rows]]
 set row_bottom [lindex $row_ys 0]
 set site_origin [$core xMin]
 
-# Keep every module 1.08 um clear of each placement blockage, soft ones included, because those stand at the
-# channel mouths.
+# Keep every module 1.08 um clear of each placement blockage, soft ones included.
 set clearance [expr {round(1.08 * $dbu)}]
 set keepouts {}
 foreach blockage [$block getBlockages] {
@@ -127,6 +126,37 @@ foreach blockage [$block getBlockages] {
     [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
 }
 puts "spares: [llength $keepouts] placement blockages kept clear"
+
+# Keep every module as clear of the channel mouths, the 20 um of each channel next to the spine, between the
+# record macros of banks 0 and 1 and of banks 2 and 3 in each row. The soft blockages cover only 8 um of a mouth.
+set mouth_depth [expr {round(20.0 * $dbu)}]
+set records {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_bank_([0-9]+)\.u_record} [$inst getName] -> bank]} {
+    dict set records $bank [$inst getBBox]
+  }
+}
+if {[dict size $records] != 8} {
+  error "spares: [dict size $records] record macros found, 8 expected"
+}
+set mouths 0
+foreach row {0 1} {
+  foreach {west east} {0 1 2 3} {
+    set west_box [dict get $records [expr {4 * $row + $west}]]
+    set east_box [dict get $records [expr {4 * $row + $east}]]
+    if {$row == 0} {
+      set y2 [$west_box yMax]
+      set y1 [expr {$y2 - $mouth_depth}]
+    } else {
+      set y1 [$west_box yMin]
+      set y2 [expr {$y1 + $mouth_depth}]
+    }
+    lappend keepouts [list [expr {[$west_box xMax] - $clearance}] [expr {$y1 - $clearance}] \
+      [expr {[$east_box xMin] + $clearance}] [expr {$y2 + $clearance}]]
+    incr mouths
+  }
+}
+puts "spares: $mouths channel mouths kept clear"
 
 # Snap a module centre to rows and sites, giving the lower left corner.
 proc module_corner {x y} {

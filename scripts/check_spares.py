@@ -30,6 +30,7 @@ KINDS = {
 }
 TIES = {"tielo": r"TIELOx1_ASAP7_75t_L", "tiehi": r"TIEHIx1_ASAP7_75t_L"}
 SPARE = re.compile(r"^spare_m(\d+)_([a-z]+[0-9]*)$")
+FILLERS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 REGIONS = ("south row channels", "spine", "north row channels", "north band")
 
 
@@ -199,6 +200,27 @@ def row_bands(macro_boxes):
     return (max(box[3] for box in south)), (min(box[1] for box in north), max(box[3] for box in north))
 
 
+def channel_mouths(macro_boxes, depth):
+    """Channel mouths as boxes: the depth of each channel next to the spine, between the first and second and
+    the third and fourth record macros of each row from the west."""
+    largest = max(area for area, _ in macro_boxes)
+    records = [box for area, box in macro_boxes if area == largest]
+    middle = (min(box[1] for box in records) + max(box[3] for box in records)) / 2
+    mouths = []
+    for label, row in (("south", [box for box in records if box[3] <= middle]),
+                       ("north", [box for box in records if box[1] >= middle])):
+        if len(row) != 4:
+            raise Failure(f"{len(row)} record macros in the {label} row, 4 expected")
+        row.sort()
+        for channel, (west, east) in zip("AB", ((row[0], row[1]), (row[2], row[3]))):
+            if label == "south":
+                y1, y2 = west[3] - depth, west[3]
+            else:
+                y1, y2 = west[1], west[1] + depth
+            mouths.append((f"{label} {channel}", (west[2], y1, east[0], y2)))
+    return mouths
+
+
 def region(y, south_top, north):
     if y < south_top:
         return REGIONS[0]
@@ -238,11 +260,13 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--reach", type=float, default=35.0, help="farthest distance to a spare of each kind, um")
     parser.add_argument("--step", type=float, default=0.54, help="sample step along the rows, um")
+    parser.add_argument("--mouth", type=float, default=20.0, help="depth of a channel mouth from the spine, um")
     args = parser.parse_args()
 
     try:
         sites, masters, rows, components, blockages, ties, macro_boxes = load(args)
         south_top, north = row_bands(macro_boxes)
+        mouths = channel_mouths(macro_boxes, args.mouth)
         xs, ys = sample_sites(rows, sites, [box for _, box in macro_boxes], args.step)
     except (Failure, OSError, ValueError) as error:
         fail(error)
@@ -256,6 +280,7 @@ def main():
     by_region = collections.defaultdict(collections.Counter)
     modules = set()
     spares = 0
+    in_mouths = collections.Counter()
     for name, master, location in components:
         match = SPARE.match(name)
         if match is None:
@@ -277,14 +302,26 @@ def main():
         for bx1, by1, bx2, by2 in blockages:
             if x1 < bx2 and x2 > bx1 and y1 < by2 and y2 > by1:
                 faults.append(f"{name} lies in the placement blockage at ({bx1}, {by1})")
+        for label, (bx1, by1, bx2, by2) in mouths:
+            if x1 < bx2 and x2 > bx1 and y1 < by2 and y2 > by1:
+                faults.append(f"{name} lies in the {label} channel mouth")
+                in_mouths[label] += 1
         if kind in TIES:
             continue
         if not any(name in ties.get(f"spare_m{module}_tie_{level}", ()) for level in ("low", "high")):
             faults.append(f"{name} is on no tie net of module {module}")
         centres[kind].append((x, y))
         by_region[region(y, south_top, north)][kind] += 1
-    print(f"{CHECK}: {spares} spare cells in {len(modules)} modules, "
-          f"{100.0 * spares / len(components):.2f}% of {len(components)} components", flush=True)
+    # The share is taken over the instances other than fill, decap and tap cells, which a final layout adds.
+    instances = sum(1 for _, master, _ in components if not FILLERS.match(master))
+    print(f"{CHECK}: {spares} spare cells in {len(modules)} modules, {100.0 * spares / len(components):.2f}% of "
+          f"{len(components)} components, {100.0 * spares / max(1, instances):.2f}% of the {instances} that are "
+          f"not fill, decap or tap cells", flush=True)
+
+    # report the channel mouths
+    for label, (bx1, by1, bx2, by2) in mouths:
+        print(f"{CHECK}: {label} channel mouth, x {bx1:.3f} to {bx2:.3f}, y {by1:.3f} to {by2:.3f} um: "
+              f"{in_mouths[label]} spare cells in it")
 
     # report by kind and region
     print(f"{CHECK}: regions from the record macro rows: south row below {south_top:.2f} um, "
