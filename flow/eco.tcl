@@ -22,6 +22,12 @@ proc finish_report {} {
   close $file
 }
 
+# Transition limit in ps that the ECO holds every pin to (FEX_ECO_MAX_TRANSITION, the libraries' limits unless a
+# build sets it). It applies to this session alone and so also stands in the SDC that the stage writes.
+if {[info exists ::env(FEX_ECO_MAX_TRANSITION)] && $::env(FEX_ECO_MAX_TRANSITION) ne ""} {
+  set_max_transition $::env(FEX_ECO_MAX_TRANSITION) [current_design]
+}
+
 # Hold slack in ps below which an end counts as a miss (FEX_ECO_HOLD_MARGIN, 0 unless a build sets it).
 set ::hold_margin 0
 if {[info exists ::env(FEX_ECO_HOLD_MARGIN)] && $::env(FEX_ECO_HOLD_MARGIN) ne ""} {
@@ -41,6 +47,9 @@ proc time_routed {spef} {
 proc note_timing {title} {
   note $title
   if {$::hold_margin != 0} { note "  hold counts as missed below $::hold_margin ps" }
+  if {[info exists ::env(FEX_ECO_MAX_TRANSITION)] && $::env(FEX_ECO_MAX_TRANSITION) ne ""} {
+    note "  slew counts as missed above $::env(FEX_ECO_MAX_TRANSITION) ps"
+  }
   note [format "  %-8s %12s %12s %12s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
   set misses {}
   foreach corner $::env(CORNERS) {

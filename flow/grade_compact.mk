@@ -37,6 +37,11 @@ GRADE_FLOW_SETTINGS += FEX_SPARE_PITCH=62
 # passes the ECO at 0 ps could miss at sign-off. Ends below 5 ps are aimed 5 ps past it, as in the other releases.
 GRADE_FLOW_SETTINGS += FEX_ECO_HOLD_MARGIN=5
 
+# Hold every pin to 304 ps of transition on the routed database, 5% inside the 320 ps limit. Sign-off's own
+# extraction read 325.7 ps at the input of the north port buffer of scan_out[2], whose 179 um net from the chain's
+# output gate in the spine the ECO's extraction had put under 320 ps.
+GRADE_FLOW_SETTINGS += FEX_ECO_MAX_TRANSITION=304
+
 # global routing
 # Take nothing off M4 beyond its obstructions, as in release 2.0. The first routing overflowed one M4 edge in an
 # M5 strap column of the spine (x = 140.2 um), whose via pads already come off M4 as obstructions.
