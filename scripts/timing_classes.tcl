@@ -9,6 +9,8 @@ set check "timing-classes $mode-$corner"
 set output [env_or TIMING_OUTPUT build/measure_1g/$mode-$corner]
 set platform [env_or PLATFORM_DIR [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set report_count [env_or TIMING_REPORT_COUNT 3]
+# Paths are kept below these slacks in ps: 0, the misses alone, unless a run asks for the near-critical paths too.
+set slack_below [dict create setup [env_or TIMING_SETUP_BELOW 0] hold [env_or TIMING_HOLD_BELOW 0]]
 file mkdir $output
 puts "$check: writing to $output"
 
@@ -130,7 +132,8 @@ proc path_class {side start end start_clock end_clock} {
 # Add the failing paths of one search to the rows, one for each endpoint, check and class.
 proc collect_paths {side label args} {
   set delay [expr {$side eq "setup" ? "max" : "min"}]
-  set ends [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 10000000 \
+  set below [dict get $::slack_below $side]
+  set ends [find_timing_paths -path_delay $delay -slack_max $below -group_path_count 10000000 \
     -endpoint_path_count 1 {*}$args]
   set kept 0
   foreach path_end $ends {
@@ -138,7 +141,7 @@ proc collect_paths {side label args} {
     if {![string is double -strict $slack]} {
       fail_check $::check "unreadable slack '$slack' on a $side path"
     }
-    if {$slack >= 0} continue
+    if {$slack >= $below} continue
     set start [get_property $path_end startpoint]
     set end [get_property $path_end endpoint]
     set start_clock [get_property $path_end startpoint_clock]
@@ -180,7 +183,7 @@ set classes {macro_read macro_write west_port east_port time_now_port sweeper me
 set rows {}
 set seen {}
 foreach side {setup hold} {
-  puts "$check: searching $side paths with negative slack"
+  puts "$check: searching $side paths with slack below [dict get $slack_below $side] ps"
   collect_paths $side "worst of every endpoint" -sort_by_slack
 }
 collect_paths setup "from macro outputs" -from $macro_outputs
@@ -195,14 +198,18 @@ set rows [lsort -real -index 2 $rows]
 set counts {}
 foreach side {setup hold} delay {max min} {
   set unique {}
+  set missing {}
   foreach row $rows {
-    if {[lindex $row 3] eq $side} { dict set unique [lindex $row 0] 1 }
+    if {[lindex $row 3] ne $side} continue
+    dict set unique [lindex $row 0] 1
+    if {[lindex $row 2] < 0} { dict set missing [lindex $row 0] 1 }
   }
   set timer_count [sta::endpoint_violation_count $delay]
   dict set counts $side [dict size $unique]
-  puts "$check: $side endpoints [dict size $unique] listed, timer counts $timer_count"
-  if {[dict size $unique] != $timer_count} {
-    fail_check $check "$side list has [dict size $unique] endpoints, the timer counts $timer_count"
+  puts "$check: $side endpoints [dict size $unique] listed, [dict size $missing] of them missing, timer counts\
+    $timer_count missing"
+  if {[dict size $missing] != $timer_count} {
+    fail_check $check "$side list has [dict size $missing] missing endpoints, the timer counts $timer_count"
   }
 }
 
@@ -221,7 +228,8 @@ set period [get_property [get_clocks clk_core] period]
 set summary [open $output/summary.tsv w]
 puts $summary "# mode $mode, corner $corner, clk_core period $period ps"
 puts $summary "# layout [env_or TIMING_LAYOUT {}]"
-puts $summary "# setup endpoints [dict get $counts setup], hold endpoints [dict get $counts hold] (an endpoint can count in two classes)"
+puts $summary "# setup endpoints [dict get $counts setup] below [dict get $slack_below setup] ps, hold endpoints\
+  [dict get $counts hold] below [dict get $slack_below hold] ps (an endpoint can count in two classes)"
 puts $summary [join {class endpoints worst_ps} \t]
 foreach class $classes {
   set members [lsearch -all -inline -exact -index 4 $rows $class]
