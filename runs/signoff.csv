@@ -52,19 +52,19 @@ fex_compact,bench_sweep_rate_pct,99.67
 fex_compact,bench_update_rate_pct,100
 fex_compact,bench_window_end_ns,18955.7
 fex_compact,bench_window_start_ns,5250.9
-fex_compact,cell_area_um2,17769.2
+fex_compact,cell_area_um2,17951.9
 fex_compact,core_area_um2,74962.5
 fex_compact,die_area_um2,75092.1
 fex_compact,excepted_endpoints,7624
 fex_compact,exceptions,16
-fex_compact,hold_slack_ns,0.000433
+fex_compact,hold_slack_ns,0.005308
 fex_compact,max_delays_ns,1.111
 fex_compact,period_ns,1.111
-fex_compact,power_mw,131.595
-fex_compact,setup_slack_ns,0.093245
+fex_compact,power_mw,131.639
+fex_compact,setup_slack_ns,0.04737
 fex_compact,synth_cells,75513
 fex_compact,timed_endpoints,110920
-fex_compact,wire_length_um,1.16509e+06
+fex_compact,wire_length_um,1.16901e+06
 fex_eco1,bench_bank0_sweep_rate_pct,76.19
 fex_eco1,bench_chain_longest_stall_cycles,0
 fex_eco1,bench_chain_update_rate_pct,100
