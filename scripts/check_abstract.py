@@ -270,11 +270,18 @@ class Reach:
         self.outline = outline
         self.shapes = 0
         self.past = {}
+        self.nearest = {}
 
     def add(self, layer, xlo, ylo, xhi, yhi, owner):
         self.shapes += 1
         left, bottom, right, top = self.outline
         if xlo >= left and ylo >= bottom and xhi <= right and yhi <= top:
+            # distance of a shape inside the outline from each edge, the nearest kept by edge and layer
+            for edge, distance in (("west", xlo - left), ("east", right - xhi),
+                                   ("south", ylo - bottom), ("north", top - yhi)):
+                entry = self.nearest.get((edge, layer))
+                if entry is None or distance < entry[0]:
+                    self.nearest[(edge, layer)] = (distance, owner)
             return
         for edge, distance in (("west", left - xlo), ("east", xhi - right),
                                ("south", bottom - ylo), ("north", yhi - top)):
@@ -838,6 +845,8 @@ def main():
     print(f"check-abstract: layout, {layout.reach.shapes} shapes on layers, "
           + ", ".join(f"{count} {name}" for name, count in sorted(layout.counts.items())))
     print(f"check-abstract: macro {macro['name']}, {len(pins)} pins, {len(obstructions)} obstruction rectangles")
+    for (edge, layer), (distance, owner) in sorted(layout.reach.nearest.items()):
+        print(f"check-abstract: nearest inside the {edge} edge on {layer}: {distance / units:.3f} um ({owner})")
 
     # compare the size with the die
     if macro["size"] != (width, height):
