@@ -9,7 +9,8 @@ only faults they could show with a failing case. The plan was then fixed. A
 second review of the fixed design found six more cases, S1 to S6. Later work
 found S7 to S11 in bench runs, the protocol models and the project checks, the
 power grid review G1 to G7, the review of release 1.1 E1 to E5, and the
-review of the 1 GHz speed grade V1 to V3 and W1 to W6.
+review of the 1 GHz speed grade V1 to V3 and W1 to W6, and the reviews of the
+compact derivative C1 to C5 and R1 to R12.
 The other documents cite each row by its ID. Severity is high where data, a
 handle or an access can be lost, the block can hang or the block cannot be
 handed off, and medium where only rate, margin, a counter or the verification
@@ -577,3 +578,189 @@ synchronizers counted in cycles, time-limit rules 1 and 2 in microseconds,
 the clock tree of the grade's first run (skew 28.9 ps, insertion near 340
 ps), the scaled SRAM powers and the IR estimate of about 1%, latency and
 throughput in cycles, and the SLVT share of the grade's synthesis.
+
+Compact derivative
+==================
+
+The compact derivative (release 3.0) was reviewed twice. Before it was
+specified, its plan and draft limits were worked against the smaller die by a
+reviewer who had only the requirements, the plan, the limits and the released
+design's documents and run records (C1 to C5). Then the specification's
+section Compact derivative, with the requirements and the trial's record, was
+given to a reviewer who had no part in them; it also read the derivative's
+first routed layout (run compact-second) and its sign-off (run
+compact-record), and showed R1 to R12. The runs named below are recorded in
+the run record Compact derivative layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - With the core one row above the south edge, the 335.616 um die holds
+       1,242 rows whose top rail ends 0.003 um past the north edge, with its
+       M3 and M5 via stacks 0.011 and 0.017 um past it.
+     - medium
+     - The core ends on the 1,241st row, at 335.340 um, 0.276 um below the
+       north edge (0.267 um above the top rail). Both insets are a setting of
+       the derivative (``GRADE_CORE_AREA``).
+     - ``make trial-abstract`` on runs trial-column and trial-outer. The
+       abstract check in ``make GRADE=compact views`` on compact-fourth,
+       every shape inside the outline and no fault listed.
+   * - C2
+     - A lock that bounds only the area and the aspect ratio accepts
+       outlines off the 0.256 um grid, whose neighbour would start its
+       reserved-track pattern two tracks off.
+     - medium
+     - The outline is fixed at 223.744 by 335.616 um, and the locked limits
+       hold windows on the die area and width.
+     - Sign-off goals of ``signoff/fex_compact.toml`` (run
+       record-compact-2817a1a). ``make GRADE=compact check_floorplan``
+       (0.256 um grid).
+   * - C3
+     - Settings added to scripts that release 2.0 also runs could change its
+       layout while ``make signoff`` still passed, since only releases 1.0
+       and 1.1 had their final DEF checksums checked.
+     - medium
+     - Release 2.0's checksum is committed and checked in its sign-off
+       target, before any shared script changed.
+     - ``make check-release-def-1g`` in ``make signoff-1g`` and ``make
+       signoff``; seen to fail on an altered checksum. The rebuild after
+       compact-third's script changes (run record Compact derivative layout,
+       section Releases 1.0, 1.1 and 2.0).
+   * - C4
+     - The mouth forecast came from an older layout, and release 1.1's mouth
+       load was never measured; the worst mouth could reach about 83%
+       against a bar of about 85%.
+     - medium
+     - The mouths of release 1.1's routed database were measured with the
+       trial's gcells and adjustments, and two arrangements were taken to
+       global routing side by side before the first layout run.
+     - Runs mouths-1.1, trial-column and trial-outer (run record Compact
+       derivative, trial at global routing). Routed mouths of
+       compact-second to compact-fourth, worst 77.2%.
+   * - C5
+     - Spares placed by logic area cannot reach 35 um where the local
+       density is below about 41%, and the derivative's mean density is
+       about 38.5%.
+     - medium
+     - Modules on a lattice by footprint over every logic region, with
+       modules added where a site is out of reach; the check states its
+       metric. The metric is the Manhattan distance that the requirements
+       give, not a routed distance (R11).
+     - ``make GRADE=compact check-spares`` (farthest site 33.94 um on
+       compact-fourth) and ``check-spares-removed``, which shows the check
+       failing on a copy without the module that leaves the largest hole.
+   * - R1
+     - Spare modules m008 and m009 lay inside the south channel mouths,
+       which the specification keeps clear. The spare script kept clear of
+       the 8 um soft blockages only, and the spare check did not test the
+       mouths.
+     - medium
+     - The spare script keeps every module clear of the four 20 um mouth
+       windows, found from the record macros, and the check reports each
+       mouth and fails on a spare cell inside one.
+     - ``check-spares`` on compact-fourth (0 cells in the mouths); the same
+       check fails on compact-second's layout (30 cells of m008 and m009).
+   * - R2
+     - The grid script asks for two VDD M9 straps along the west edge, but in
+       this die they land on the first VSS pad column's straps and the grid
+       dropped them without a word. The specification and the script's
+       comments still claimed two straps on each edge; the east edge has one,
+       the repeat of a VDD column's side pair.
+     - low
+     - The grid lays the west-edge pair only where it keeps the M9 spacing to
+       the first VSS pad column and says in its log when it doesn't. The
+       specification and the integration notes give what each edge has. The
+       drop stays within the limit without them.
+     - The grid log of compact-third and compact-fourth. Sign-off IR drop of
+       run record-compact-2817a1a.
+   * - R3
+     - The specification forecast the VDD drop falling from 12.6 to 9.5 mV
+       and gave no VSS figure, while sign-off measured both rails higher than
+       release 1.1's (VDD 0.94% against 0.89%, VSS 0.84% against 0.65%), and
+       no IR map or worst place was recorded.
+     - low
+     - The specification gives the measured figures next to the estimate,
+       says what the estimate leaves out, and shows the IR map.
+     - Sign-off IR drop of run record-compact-2817a1a,
+       ``runs/ir_map_compact.png``.
+   * - R4
+     - Hold at sign-off was +0.4 ps, against +6.5 ps for release 1.1, with
+       no hold path recorded; sign-off read the worst hold 1.5 ps below the
+       ECO's own timing.
+     - medium
+     - The derivative's ECO counts hold below 5 ps as missed and aims such
+       ends 5 ps past it (``FEX_ECO_HOLD_MARGIN``).
+     - ECO report of compact-fourth (+5.9 ps at FF). Sign-off hold of run
+       record-compact-2817a1a. Worst hold paths in the run record.
+   * - R5
+     - The spare mix table of the specification had a wrong border and did
+       not render.
+     - low
+     - Mended in commit 5101423.
+     - Rendering of the specification with docutils (``python3 -m
+       docutils``), no table error.
+   * - R6
+     - The pins are spread at a 0.528 um pitch packed from the south end of
+       each spine edge; the east pins use 136.2 of the 143.6 um, leaving 7 um
+       at the north end.
+     - note
+     - No change: the pin places are those of release 1.1's pin script on
+       the derivative's edge. The integration notes give the pin positions.
+     - Integration notes, section Compact derivative (reading of the
+       document).
+   * - R7
+     - The trial's record described placed cells that its pictures do not
+       show, contradicted its own density table, and weighed one overflowing
+       edge differently for release 1.1 and for the relieving arrangement.
+     - low
+     - The record now says so, and that the trial showed the released
+       arrangement meeting the bars, not being the better one. The routed
+       runs bear the choice out.
+     - Run record Compact derivative, trial at global routing, section What
+       the record does not show.
+   * - R8
+     - No run record or runs-table row existed for the failed first layout
+       run or the later ones, and the routed mouth loads (69.5% to 77.2%)
+       were not recorded.
+     - low
+     - The run record Compact derivative layout and rows in the runs table.
+     - ``runs/compact_layout.rst``, ``runs/README.rst``.
+   * - R9
+     - The byte-for-byte rebuild of releases 1.0, 1.1 and 2.0 after the
+       shared script changes was run but not recorded.
+     - low
+     - Recorded, and repeated after the script changes of compact-third.
+     - Run record Compact derivative layout, section Releases 1.0, 1.1 and
+       2.0. The release DEF checks in ``make signoff``.
+   * - R10
+     - Utilization is held to two figures on two bases, 57.7% of the die in
+       the floorplan check and 58.5% of the rows in the utilization check,
+       and the specification gave only 58.5%.
+     - note
+     - The specification gives both, with their bases.
+     - ``make GRADE=compact check_floorplan`` and ``check-utilization``.
+   * - R11
+     - The spare check measures Manhattan distance, not routed distance; only
+       31 of the 54 modules of compact-second stood on the lattice, the rest
+       filling gaps; the check's share was taken over all components, fill
+       included; each tie-low net drives 31 pins.
+     - note
+     - The check states its metric and gives the share on three bases. The
+       integration notes give the lattice, the gap modules and the tie nets.
+       A routed distance is not measured (verification plan, known
+       weaknesses).
+     - ``check-spares`` output. Integration notes, section Compact derivative.
+   * - R12
+     - The specification gave 0.276 um above the top rail at the north edge;
+       that is the room above the core edge, and 0.267 um remain above the
+       rail.
+     - note
+     - Both figures are given.
+     - Specification, section Compact derivative, Edges.

@@ -851,3 +851,160 @@ They are the same files as for release 1.1, from the grade's database after
 its timing ECO. The abstract check runs with no edge
 fault listed. The timing views are written one corner a session, as for
 release 1.1, and hold the ``func`` mode at 1.000 ns.
+
+Compact derivative
+==================
+
+Release 3.0 is the compact derivative of release 1.1, for the chip's smaller
+variant. It has release 1.1's function, clocks at 900 MHz, port budgets,
+resets, flow control, software settings, scan and SRAM models, and the same
+pin names, sides and layers, so everything above holds for it except what
+this section gives. It is a new layout in a smaller outline, with its own
+clock tree and views (specification, section Compact derivative).
+
+Outline and pins
+----------------
+
+The outline is **223.744 by 335.616 um** (75,092.1 um2), long sides west and
+east. Both figures are multiples of 0.256 um, so the reserved-track pattern
+of section Routing over the block continues across abutting slices. The
+south row of record macros spans y = 0.024 to 84.024 um, the spine 84.024 to
+231.600 um, the north row 231.600 to 315.600 um and the north band 315.600 to
+335.616 um.
+
+The pins keep their sides and layers, 0.528 um apart, each range filled from
+its south end. In the final DEF of run compact-fourth:
+
+============  =====  =====  ======================================
+Pins          Edge   Layer  Position (centre, um)
+============  =====  =====  ======================================
+``upd_*``,    west   M4     y = 86.268 to 207.180
+``rel_*``
+(223)
+``exp_*``     east   M4     y = 86.268 to 222.492
+(259)
+north pins    north  M5     across the north edge, ``clk_core``
+(180)                       within 1 um of x = 111.872
+============  =====  =====  ======================================
+
+``make GRADE=compact views`` writes the abstract with every pin's exact
+shape.
+
+Block edges of the derivative
+-----------------------------
+
+The derivative's core is one row above the south edge (y = 0.270 um) and
+ends 0.276 um below the north edge, so no shape of its layout reaches past
+the outline on any layer, and its abstract check passes with no fault
+listed. The table gives the nearest shape of the final layout to each edge,
+as the abstract check reads it from the routed DEF (run compact-fourth, log
+of ``make GRADE=compact views``). It does not read the macros' and cells'
+own layouts: the record macros on the west and east edges are flush with
+them, as in release 1.1, and cells with their M1 and M2 pins may sit at the
+west and south edges. The clearance that a neighbour keeps is the rule of
+section Block edges less the distance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Edge
+     - Nearest shape (um, layer, owner)
+     - Clearance to keep
+   * - West
+     - M1, M2, M6, M8 supply and M4 signal pins at 0; M3 0.036, M5 0.048,
+       M7 0.128 (VSS); M9 4.872 (VSS straps of the first pad column)
+     - as section Block edges on M1 to M8; none on M9
+   * - East
+     - M4 pins and M6 VDD at 0; M1 0.022, M2 0.017, M3 0.022, M5 0.040,
+       M7 0.096; M8 and M9 0.372 (VDD strap centred at 222.372 um)
+     - M9 0.628 (``SPACINGTABLE`` 1.0); else as section Block edges
+   * - South
+     - M1, M2 0.261 (VSS rail); M3 0.253; M4 0.108; M5 0.072; M6 0.320;
+       M7 0.024; M8 0.520 (VSS); M9 0.261
+     - M7 0.026 (``LEF58_EOLKEEPOUT`` 0.05), M8 0.480, M9 0.739
+   * - North
+     - M5 pins at 0; M3 0.067, M4 0.072, M6 0.096, M7 0.085 (``clk_core``);
+       M1, M2 0.267 (VDD rail); M8 1.096; M9 0.267
+     - M9 0.733; none on M8; else as section Block edges
+
+Power feed and bumps
+--------------------
+
+The feed follows the rules of section Power feed and IR drop, laid for the
+new die: pad columns and rows 25 um apart from the die centre, VSS on the
+middle column and row, 24 VDD bumps (4 columns by 6 rows) and 35 VSS bumps
+(5 by 7). The nearest VSS bump to the origin is centred at (11.872, 17.808) um
+and the nearest VDD bump at (36.872, 42.808) um. The feed points, twelve for
+each bump, are listed in ``signoff/fex_compact.toml``. The first pad column
+from each side edge is a VSS column, so the derivative has no VDD M9 strap
+within 22 um of its west edge, and one VDD strap, centred at 222.372 um,
+along its east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Figure
+     - Value
+     - Run
+   * - Static IR drop, VDD and VSS (estimate)
+     - 0.94% and 0.82% (5.92 and 5.20 mV)
+     - record-compact-2817a1a
+   * - Block power, workload activity (estimate)
+     - 131.6 mW, 120.2 mW of it in the SRAMs
+     - record-compact-2817a1a
+
+Clocks and timing views
+-----------------------
+
+The derivative's clock tree is its own. Balance the chip's clock to these
+figures of the derivative, not to those of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - FF
+     - Source
+   * - ``clk_core`` latest arrival (insertion delay)
+     - 322.1 ps
+     - 218.7 ps
+     - check-clock, compact-fourth
+   * - ``clk_core`` skew, latest less earliest
+     - 45.8 ps
+     - 34.6 ps
+     - check-clock, compact-fourth
+
+``make views`` also writes the derivative's views, into
+``build/grade_compact/backend/views/`` (``make GRADE=compact views`` writes
+them alone): GDS, abstract, netlist, SPEF and Liberty for each of SS, TT and
+FF, and SDC for ``func`` and ``shift``, from the database after its timing
+ECO. The timing views are written one corner a session. The abstract check
+and the plain SDC check pass on them (compact-fourth).
+
+Spare cells
+-----------
+
+The base layers carry 56 spare modules for a later fix in metal alone. Each
+module holds one each of ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
+``AND2x2``, ``OR2x2``, ``XOR2x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1`` (the
+multiplexer), ``ICGx1``, ``DFFHQNx1`` and ``DFFASRHQNx1``, all ``_ASAP7_75t_L``,
+and a ``TIELOx1`` and a ``TIEHIx1``: 840 cells in all. Cells are named
+``spare_mNNN_KIND`` (``spare_m000_inv`` to ``spare_m055_dffrs``), numbered
+from south to north and west to east. Every input is tied: the set and reset
+pins of ``DFFASRHQNx1`` to the module's tie-high net ``spare_mNNN_tie_high``,
+and the other 31 inputs to its tie-low net ``spare_mNNN_tie_low``; every
+output is open. The gates and tie cells are dont_touch, the flip-flops are
+not. No spare is a scan flop or on a chain.
+
+The modules stand on a lattice of 62 um pitch with rows 31 um apart, every
+other row shifted by half a pitch, and the whole lattice shifted 38.75 um east
+of the core centre; modules beside the macros fill the gaps. By region: 10 in
+the south row's channels, 31 in the spine, 8 in the north row's channels and
+7 in the north band, none in a channel mouth. Every placement site lies
+within 33.94 um of Manhattan distance of a spare of each kind, centre to
+centre. ``make GRADE=compact check-spares`` lists them by kind and region and
+gives the farthest site from each kind; the DEF gives each cell's place.

@@ -1453,7 +1453,10 @@ The pins keep their sides and layers. West pins (223, ``upd_*`` and
 ``rel_*``) and east pins (259, ``exp_*``) are spread on M4 along the spine's
 west and east edges, from 2 um above the south row to 2 um below the north
 row, 143.6 um of each edge. At the placer's minimum distance of 0.5 um the east
-pins need 129.5 um of it. The north pins (180) use M5 over the whole north
+pins need 129.5 um of it. The pin script, unchanged from release 1.1, sets
+them at a 0.528 um pitch from the south end of each range, so the 259 east
+pins take 136.2 um and leave about 7 um free at its north end, and the 223
+west pins leave more. The north pins (180) use M5 over the whole north
 edge, with ``clk_core`` within 1 um of the middle (x = 111.872 um). No pin is
 on the south edge.
 
@@ -1466,7 +1469,8 @@ straps, which the grid stops at the core edge, lie inside the outline. At the
 north edge a core of whole rows from 0.270 um would end with its 1,242nd row at
 335.610 um, whose rail reaches 0.003 um past the outline and its M3 and M5 via
 stacks 0.011 and 0.017 um past it (design review C1). The core therefore ends
-on the 1,241st row at 335.340 um, and 0.276 um are left above its top rail.
+on the 1,241st row at 335.340 um, 0.276 um below the north edge, and 0.267 um
+are left above its top rail.
 Both insets are settings (``GRADE_CORE_AREA``). The south row of macros starts
 at y = 0.024 um and extends below the core edge, as in release 2.0. The
 abstract check (``make check-abstract``), which fails on any shape outside the
@@ -1486,6 +1490,18 @@ VSS bump to the origin is centred at (11.872, 17.808) um and the nearest VDD
 bump at (36.872, 42.808) um. ``scripts/power_sources.py --settings
 flow/grade_compact.mk --config signoff/fex_compact.toml`` writes the feed
 points, twelve for each bump.
+
+In this die the first pad column from each side edge is a VSS column, centred
+11.872 um from the west edge and 11.872 um from the east edge, so its four
+M9 straps lie 4.872 to 19.872 um from the edge. The grid script's two VDD
+straps along the west edge, centred 3 and 7 um from it, would then stand
+closer to those VSS straps than the kit's 2 um of M9 spacing, so the script
+lays them only where the first VSS column's centre is at least 17 um from the
+edge (as in releases 1.0 to 2.0, at 18.016 um) and says in its log when it
+does not. The derivative therefore has no VDD strap within 22 um of its west
+edge (the nearest is a side strap of the first VDD column, centred at 22.372
+um), and one VDD strap at its east edge, centred at 222.372 um, the repeat of
+that column's western side pair of which only the first fits in the die.
 
 The worst place is again the south-west and south-east strips, each a record
 macro, a state column and logic fed down the M9 of one VDD column. The lowest
@@ -1509,7 +1525,21 @@ Limit                           15.75 (2.5%)   15.75 (2.5%)
 ==============================  =============  =============
 
 These are one-dimensional estimates, and sign-off measures the drop on the
-routed layout.
+routed layout. The budget gives no VSS figure: VSS has a pad column at each
+side edge and on the die centre, and its path was not estimated.
+
+Sign-off measured 5.92 mV (0.94%) on VDD, at a macro clock buffer on the
+south edge of channel B beside bank 3's record macro (188.7, 0.5 um), and
+5.20 mV (0.82%) on VSS, at a clock leaf buffer in the north row's channel B
+(146.8, 236.8 um) (run record-compact-2817a1a). The drop is below
+the estimate, but it rose against release 1.1's 0.89% and 0.65% (run
+clean-f6e3790), where the estimate forecast a fall. The estimate takes the
+macros' currents and the M9 length of release 1.1 and changes only the M9
+term; it leaves out that the same current now flows through a mesh 10%
+smaller in area, so the M8 and lower terms grow, and that the west edge has
+no VDD strap. ``runs/ir_map_compact.png`` (VDD left, VSS right, full scale
+2.5%) shows the drop of each rail, drawn by ``scripts/ir_map.py`` from that
+run.
 
 Clock tree
 ----------
@@ -1519,7 +1549,51 @@ rule and the tree settings of release 1.1. The longest route from the root to
 a corner of the die is 24 um shorter than in release 1.1, whose tree measured
 342.2 ps of insertion at the slow corner, so the derivative is held to the
 same targets: insertion of at most 350 ps and skew of at most 80 ps at the
-slow corner.
+slow corner. On the routed derivative (run compact-fourth) ``make
+GRADE=compact grade-checks`` measured 322.1 ps of insertion and 45.8 ps of
+skew at the slow corner, and 218.7 and 34.6 ps at the fast corner.
+
+Timing exceptions of the compact derivative
+-------------------------------------------
+
+The derivative's constraint copies (``build/grade_compact/constraints``)
+hold the exceptions of section Timing exceptions at the same lines as the
+grade's copies, with both bounds at the 1,111 ps period. The table gives
+their endpoints on the derivative's routed layout (run compact-fourth),
+counted by ``make check-exceptions`` (run exceptions-compact) in the same
+way as for release 1.1. The sign-off column is the per-exception figure of
+the sign-off exceptions check of run record-compact-2817a1a, whose sum is
+7,624 excepted endpoints of 110,920 timed.
+
+=====  ====  ===============  =========  ========  ==========================================
+Mode   Line  Exception        Endpoints  Sign-off  Endpoints covered
+=====  ====  ===============  =========  ========  ==========================================
+func   72    set_max_delay    2,058      2,058     reset pins, up to 1,111 ps
+func   73    set_false_path   2,056      2,058     reset pins, hold
+func   76    set_false_path   4          4         reset pins to the outputs
+func   80    set_max_delay    34         34        ``clk_core`` to ``clk_fabric``, 1,111 ps
+func   81    set_max_delay    842        842       ``clk_fabric`` to ``clk_core``, 1,111 ps
+func   82    set_false_path   34         34        ``clk_core`` to ``clk_fabric``, hold
+func   83    set_false_path   842        842       ``clk_fabric`` to ``clk_core``, hold
+shift  76    set_max_delay    2          34        ``clk_core`` to ``clk_fabric``, 1,111 ps
+shift  77    set_max_delay    1          842       ``clk_fabric`` to ``clk_core``, 1,111 ps
+shift  78    set_false_path   2          34        ``clk_core`` to ``clk_fabric``, hold
+shift  79    set_false_path   1          842       ``clk_fabric`` to ``clk_core``, hold
+=====  ====  ===============  =========  ========  ==========================================
+
+The counts equal those of the grade (section Timing exceptions of the grade),
+and the two columns differ for the reasons given there: the two blocked A2
+inputs of the reset bypass gates are timed by line 72 alone and counted
+under line 73 by sign-off, and in ``shift`` sign-off counts the scan data
+inputs that the case value of ``scan_en`` leaves untimed.
+
+You recount the table on the routed layout with the command below, which
+fails on every figure that differs from it::
+
+   make check-exceptions EXCEPTIONS_LAYOUT=build/grade_compact/backend/results/asap7/fex/eco/6_final.def \
+       EXCEPTIONS_SDC_DIR=build/grade_compact/constraints \
+       EXCEPTIONS_SECTION='Timing exceptions of the compact derivative' \
+       PLATFORM_DIR=build/grade_compact/fex/platform/asap7 CHECKS_DIR=build/checks/exceptions_compact
 
 Spare cells
 -----------
@@ -1558,7 +1632,25 @@ The modules are placed by footprint, on a lattice over every logic region
 um of Manhattan distance, from the site's centre to the spare cell's centre,
 of a spare of each kind. At the derivative's mean density, about 38% over the
 logic area, a lattice by logic area would not reach 35 um (design review C5).
-The lattice keeps clear of the channel mouths.
+The lattice has a pitch of 62 um, with rows 31 um apart and every other row
+shifted by half a pitch, so that no point lies farther than 31 um from a
+lattice point, and 4 um of the reach are left for the spread of a module and
+for legalization. A lattice point on a macro, a placement blockage or a
+channel mouth moves to the nearest fitting spot within a quarter pitch or is
+dropped, modules are then added where a sampled site is still out of reach,
+and modules whose every site another module also reaches are dropped. The
+script tries 32 shifts of the lattice and keeps the one with the fewest
+modules. Every module keeps 1.08 um clear of each placement blockage and of
+the four channel mouths, the 20 um of each channel next to the spine between
+the record macros.
+
+On the routed derivative (run compact-fourth) the lattice is shifted 38.75 um
+east and has 56 modules: 34 laid from lattice points and 24 added in gaps
+beside the macros, less 2 dropped again. They hold 840 spare cells, 1.11% of the 75,533 cells of the synthesized
+netlist and 0.72% of the final layout's instances without fill, decap and tap
+cells. No spare cell lies in a channel mouth, and the farthest site from a
+spare of each kind is 33.94 um (the flip-flop). The tie-low net of a module
+drives its 31 tied inputs.
 
 The spares are created after global placement and timing-driven resizing and
 before detailed placement. Their inputs are tied through tie cells in the
@@ -1576,12 +1668,15 @@ Utilization
 -----------
 
 Utilization is measured as in section Outline, on the derivative's placed
-design, with and without the spares, next to release 1.1's 51.95%. Release
-1.1's cells and macros, 43,347 um2 on the first placement of the derivative
-(before spares), fill 57.83% of the 74,962.5 um2 of its rows, and the spares
-add a fraction of a point. The check is held to 58.5%, since the 52% figure
-sized release 1.1's outline and the derivative's outline is set by the area
-target. The derivative is held to legal padded placement, no overflow in
+design, with and without the spares, next to release 1.1's 51.95%. On the
+placed design of run compact-fourth, release 1.1's cells and macros fill
+57.83% of the 74,962.5 um2 of the derivative's rows, and 57.98% with the
+116.8 um2 of spares (``check-utilization``). The utilization check is held to
+58.5% of the rows, since the 52% figure sized release 1.1's outline and the
+derivative's outline is set by the area target. The floorplan check holds the
+plan's figure on its own basis, 57.7% of the die area (43,349 um2 of cells
+and macros in 75,092.1 um2, ``GRADE_UTILIZATION_TARGET_PCT``), so the two
+figures differ by their denominators. The derivative is held to legal padded placement, no overflow in
 global routing and no markers of the detailed router.
 
 Protocol models

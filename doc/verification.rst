@@ -744,6 +744,91 @@ CI runs the grade's flow through placement with the stage gates, its
 floorplan and scan check, the equivalence of its placed netlist with release
 1.1's patched RTL and its early sign-off, beside the steps of the 900 MHz part.
 
+Compact derivative
+------------------
+
+The compact derivative (release 3.0) runs release 1.1's patched sources and
+the locked bench at 900 MHz, so the bench, coverage and mutant figures are
+taken on the same copy as for release 1.1. It has its own synthesis, layout
+with spare cells, and constraint copies, so equivalence, gate-level runs,
+timing, the rules and the project checks run on its own databases (``make
+signoff-compact``). The spares are tied off with their outputs open: the
+equivalence of the placed and final netlists to release 1.1's RTL and the
+gate-level bench runs on the final netlist show that they change nothing at
+the ports. The figures below are from run record-compact-2817a1a on
+compact-fourth's database and from ``make GRADE=compact grade-checks``,
+``make GRADE=compact views`` and ``make measure-compact`` on the same database
+(run record Compact derivative layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 22 24
+
+   * - Figure
+     - Target
+     - Measured
+     - Source
+   * - Bench runs on the patched copy
+     - every run passes
+     - 15 of 15 items
+     - sign-off, bench
+   * - Gate-level runs, synthesized and final netlists (spares in)
+     - every run passes
+     - 22 of 22
+     - sign-off, gatesim
+   * - Coverage, lines and branches
+     - 90%
+     - 99.3% and 98.7%
+     - sign-off, coverage
+   * - Mutants caught, all modules and control logic
+     - 85% and 70%
+     - 96.7% and 100%
+     - sign-off, mutants
+   * - Final netlist (spares in) against release 1.1's patched RTL
+     - every point proved
+     - 6 of 6 items
+     - sign-off, equiv. CI proves the placed netlist, spares in, too
+   * - Setup and hold slack, both modes, SS, TT and FF
+     - 0 or better
+     - setup +47.4 ps, hold +5.3 ps
+     - sign-off, slack (estimates where a path meets an SRAM)
+   * - Worst endpoints by class
+     - none failing
+     - none, worst class +39.8 ps (register port)
+     - ``make measure-compact``
+   * - Spares
+     - every site within 35 um of each kind, none in a mouth
+     - 840 cells in 56 modules, farthest 33.94 um, none in a mouth
+     - ``make GRADE=compact check-spares``; ``check-spares-removed`` fails
+       the check without one module
+   * - Scan chains with spares off them
+     - every functional flop on a chain
+     - 28 chains, spares named as spares
+     - ``make GRADE=compact grade-checks`` (scan check; case scan_stray
+       fails it on a stray flop)
+   * - Project checks on the derivative's databases
+     - each passes
+     - latency 6 cycles, reset 7 of 7, SLVT 2.20%, utilization 57.98%
+       (57.83% without spares), rules, clock 45.8 ps and 322.1 ps at SS
+     - ``make GRADE=compact grade-checks``
+   * - Timing exceptions against the specification
+     - every count as stated
+     - 11 exceptions, as stated
+     - ``make check-exceptions`` (run exceptions-compact)
+   * - Abstract and hand-off constraints
+     - every shape inside the outline, plain SDC
+     - pass, no fault listed
+     - ``make GRADE=compact views``
+   * - Final DEFs of releases 1.0, 1.1 and 2.0
+     - unchanged
+     - same checksums as released
+     - ``make check-release-def``, ``-eco1`` and ``-1g``
+
+CI runs the derivative's flow through placement with the stage gates, its
+floorplan and scan check, the spare check, the equivalence of its placed
+netlist with release 1.1's patched RTL and its early sign-off, beside the
+steps of the two other parts.
+
 Known weaknesses
 ----------------
 
@@ -771,3 +856,23 @@ Known weaknesses
   at 1.0 ns.
 * The grade's hold margin at the fast corner is +5.0 ps in sign-off, of the
   same order as release 1.1's +6.5 ps.
+* The spare check measures Manhattan distance from a site's centre to a
+  spare cell's centre, as the requirements give it, not the routed length of
+  a later fix, which the channels and macros can make longer. No metal fix
+  has been rehearsed on the spares, so nothing shows that a spare can be
+  connected and routed in metal alone at a given place.
+* The spares are 840 cells, 1.11% of the synthesized cells but 0.72% of the
+  final layout's instances without fill, decap and tap cells, which the tree,
+  hold and repair buffers swell. "About 1% of the instances" is met only on
+  the first basis.
+* The derivative's hold at the fast corner is +5.3 ps in sign-off, after the
+  ECO's 5 ps margin; release 1.1 has +6.5 ps.
+* The derivative's setup fell from +80.8 to +33.8 ps at global routing
+  between compact-second and compact-third, with the same placement before
+  the spares. The worst path is in the register port in the north band, and
+  the cause was not traced beyond the moved spares and a clock tree about
+  18 ps later.
+* The trial that chose the derivative's macro places did not show the
+  released arrangement to be better than the relieving one (run record
+  Compact derivative, trial at global routing, section What the record does
+  not show).

@@ -50,6 +50,13 @@ clean-4079bcc           sign-off, all    30.1   0      5.0    0         0      4
 release-4079bcc         sign-off         30.1   0      5.0    0         0      47,363      `signoff_1g.rst`_
 clean-8c6c7ba           sign-off, all    30.1   0      5.0    0         0      47,363      `signoff_1g.rst`_
 release-8c6c7ba         sign-off         30.1   0      5.0    0         0      47,363      `signoff_1g.rst`_
+compact-first           global route     42.7   0      10.0   2         n/a    n/a         `compact_layout.rst`_
+compact-second          ECO              89.0   0      1.9    0         0      47,019      `compact_layout.rst`_
+compact-record          sign-off         93.2   0      0.4    0         0      47,019      `signoff_compact.rst`_
+compact-third           ECO              39.8   0      5.9    0         0      47,201      `compact_layout.rst`_
+record-compact-458fb43  sign-off part    n/a    n/a    n/a    0         0      47,201      `compact_layout.rst`_
+compact-fourth          ECO              39.8   0      5.9    0         0      47,201      `compact_layout.rst`_
+record-compact-2817a1a  sign-off         47.4   0      5.3    0         0      47,201      `signoff_compact.rst`_
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_
@@ -86,6 +93,13 @@ of clean-4079bcc after the fix of the patched copy's stamp, which a failed CI
 run of commit 85b51ca showed. Release 1.1 timed at 1.000 ns is recorded in
 `grade_1g_measure.rst`_.
 
+Rows compact-first to record-compact-2817a1a are the compact derivative,
+release 1.1's sources laid out anew at 1.111 ns in a 10% smaller outline
+(``make GRADE=compact``). compact-first stopped before detailed routing on two
+overflowing edges; record-compact-458fb43 was stopped after its electrical
+group failed on one slew of 325.7 ps, so it gives no slack. The trial that
+chose the derivative's macro places is recorded in `compact_trial.rst`_.
+
 The hand-off views of the routed database are recorded in `views.rst`_.
 
 .. _grade_1g_layout.rst: grade_1g_layout.rst
@@ -107,3 +121,6 @@ The hand-off views of the routed database are recorded in `views.rst`_.
 .. _signoff_closure.rst: signoff_closure.rst
 .. _signoff_release.rst: signoff_release.rst
 .. _eco.rst: eco.rst
+.. _compact_layout.rst: compact_layout.rst
+.. _signoff_compact.rst: signoff_compact.rst
+.. _compact_trial.rst: compact_trial.rst

@@ -139,3 +139,32 @@ what the layout has at each edge.
 
 Not checked here: detailed routing, the clock tree and the spares, which the
 trial does not build.
+
+What the record does not show
+-----------------------------
+
+A fresh review of this record, by a reviewer who had no part in the trial,
+found three weaknesses in its reasoning. They are kept here as found, with
+what the later runs showed.
+
+* The two layout pictures show the macros, the pins and the placement
+  blockages, not the placed cells: the picture script drew no standard cell
+  of a trial DEF. The sentences in section Reading the maps on where the bank
+  engines sit are therefore not read off the pictures, and nothing in this
+  record shows them.
+* They also disagree with the density table: trial-outer's south channel
+  halves (27.0% to 30.0%) are denser than trial-column's (20.9% to 27.4%),
+  which does not fit engines that thin out at the outer end.
+* The choice weighs one overflowing edge unevenly. mouths-1.1 overflows one
+  horizontal edge too, and that edge is set aside as an effect of routing a
+  finished database; trial-outer's single edge, one track over in the sweeper
+  gap, decides against it. On the trial's own figures trial-outer has the
+  lighter mouths (64.4% against 75.5%) and 27 ps more placed slack, so the
+  trial did not show the released arrangement to be the better one; it
+  showed that it meets the three bars, and that trial-outer missed one of
+  them by one track.
+
+The released arrangement was kept, and the derivative's layout runs (run
+record Compact derivative layout) routed it with no overflow once the wheel
+faces were kept clear, with the worst mouth at 77.2% of its vertical
+capacity, as forecast above. trial-outer was not taken further.

@@ -39,6 +39,92 @@ Exceptions (endpoints)   16 (7,624)
 =======================  ==================  ===============
 
 Hold slack is 0.4 ps, which passes but leaves no margin. The IR figures are
-estimates, because the memories' power is only what their views state. The
-IR map of the derivative, the worst paths of each class and the layout
-picture are not yet recorded.
+estimates, because the memories' power is only what their views state.
+
+Run record-compact-2817a1a
+--------------------------
+
+A fresh review of compact-second's layout found spare modules in two channel
+mouths and the 0.4 ps of hold (run record Compact derivative layout). The
+layout was built again with the fixes (compact-third, whose sign-off stopped
+on one slew of 325.7 ps, then compact-fourth). Run record-compact-2817a1a is
+``signoff run signoff/fex_compact.toml --record`` on compact-fourth's timing
+ECO database (build/grade_compact, commit 2817a1a with the measurement script
+of the next commit, which does not touch the layout). It gave SIGNOFF PASS
+with 28 groups passed in 1,083 s and wrote the fex_compact rows of
+runs/signoff.csv anew (commit daaaa87). It is not a release run.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 36 s
+   PASS  placement    4 of 4 items passed, 56 s
+   PASS  bench        15 of 15 items passed, 65 s
+   PASS  equiv        6 of 6 items passed, 194 s
+   PASS  mutants      2 of 2 items passed, 220 s
+   PASS  gatesim      22 of 22 items passed, 307 s
+   PASS  electrical   13 of 13 items passed, 362 s
+   PASS  slack        45 of 45 items passed, 368 s
+   PASS  lvs          7 of 7 items passed, 422 s
+   PASS  power        4 of 4 items passed, 643 s
+   PASS  drc          3 of 3 items passed, 864 s
+   PASS  ir           2 of 2 items passed, 900 s
+   PASS  routing      6 of 6 items passed, 1036 s
+   PASS  exceptions   3 of 3 items passed, 1083 s
+   PASS  clocks       16 of 16 items passed, 1083 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS fex_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lines above are an excerpt; the groups structure, grid, design,
+crossings, coverage, rtl, macros, parasitics, corners, constrained and sdc
+passed as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Figure
+     - record-compact-2817a1a
+     - Release 1.1 (run clean-f814ff5, runs/signoff.csv)
+   * - Die area (um2)
+     - 75,092.1
+     - 83,566.7
+   * - Setup slack at SS
+     - +47.4 ps, ``u_core_registers.stale_pair[0][0]`` to ``stale_quad[0][24]``
+     - +72.3 ps
+   * - Hold slack
+     - +5.3 ps at FF, a scan input of ``u_bank_6.cl_record``
+     - +6.5 ps
+   * - Power at 900 MHz
+     - 131.6 mW (120.2 mW in the SRAMs)
+     - 131.8 mW
+   * - Worst IR drop, VDD
+     - 5.92 mV (0.94%)
+     - 0.89%
+   * - Worst IR drop, VSS
+     - 5.20 mV (0.82%)
+     - 0.65%
+   * - Exceptions (endpoints)
+     - 16 (7,624 of 110,920 timed)
+     - 16 (7,626 of 110,921)
+   * - Standard cell area (um2)
+     - 17,951.9
+     - 17,753.5
+   * - Synthesized cells
+     - 75,513
+     - 75,513
+   * - Wire length (um)
+     - 1,169,006
+     - 1,160,980
+
+The IR map is ``runs/ir_map_compact.png`` (VDD left, VSS right, full scale
+2.5%), drawn by ``scripts/ir_map.py`` from this run:
+
+.. image:: ir_map_compact.png
+   :width: 300
+
+The VDD drop is highest over the record macros at the west and east edges
+and worst at a macro clock buffer on the south edge beside bank 3's record
+macro; VSS is lowest at the side edges, where its pad columns stand, and
+worst at a clock leaf buffer in the north row's channel B. Every figure here
+rests on the SRAM estimates.
