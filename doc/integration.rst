@@ -969,6 +969,14 @@ figures of the derivative, not to those of release 1.1:
      - SS
      - FF
      - Source
+   * - ``clk_core`` mean arrival at the 507 port registers
+     - 297.6 ps
+     - 199.7 ps
+     - sign-off clocks, record-compact-2817a1a
+   * - ``clk_fabric`` mean arrival at the 76 port registers
+     - 89.8 ps
+     - 54.1 ps
+     - sign-off clocks, record-compact-2817a1a
    * - ``clk_core`` latest arrival (insertion delay)
      - 322.1 ps
      - 218.7 ps
