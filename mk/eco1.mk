@@ -18,7 +18,8 @@ ECO1_FLOW = $(BACKEND_FLOW) WORK_HOME=$(ECO1_BACKEND) NUM_CORES=$(ECO_CORES)
 ECO1_REGISTERS := u_ahb_slave.state[*]
 ECO1_OUTPUTS := ahb_hreadyout ahb_hresp
 
-.PHONY: eco1 eco1-source eco1-synth eco1-checks check-release-def check-release-def-eco1 check-release-def-1g
+.PHONY: eco1 eco1-source eco1-synth eco1-checks check-release-def check-release-def-eco1 check-release-def-1g \
+	check-release-def-compact
 
 # patched copy of the RTL, bench and design description
 # The copy's design description names the copy's files, so sign-off reads the patched sources.
@@ -94,6 +95,11 @@ check-release-def-eco1:
 check-release-def-1g:
 	$(call run_check,check-release-def-1g,release_def_1g,sh -c 'sha256sum --check eco/release-2.0.sha256 \
 		&& echo "PASS check-release-def-1g"')
+
+# release 3.0's final layout, byte for byte
+check-release-def-compact:
+	$(call run_check,check-release-def-compact,release_def_compact,sh -c 'sha256sum --check eco/release-3.0.sha256 \
+		&& echo "PASS check-release-def-compact"')
 
 # The new bench run must fail on release 1.0's RTL, which gives a one-cycle ERROR after a fabric reset.
 ECO1_FIRST_DIR := $(ECO1_DIR)/test_first

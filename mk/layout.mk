@@ -177,6 +177,7 @@ judge-compact:
 	signoff run signoff/fex_compact.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_COMPACT_DIR) 2>&1 \
 	  | tee $(SIGNOFF_COMPACT_DIR).log || status=1; \
 	$(MAKE) -k GRADE=compact grade-checks || status=1; \
+	$(MAKE) check-release-def-compact || status=1; \
 	exit $$status
 
 # timing ECO on the routed design
