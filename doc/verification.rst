@@ -758,7 +758,10 @@ gate-level bench runs on the final netlist show that they change nothing at
 the ports. The figures below are from run record-compact-2817a1a on
 compact-fourth's database and from ``make GRADE=compact grade-checks``,
 ``make GRADE=compact views`` and ``make measure-compact`` on the same database
-(run record Compact derivative layout).
+(run record Compact derivative layout). Run clean-daaaa87, the whole ``make
+signoff SIGNOFF_ARGS=--release`` of a clean checkout of commit daaaa87,
+rebuilt the same final DEF and repeated every sign-off figure and every
+project check below.
 
 .. list-table::
    :header-rows: 1

@@ -57,6 +57,7 @@ compact-third           ECO              39.8   0      5.9    0         0      4
 record-compact-458fb43  sign-off part    n/a    n/a    n/a    0         0      47,201      `compact_layout.rst`_
 compact-fourth          ECO              39.8   0      5.9    0         0      47,201      `compact_layout.rst`_
 record-compact-2817a1a  sign-off         47.4   0      5.3    0         0      47,201      `signoff_compact.rst`_
+clean-daaaa87           sign-off, all    47.4   0      5.3    0         0      47,201      `signoff_compact.rst`_
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_
@@ -93,11 +94,13 @@ of clean-4079bcc after the fix of the patched copy's stamp, which a failed CI
 run of commit 85b51ca showed. Release 1.1 timed at 1.000 ns is recorded in
 `grade_1g_measure.rst`_.
 
-Rows compact-first to record-compact-2817a1a are the compact derivative,
+Rows compact-first to clean-daaaa87 are the compact derivative,
 release 1.1's sources laid out anew at 1.111 ns in a 10% smaller outline
 (``make GRADE=compact``). compact-first stopped before detailed routing on two
 overflowing edges; record-compact-458fb43 was stopped after its electrical
-group failed on one slew of 325.7 ps, so it gives no slack. The trial that
+group failed on one slew of 325.7 ps, so it gives no slack. clean-daaaa87 signed off all four releases with the release
+bars in one ``make signoff`` of a clean clone of commit daaaa87, and its row
+gives the derivative's figures. The trial that
 chose the derivative's macro places is recorded in `compact_trial.rst`_.
 
 The hand-off views of the routed database are recorded in `views.rst`_.

@@ -128,3 +128,48 @@ and worst at a macro clock buffer on the south edge beside bank 3's record
 macro; VSS is lowest at the side edges, where its pad columns stand, and
 worst at a clock leaf buffer in the north row's channel B. Every figure here
 rests on the SRAM estimates.
+
+Run clean-daaaa87: the whole sign-off of the four releases
+----------------------------------------------------------
+
+A fresh clone of commit daaaa87, with ``build/`` a link to an empty folder
+and a copy of the locked sign-off files beside it where the sign-off's lock
+check looks for them, ran ``make signoff SIGNOFF_ARGS=--release``, so that
+every sign-off applied the release bars and compared its figures with
+runs/signoff.csv. The target built releases 1.0 and 1.1 from synthesis, then
+signed them off while the builds of releases 2.0 and 3.0 ran beside them, and
+then signed off the grade and the derivative, one sign-off at a time. It ended
+with exit status 0 in 6,618 s (1 h 50 min). Its summary lines, in the order
+the target runs them (the scan check's chain lines left out)::
+
+   SIGNOFF PASS fex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS check-latency: 6 cycles within 7
+   PASS check-slvt: 2.17% SLVT within 35%
+   PASS check-utilization: 51.90% within 52.0%
+   PASS check-rules
+   PASS check-release-def
+   SIGNOFF PASS fex_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS check-utilization: 51.95% within 52.0%
+   PASS check-release-def-eco1
+   SIGNOFF PASS fex_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS check-utilization: 51.96% within 52.0%
+   PASS check-release-def-1g
+   SIGNOFF PASS fex_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS check-latency: 6 cycles within 7
+   PASS check-reset-x: 7 control outputs known after reset
+   PASS check-slvt: 2.20% SLVT within 35%
+   PASS check-utilization: 57.98% within 58.5%
+   PASS check-rules
+   PASS check-clock: SS
+   PASS check-clock: FF
+   PASS check-spares: 840 spares of 13 kinds in 56 modules, farthest site 33.94 um (dff) within 35 um
+
+Each sign-off passed its record (``PASS record 24 of 24``). The derivative's
+sign-off took 1,069 s. Its figure line equals that of run
+record-compact-2817a1a in every figure, and its final DEF has the same
+sha256 (6115eea7...), which ``eco/release-3.0.sha256`` now holds. The
+project checks of releases 1.0, 1.1 and 2.0 printed the same lines as in
+run clean-8c6c7ba, and the abstract and plain SDC checks passed on the views
+of all three parts that the target builds (release 1.1 with its known
+south-edge shapes listed). The check of release 3.0's DEF
+against its checksum was added after this run (commit a2c93c5).
