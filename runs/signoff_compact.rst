@@ -173,3 +173,23 @@ run clean-8c6c7ba, and the abstract and plain SDC checks passed on the views
 of all three parts that the target builds (release 1.1 with its known
 south-edge shapes listed). The check of release 3.0's DEF
 against its checksum was added after this run (commit a2c93c5).
+
+Run ci-f88d14c
+--------------
+
+A fresh clone of commit f88d14c, which marks the release and adds only
+documents, run records, the abstract check's edge printout and release
+3.0's checksum check to commit daaaa87, ran ``bash .ci/run`` with an empty
+environment (``env -i PATH="$PATH" HOME= CI=true``), on the same machine
+after run clean-daaaa87, with nothing else running. It installed its
+packages, passed both stamp tests and ran ``make ci``, 461 s in all::
+
+   PASS stamp-race: 80 makes in 10 rounds of 8, no error, stamp correct
+   PASS eco1-source-race: 4 rounds of two makes at once made the copy once each, the same as alone; none made it again with nothing changed
+   PASS ci-spares-compact
+   PASS ci-early-compact
+   ci: finished in 450 s
+   ci: 16 passed, 0 failed
+
+The earlier CI run of commit 2037bf3 took about 18 minutes on a busier
+machine; this one ran alone.
