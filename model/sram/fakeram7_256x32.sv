@@ -18,10 +18,14 @@ module fakeram7_256x32 (
     end
   end
 
-  // read and hold until the next read
+  // Read on every enabled cycle, a write included, as the kit's macro does.
+  // The word read is the one stored before the write, and the output is
+  // unknown after a cycle with ce_in low.
   always_ff @(posedge clk) begin
-    if (ce_in && !we_in) begin
+    if (ce_in) begin
       rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 
