@@ -93,8 +93,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Collect the arrival at every clock pin, midway between early and late
+# Collect the arrival at every clock pin, midway between early and late, for the skew
+# The insertion delay is the latest late arrival, with the constraints' derates.
 set arrivals {}
+set late_arrivals {}
 set flop_arrivals {}
 set macro_arrivals {}
 set macro_pins 0
@@ -112,6 +114,7 @@ foreach pin [dict values $clock_pins] {
     lappend flop_arrivals $arrival
   }
   lappend arrivals [list $arrival [get_full_name $pin]]
+  lappend late_arrivals [list $late [get_full_name $pin]]
 }
 if {[llength $arrivals] == 0} {
   fail_check check-clock "no register clock pins on $clock_name"
@@ -120,6 +123,7 @@ set arrivals [lsort -real -index 0 $arrivals]
 lassign [lindex $arrivals 0] earliest earliest_pin
 lassign [lindex $arrivals end] latest latest_pin
 set skew [expr {$latest - $earliest}]
+lassign [lindex [lsort -real -index 0 $late_arrivals] end] insertion insertion_pin
 puts "check-clock: [llength $arrivals] clock pins, $macro_pins of them on macros"
 foreach {group list} [list flops $flop_arrivals macros $macro_arrivals] {
   if {[llength $list] > 0} {
@@ -129,11 +133,12 @@ foreach {group list} [list flops $flop_arrivals macros $macro_arrivals] {
 }
 puts [format "check-clock: earliest %.1f ps at %s" $earliest $earliest_pin]
 puts [format "check-clock: latest %.1f ps at %s" $latest $latest_pin]
+puts [format "check-clock: latest late arrival %.1f ps at %s" $insertion $insertion_pin]
 
 # Judge skew and insertion delay
 set suffix [string tolower $corner]
 puts [format "clock_skew_%s_ps %.1f" $suffix $skew]
-puts [format "clock_insertion_%s_ps %.1f" $suffix $latest]
+puts [format "clock_insertion_%s_ps %.1f" $suffix $insertion]
 set failed 0
 if {$skew > $skew_limit} {
   puts [format "FAIL skew: %.1f ps over %s ps at %s" $skew $skew_limit $corner]
@@ -141,11 +146,11 @@ if {$skew > $skew_limit} {
 } else {
   puts [format "PASS skew: %.1f ps within %s ps at %s" $skew $skew_limit $corner]
 }
-if {$latest > $insertion_limit} {
-  puts [format "FAIL insertion: %.1f ps over %s ps at %s" $latest $insertion_limit $corner]
+if {$insertion > $insertion_limit} {
+  puts [format "FAIL insertion: %.1f ps over %s ps at %s" $insertion $insertion_limit $corner]
   set failed 1
 } else {
-  puts [format "PASS insertion: %.1f ps within %s ps at %s" $latest $insertion_limit $corner]
+  puts [format "PASS insertion: %.1f ps within %s ps at %s" $insertion $insertion_limit $corner]
 }
 if {$failed} {
   puts "FAIL check-clock: $corner"
