@@ -195,8 +195,9 @@ What you see at the ports
      - ``rst_core_n`` alone
      - ``rst_fabric_n`` alone
    * - ``upd_ready``
-     - Low from the instant the pin falls until initialization ends, about
-       260 core cycles after the pin rises. No update is accepted.
+     - Low from the instant the pin falls until initialization ends, at the
+       edge given in the interface specification (section Resets). No update
+       is accepted.
      - Unaffected.
    * - ``rel_valid``, ``rel_handle``
      - ``rel_valid`` low from the instant the pin falls. An offer in
@@ -215,9 +216,10 @@ What you see at the ports
      - Sampled throughout.
      - Unaffected.
    * - AHB-Lite
-     - The ID register answers OKAY. Every core register access is answered
-       ERROR from three ``clk_fabric`` cycles after the pin falls until
-       initialization has ended and its end has reached the fabric side.
+     - The ID register answers OKAY. Every core register access whose
+       response starts three ``clk_fabric`` cycles or more after the pin
+       falls is answered ERROR, until initialization has ended and its end
+       has reached the fabric side.
      - See below.
    * - ``scan_out``
      - Low outside test mode.
@@ -264,10 +266,10 @@ late). The block answers as follows:
      - normal
      - yes
 
-``ahb_hreadyout`` settles high by the second edge after the pin falls, and an
-ERROR response that was under way ends with its second cycle. A standard
-AHB-Lite multiplexor and default slave work with the block, and no transfer
-has to be held for it.
+The interface specification (section Resets) gives the first two edges after
+the pin falls, in which an ERROR response under way still ends with its second
+cycle. A standard AHB-Lite multiplexor and default slave work with the block,
+and no transfer has to be held for it.
 
 The master must drive IDLE for the first three ``clk_fabric`` edges after
 ``rst_fabric_n`` rises. A master released from the same pin through a

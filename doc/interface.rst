@@ -270,21 +270,48 @@ slot plus the walk of each filled one. It has caught up when
 Once the sweeper has caught up, and with ``rel_ready`` and ``exp_tready``
 held high, an expired flow is offered on ``rel_handle`` at the latest
 
-* one tick after its deadline, or ``REVISIT_LIMIT`` ticks after its
-  count-limit bit was set,
-* plus two cycles for each flow that the sweeper reads ahead of it,
+* one tick after its deadline, or, when that deadline had passed at the
+  update that set it, one tick after the end of the microsecond in which that
+  update was accepted, or ``REVISIT_LIMIT`` ticks after its count-limit bit
+  was set,
+* plus two cycles for each sweep read ahead of it (three in a chain that sits
+  in one bank), a flow read in two slots counting twice,
 * plus 400 cycles.
 
-A test that holds a port low or makes the sweeper late must allow for it on
-top of this bound.
+The idle deadline of the bound counts from the newest last seen that the flow
+has had. An update with an older timestamp still replaces last seen, but the
+flow stays on the wheel where the newer time placed it. A new flow whose
+deadline has passed is placed in the slot after the latest slot start.
+
+An ordinary update never moves its flow on the wheel, and a flow that has seen
+neither flag is placed at most the FIN-or-RST idle timeout ahead. For a
+deadline set by an ordinary update with FIN or RST, the first term is
+therefore the later of one tick after the deadline and the longer of one tick
+and the FIN-or-RST idle timeout after the end of the microsecond in which the
+update was accepted.
+
+A test that holds ``rel_ready`` or ``exp_tready`` low, or makes the sweeper
+late, must add to this bound the cycles of the stall and of the catch-up after
+it, about seven cycles for each slot started late plus the walks. A sweeper
+256 or more slots behind catches up only the remainder modulo 256, and the
+flows in the other slots wait for the next turn of the wheel.
 
 A sweep sees the record as it stands at its read, with every update that has
-reached the read stage of the bank. An update still in the skid FIFO or a bank
-queue is not seen, and the expiry decision may then be taken on the older
-record. The update is still counted in the export when it was accepted at or
-before *T*. A test may take an accepted update as visible to the sweeper 64
-cycles after its acceptance, or 2,048 cycles when all updates go to one
-bank.
+reached the read stage of the bank. The ages of the expiry test and the
+deadline of a reinsertion count from the time of that read, however long the
+flow then waits in the sweeper for the release port or an export slot. An
+update still in the skid FIFO or a bank queue is not seen, and the expiry
+decision may then be taken on the older record. The update is still counted
+in the export when it was accepted at or before *T*.
+
+A test may take an accepted update as visible to the sweeper 64 cycles after
+its acceptance, or 2,048 cycles when all updates go to one bank, as long as no
+new flow accepted before it is still waiting for its wheel insertion. A new
+flow waits while the wheel is busy with other new flows or with the commands
+of the sweeper (design review S1), and every update behind it in the skid FIFO
+or in its bank queue waits with it, whether ``upd_ready`` is high or low. No
+bound is given for that wait. After a burst of new flows, a test must accept a
+decision on the older record for the updates accepted behind them.
 
 Current time
 ============
@@ -293,7 +320,10 @@ Current time
 packet timestamps. It is registered at the north pin and again inside
 the block, so the block sees it two cycles late. A jump forward makes the
 sweeper walk the skipped slots late, and no flow is exported early because of
-it.
+it. ``time_now`` may step forward by any amount in any cycle, and the
+timeouts, the tick and the first two time limits of the specification
+(section Time limits) count in its units. The third limit, which keeps the
+counters from wrapping, counts ``clk_core`` cycles.
 
 Register port
 =============
@@ -336,7 +366,8 @@ read.
 The fabric side learns of a core reset and of the end of initialization
 through a two-flop synchronizer, so its view lags the core by up to three
 ``clk_fabric`` cycles. A core register access must end with ERROR when
-``rst_core_n`` fell at least three ``clk_fabric`` cycles before the response.
+``rst_core_n`` fell at least three ``clk_fabric`` cycles before the first
+cycle of the response.
 When it fell later, the response may be OKAY or ERROR, and an OKAY read
 returns the value from before the reset. Likewise an access may still get
 ERROR during the first three ``clk_fabric`` cycles after ``upd_ready`` first
@@ -522,26 +553,29 @@ asserted at power-up, and they may be released in either order.
      - After it ends
    * - ``rst_core_n`` alone
      - ``upd_ready``, ``rel_valid`` and ``exp_tvalid`` are low from the moment
-       the pin falls, until initialization ends (about 260 cycles after the
-       pin rises). All flows are dropped without export, and all handles
-       become free. A record on the stream may end after beat 0. Core
-       register accesses get ERROR, and ID reads OKAY. The AHB side keeps
-       working.
+       the pin falls, until initialization ends. ``upd_ready`` rises with
+       the 259th ``clk_core`` edge after the pin rises, so the first update
+       can be accepted at the 260th (one edge later if the first synchronizer
+       stage resolves late, two edges earlier in test mode). All flows are
+       dropped without export, and all handles become free. A record on the
+       stream may end after beat 0. Core register accesses get ERROR, and ID
+       reads OKAY. The AHB side keeps working.
      - ``upd_ready`` rises. An update held on ``upd_valid`` is accepted in
        that first cycle and handled normally. Registers hold their reset
        values, and ``STATUS`` bit 1 is set. ``rel_valid`` and ``exp_tvalid``
        stay low until a flow expires.
    * - ``rst_fabric_n`` alone
      - With the master in reset (``ahb_htrans`` IDLE), ``ahb_hreadyout`` is
-       high from the second ``clk_fabric`` edge after the pin falls, as
-       AHB-Lite asks of a slave in reset, and ``ahb_hresp`` is 0 from then
-       on. An ERROR response under way when the pin falls still ends with its
-       second cycle. A data phase in progress when the pin falls ends with
-       the reset and gets no response. The synchronized reset is released
-       two ``clk_fabric`` edges after the pin rises (three if the first stage
-       resolves late). An address phase that completes in those cycles has
-       no effect and gets a two-cycle ERROR response, so the master must stay
-       idle for three edges after the pin rises. Core registers keep their
+       sampled high at the second ``clk_fabric`` edge after the pin falls and
+       at every edge after it, as AHB-Lite asks of a slave in reset.
+       ``ahb_hresp`` is sampled 0 from the second edge on, except that an
+       ERROR whose first cycle is sampled at the first edge has its second
+       cycle sampled at the second. A data phase in progress when the pin
+       falls ends with the reset and gets no response. The synchronized reset
+       is released two ``clk_fabric`` edges after the pin rises (three if the
+       first stage resolves late). An address phase that completes in those
+       cycles has no effect and gets a two-cycle ERROR response, so the
+       master must stay idle for three edges after the pin rises. Core registers keep their
        values, and updates, releases and exports go on.
      - Every address phase is taken, from the first cycle after the release
        on, and gets its normal response. No response is given for a data
@@ -693,8 +727,8 @@ Registers
      - ERROR, no effect. ID reads OKAY.
    * - Core register access in flight when ``rst_core_n`` falls
      - ERROR when the pin fell at least three ``clk_fabric`` cycles before
-       the response, otherwise OKAY or ERROR (free). The registers hold their
-       reset values after the reset in either case.
+       the first cycle of the response, otherwise OKAY or ERROR (free). The
+       registers hold their reset values after the reset in either case.
    * - Core register access in the first three ``clk_fabric`` cycles after
        ``upd_ready`` rises at the end of initialization
      - OKAY or ERROR (free). After those cycles, OKAY.

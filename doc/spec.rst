@@ -379,9 +379,10 @@ Expiry test
 -----------
 
 Ages are taken in 32-bit modular arithmetic, ``idle age = time_now -
-last_seen`` and ``active age = time_now - first_seen``. An age with bit 31 set
-comes from a packet timestamp slightly ahead of ``time_now`` and counts as
-zero in both tests (design review S6). A flow has expired when any of these
+last_seen`` and ``active age = time_now - first_seen``, where ``time_now`` is
+the value that the sweeper registers with the record of the sweep read. An age
+with bit 31 set comes from a packet timestamp slightly ahead of ``time_now``
+and counts as zero in both tests (design review S6). A flow has expired when any of these
 holds:
 
 * the count-limit bit of its state is set,
@@ -396,9 +397,9 @@ reinserted with the deadline
 
    ``time_now`` + min(idle time left, active time left, FIN-or-RST idle timeout)
 
-where the FIN-or-RST idle timeout takes part only while the flow has seen
-neither flag, so that a FIN or RST arriving later still shortens its life
-(design review R2). The wheel then caps the distance at ``REVISIT_LIMIT``
+with the same ``time_now``, and where the FIN-or-RST idle timeout takes part
+only while the flow has seen neither flag, so that a FIN or RST arriving later
+still shortens its life (design review R2). The wheel then caps the distance at ``REVISIT_LIMIT``
 slots and 255 slots. No flow is exported before its deadline, because each
 decision is taken on real ages.
 
@@ -477,7 +478,9 @@ Throughput
      - How it is reached
    * - Updates
      - one per cycle with handles spread across banks
-     - Each bank sees one update in eight, a quarter of its port.
+     - Each bank sees one update in eight, a quarter of its port. The update
+       target is for ordinary updates. New flows are taken at about one per
+       two cycles, the rate of wheel insertions.
    * - Sweep
      - one flow per two cycles
      - Two-cycle link loop, sweeper ahead of the queue at the banks.
