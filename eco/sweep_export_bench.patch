@@ -1,13 +1,12 @@
 --- a/design.json
 +++ b/design.json
-@@ -67,7 +67,9 @@
+@@ -67,7 +67,8 @@
        "+test=core_reset",
        "+test=fabric_reset",
        "+test=registers",
 -      "+test=fabric_release"
 +      "+test=fabric_release",
-+      "+test=stall_expiry",
-+      "+test=export_hold"
++      "+test=stalls"
      ],
      "timescale": "1ns/1ps"
    },
@@ -358,12 +357,16 @@
      for (int i = 0; i < 16; i++) begin
        time_history[i] = 0;
      end
-@@ -2956,6 +3238,8 @@
+@@ -2956,6 +3238,12 @@
        "core_reset": bench::test_core_reset();
        "fabric_reset": bench::test_fabric_reset();
        "fabric_release": bench::test_fabric_release();
 +      "stall_expiry": bench::test_stall_expiry();
 +      "export_hold": bench::test_export_hold();
++      "stalls": begin
++        bench::test_stall_expiry();
++        bench::test_export_hold();
++      end
        "registers": bench::test_registers();
        default: begin
          $display("BENCH FAIL unknown test '%s'", test_name);
