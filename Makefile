@@ -10,8 +10,9 @@ NUM_CORES ?= 8
 include tools/tools.mk
 
 # speed grade or derivative
-# Empty for the 900 MHz part. GRADE=NAME builds the grade or derivative set in flow/grade_NAME.mk, in a build
-# folder of its own (GRADE=1g for release 2.0, GRADE=compact for release 3.0).
+# Empty for the 900 MHz part, whose settings are in flow/base.mk. GRADE=NAME builds the grade or derivative set in
+# flow/grade_NAME.mk, in a build folder of its own (GRADE=1g for the 1 GHz grade, GRADE=compact for the compact
+# derivative).
 GRADE ?=
 BUILD_ROOT := $(CURDIR)/build$(if $(GRADE),/grade_$(GRADE))
 
@@ -28,9 +29,7 @@ SDC_DIR := constraints
 FUNC_SDC := $(SDC_DIR)/func.sdc
 SYNTH_INPUTS := $(RTL)
 SYNTH_RTL = $(RTL)
-ifneq ($(GRADE),)
 include mk/grade.mk
-endif
 
 # The kit's config.mk assigns DONT_USE_CELLS outright, so the list goes on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQx4_* FAx1_*
@@ -108,8 +107,8 @@ picture: $(RESULTS)/3_place.def
 	PLATFORM_DIR=$(RUN_PLATFORM) RESULTS_DIR=$(RESULTS) PICTURE=$(BUILD_DIR)/place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-# small picture of the routed layout for the README, of release 1.1 or of a grade
-PICTURE_ROUTED_DEF = $(if $(GRADE),$(ECO_RESULTS),$(CURDIR)/build/eco1/backend/results/asap7/fex/eco)/6_final.def
+# small picture of the routed layout for the README
+PICTURE_ROUTED_DEF = $(ECO_RESULTS)/6_final.def
 
 picture_routed:
 	PLATFORM_DIR=$(RUN_PLATFORM) RESULTS_DIR=$(RESULTS) PICTURE=runs/layout$(if $(GRADE),_$(GRADE)).png \

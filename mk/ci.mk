@@ -1,14 +1,14 @@
 # Continuous integration
 
 CI_DIR := build/ci
-CI_STEPS := function function-eco1 place floorplan-check floorplan-check-fails equivalence early \
+CI_STEPS := function bench-test-first place floorplan-check floorplan-check-fails equivalence early \
 	place-1g floorplan-check-1g equivalence-1g early-1g \
 	place-compact floorplan-check-compact spares-compact equivalence-compact early-compact
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 # Run every step, record each verdict, and print one summary line.
-# The two function steps and the steps of the 1 GHz grade and of the compact derivative run beside the release's
+# The function steps and the steps of the 1 GHz grade and of the compact derivative run beside the release's
 # layout steps, and the steps on each placed design run side by side.
 # Each step keeps its own pinned thread count, so a run repeats whatever else the machine is doing.
 CI_AFTER_PLACE := floorplan-check floorplan-check-fails equivalence early
@@ -30,7 +30,7 @@ ci:
 	@rm -f $(CI_DIR)/*.verdict
 	@start=$$(date +%s); \
 	{ $(call ci_step,function); } & \
-	{ $(call ci_step,function-eco1); } & \
+	{ $(call ci_step,bench-test-first); } & \
 	{ $(call ci_step,place-1g); \
 	  if grep -q '^PASS' $(CI_DIR)/place-1g.verdict; then \
 	    $(foreach step,$(CI_AFTER_PLACE_1G),{ $(call ci_step,$(step)); } &) \
@@ -59,13 +59,13 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$passed -eq $(words $(CI_STEPS)) && test $$failed -eq 0
 
-# lock, design, bench, coverage and mutants
+# lock, design, bench, coverage and mutants, on the patched sources
 ci-function:
+	$(MAKE) --no-print-directory grade-sources
 	signoff run signoff/fex.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-# the same groups on release 1.1's patched sources
-ci-function-eco1: eco1-source
-	signoff run signoff/fex_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_eco1
+# the bench cases of the sweep and export patch, failing on the RTL without it
+ci-bench-test-first: bench-test-first
 
 # synthesis, floorplan and placement, with the stage gates
 ci-place: place
@@ -82,6 +82,7 @@ ci-equivalence: equivalence
 
 # constraints and taps on the placed design
 ci-early:
+	$(MAKE) --no-print-directory grade-sources
 	signoff run signoff/fex.toml --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
 
 # the 1 GHz grade: synthesis, floorplan and placement with the stage gates
@@ -93,7 +94,7 @@ ci-place-1g:
 ci-floorplan-check-1g:
 	$(MAKE) --no-print-directory GRADE=1g check_floorplan
 
-# the grade's placed netlist against release 1.1's patched RTL
+# the grade's placed netlist against the patched RTL
 ci-equivalence-1g:
 	$(MAKE) --no-print-directory GRADE=1g equivalence
 
@@ -116,7 +117,7 @@ ci-spares-compact:
 	$(MAKE) --no-print-directory GRADE=compact check-spares-placed check-spares-removed \
 	  CHECKS_DIR=build/grade_compact/checks/placed
 
-# the derivative's placed netlist against release 1.1's patched RTL
+# the derivative's placed netlist against the patched RTL
 ci-equivalence-compact:
 	$(MAKE) --no-print-directory GRADE=compact equivalence
 

@@ -1,4 +1,6 @@
-# Release 1.1: functional ECO on the released database
+# Release 1.1: functional ECO on release 1.0's database
+# The Makefile does not include this file. It builds release 1.1 at commit daaaa87, with the sources and
+# scripts of that commit.
 
 ECO1_DIR := $(CURDIR)/build/eco1
 ECO1_SOURCE := $(ECO1_DIR)/source

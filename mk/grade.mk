@@ -1,12 +1,12 @@
-# Speed grade and derivative builds
+# Part, speed grade and derivative builds
 
-GRADE_SETTINGS := flow/grade_$(GRADE).mk
+GRADE_SETTINGS := flow/$(if $(GRADE),grade_$(GRADE),base).mk
 include $(GRADE_SETTINGS)
 
 # sources
-# The patched copy of release 1.1 is made by mk/eco1.mk, and its content follows the RTL and the patches.
+# The patched copy of the sources is made by mk/sources.mk, and its content follows the RTL and the patches.
 ifeq ($(GRADE_SOURCE),eco1)
-SYNTH_INPUTS := design.json $(RTL) $(sort $(wildcard eco/*.patch))
+SYNTH_INPUTS := design.json $(RTL) $(sort $(wildcard eco/*_rtl.patch))
 SYNTH_RTL = $(ECO1_RTL)
 GRADE_DESIGN := $(CURDIR)/build/eco1/design.json
 else
@@ -31,7 +31,7 @@ GRADE_FLOW_VARIABLES := FEX_BUILD=$(BUILD_DIR) SDC_FILE=$(FUNC_SDC) FEX_SDC=$(FU
 $(BUILD_DIR)/synth/fex.v: $(GRADE_DESIGN)
 
 # design description for sign-off
-# The grade's copy names release 1.1's patched sources, the grade's core period and its constraints.
+# The build's copy names the patched sources, the build's core period and its constraints.
 GRADE_DESIGN_JSON := $(BUILD_ROOT)/design.json
 
 $(GRADE_DESIGN_JSON): $(GRADE_DESIGN) $(GRADE_SETTINGS) $(FUNC_SDC)
@@ -47,7 +47,7 @@ $(GRADE_DESIGN_JSON): $(GRADE_DESIGN) $(GRADE_SETTINGS) $(FUNC_SDC)
 .PHONY: grade-sources
 grade-sources: $(GRADE_DESIGN_JSON) $(FUNC_SDC) $(SDC_DIR)/shift.sdc
 
-# project checks on the grade's databases and release 1.1's patched sources
+# project checks on the build's databases and the patched sources
 # Utilization is taken on the placed design, as the specification defines it.
 .PHONY: grade-checks
 grade-checks: grade-sources

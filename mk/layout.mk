@@ -10,8 +10,8 @@ BACKEND_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/bac
 	DONT_USE_CELLS="$(DONT_USE)"
 BACKEND_SETTINGS := flow/config.mk flow/backend.mk tools/backend.mk $(GRADE_SETTINGS)
 
-# release 1.1, a functional ECO on this database
-include mk/eco1.mk
+# patched sources and released layouts
+include mk/sources.mk
 
 .PHONY: cts route final gds views views-own eco signoff signoff-1g build-1g judge-1g signoff-compact build-compact judge-compact
 
@@ -50,12 +50,11 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.def
 	$(BACKEND_FLOW) do-gds
 
 # hand-off views
-# The 900 MHz part's views come from release 1.1's database, which the functional and timing ECO left.
-# A grade's come from its own timing ECO, and make views without a grade also writes those of the 1 GHz grade and
-# of the compact derivative.
+# Each build's views come from the database that its timing ECO left, and make views without a grade also writes
+# those of the 1 GHz grade and of the compact derivative.
 VIEWS_DIR := $(BACKEND_DIR)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
-VIEWS_RESULTS := $(if $(GRADE),$(ECO_RESULTS),$(ECO1_RESULTS))
+VIEWS_RESULTS := $(ECO_RESULTS)
 VIEWS_LAYOUT := $(VIEWS_RESULTS)/6_final.odb
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
@@ -88,17 +87,12 @@ $(VIEWS_DIR)/fex.v: $(VIEWS_LAYOUT)
 	cp $(VIEWS_RESULTS)/6_final.v $@
 
 # abstract, kept only when its check passes
-# The 900 MHz layout has its south rail, the rail's via stacks and the M9 strap ends below the south edge.
-# Its check lists exactly that fault, and the grade's lists none.
-RELEASE_KNOWN_OUTSIDE := south:M1,V1,M2,V2,M3,V3,M4,V4,M5:0.023 south:M9:0.009
-VIEWS_KNOWN_OUTSIDE = $(if $(GRADE),,$(RELEASE_KNOWN_OUTSIDE))
 
 $(VIEWS_DIR)/fex.lef: $(VIEWS_LAYOUT) $(VIEWS_RESULTS)/6_final.def flow/abstract.tcl scripts/check_abstract.py
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_LEF=$(VIEWS_WORK)/fex.lef $(VIEWS_SESSION) flow/abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log
 	$(CHECK_MAKE) check-abstract CHECKS_DIR=$(VIEWS_WORK) ABSTRACT_LEF=$(VIEWS_WORK)/fex.lef \
-	  ABSTRACT_DEF=$(VIEWS_RESULTS)/6_final.def ABSTRACT_TECH_LEF=$(VIEWS_TECH_LEF) \
-	  ABSTRACT_KNOWN_OUTSIDE="$(VIEWS_KNOWN_OUTSIDE)"
+	  ABSTRACT_DEF=$(VIEWS_RESULTS)/6_final.def ABSTRACT_TECH_LEF=$(VIEWS_TECH_LEF)
 	cp $(VIEWS_WORK)/fex.lef $@
 
 # parasitics, one extraction written for each corner
@@ -120,28 +114,24 @@ $(VIEWS_DIR)/fex_%.lib: $(VIEWS_DIR)/fex_%.spef $(VIEWS_DIR)/fex_func.sdc flow/v
 	  $(VIEWS_SESSION) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/liberty_$*.log
 	cp $(VIEWS_WORK)/fex_$*.lib $@
 
-# whole sign-off and the project's own checks of all four releases, from the synthesized netlist on
+# whole sign-off and the project's own checks of the three builds, from the synthesized netlist on
 # The sign-off runs go one after the other, because two at once do not fit in memory. The layouts of the
-# 1 GHz grade and of the compact derivative are built one after the other beside release 1.0's and 1.1's
-# sign-off runs, each at its own pinned thread count.
+# 1 GHz grade and of the compact derivative are built one after the other beside the 900 MHz part's sign-off
+# run, each at its own pinned thread count.
 SIGNOFF_DIR := build/signoff/full
-SIGNOFF_ECO1_DIR := build/signoff/eco1
 SIGNOFF_1G_DIR := build/signoff/grade_1g
 SIGNOFF_COMPACT_DIR := build/signoff/grade_compact
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) place
-	$(MAKE) eco eco1 views-own
+	$(MAKE) eco views-own grade-sources
 	mkdir -p $(dir $(SIGNOFF_DIR))
 	status=0; \
 	{ $(MAKE) build-1g && $(MAKE) build-compact; } > build/signoff/grade_builds.log 2>&1 & builds=$$!; \
 	signoff run signoff/fex.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(SIGNOFF_DIR).log || status=1; \
-	$(MAKE) -k checks FINAL_LAYOUT=$(ECO_RESULTS)/6_final.def || status=1; \
+	$(MAKE) -k grade-checks || status=1; \
 	$(MAKE) check-release-def || status=1; \
-	signoff run signoff/fex_eco1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO1_DIR) 2>&1 | tee $(SIGNOFF_ECO1_DIR).log || status=1; \
-	$(MAKE) -k eco1-checks || status=1; \
-	$(MAKE) check-release-def-eco1 || status=1; \
 	wait $$builds || { tail -n 30 build/signoff/grade_builds.log; echo "signoff: the grade builds failed"; status=1; }; \
 	$(MAKE) judge-1g || status=1; \
 	$(MAKE) judge-compact || status=1; \

@@ -1,7 +1,7 @@
 # Grade timing of a routed layout
 
 MEASURE_GRADE ?= 1g
-MEASURE_LAYOUT_DIR ?= $(CURDIR)/build/eco1/backend/results/asap7/fex/eco
+MEASURE_LAYOUT_DIR ?= $(CURDIR)/build/backend/results/asap7/fex/eco
 MEASURE_DIR ?= $(CURDIR)/build/measure_$(MEASURE_GRADE)
 MEASURE_PLATFORM ?= $(CURDIR)/build/fex/platform/asap7
 MEASURE_THREADS ?= 4

@@ -36,7 +36,7 @@ trial-abstract:
 	  ABSTRACT_KNOWN_OUTSIDE="$(TRIAL_KNOWN_OUTSIDE)"
 
 # Measure the channel mouths of release 1.1's routed database with the trial's gcells and adjustments.
-MOUTHS_LAYOUT ?= $(CURDIR)/build/eco1/backend/results/asap7/fex/eco/6_1_fill.odb
+MOUTHS_LAYOUT ?= $(CURDIR)/build/backend/results/asap7/fex/eco/6_1_fill.odb
 
 measure-mouths:
 	$(MAKE) --no-print-directory trial-route TRIAL_NAME=release_1.1 TRIAL_LAYOUT=$(MOUTHS_LAYOUT)

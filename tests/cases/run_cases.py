@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 # release 1.1's layout and the abstract that the views target writes from it
-RELEASE_DEF = os.path.abspath("build/eco1/backend/results/asap7/fex/eco/6_final.def")
+RELEASE_DEF = os.path.abspath("build/backend/results/asap7/fex/eco/6_final.def")
 RELEASE_LEF = os.path.abspath("build/backend/views/work/fex.lef")
 RELEASE_TECH_LEF = os.path.abspath((glob.glob("build/fex/platform/asap7/lef/*_tech_*.lef")
                                     or ["build/fex/platform/asap7/lef/tech.lef"])[0])
