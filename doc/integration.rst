@@ -92,15 +92,19 @@ Clocks
 The block uses no divided or generated clock, and every port is timed against
 ``clk_core`` or ``clk_fabric`` as it arrives at the pin. Inside the block the
 core clock tree is held to 80 ps of skew and 350 ps of insertion delay. The
-fabric clock has a short tree of its own.
+insertion delay is the latest late arrival at a register or macro clock pin,
+with the derates of the constraints (0.95 early, 1.05 late). The skew is the
+spread of the arrivals midway between early and late, and is not an OCV skew.
+The fabric clock has a short tree of its own.
 
 The chip balances its clock to each copy against the insertion delay of the
-block. The figures below are from the layout of release 1.0, run
-clean-f6e3790 (run record Whole sign-off of the release). Release 1.1 keeps
-that clock tree, and its sign-off run eco1-record gave the same mean
-arrivals. The mean arrival is the sign-off command's, taken over the register
-clock pins alone, and check-clock also counts the 20 SRAM clock pins among
-the sinks:
+block. Release 1.2 has its own clock tree, and its figures stand in the
+targets table of the README. The figures below are those of releases 1.0 and
+1.1, from run clean-f6e3790 (run record Whole sign-off of the release), whose
+clock tree release 1.1 kept. In them the latest arrival is taken midway
+between early and late, not as the latest late arrival. The mean arrival is
+the sign-off command's, taken over the register clock pins alone, and
+check-clock also counts the 20 SRAM clock pins among the sinks:
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +118,7 @@ the sinks:
      - 323.3 ps
      - 210.2 ps
      - sign-off
-   * - ``clk_core`` latest arrival (insertion delay)
+   * - ``clk_core`` latest arrival, midway between early and late
      - 342.2 ps
      - 224.8 ps
      - check-clock
@@ -164,12 +168,24 @@ outside the block, in the neighbour's register, the wire and the buffers.
      - fabric interconnect
    * - Resets (north)
      - own domain
-     - asynchronous, bounded at 1.111 ns to the synchronizer
+     - asynchronous, bounded from the pin (see below)
      -
    * - All ports in ``shift`` mode
      - clock of the port, or of its chain
      - 3.0 ns
      - tester
+
+Each reset pin sets its own synchronizer asynchronously, and the synchronizer
+gates ``upd_ready``, ``rel_valid`` and ``exp_tvalid`` (core) or
+``ahb_hreadyout`` (fabric), so the pin reaches those outputs without a clock
+edge.
+The constraints take the reset pins' zero input delay at the clock source and
+bound the paths from each pin to its synchronizer and to the data inputs that
+take the synchronized reset at one core period (1,111 ps). The path to an
+output is bounded at one core period less the output's budget, 389 ps to
+``upd_ready`` and ``rel_valid`` and 666 ps to ``exp_tvalid``, and the path
+from ``rst_fabric_n`` to ``ahb_hreadyout`` at one fabric period less its
+budget, 1,400 ps.
 
 The block is timed with a ``BUFx4`` driving each input and a 5 fF load on each
 output, so put a buffer of at least that strength beside each pin. Hold is
@@ -339,20 +355,21 @@ layers above M9 belongs to the chip level and adds to it.
    * - Figure
      - Value
      - Run
-   * - Static IR drop, VDD and VSS (estimate)
+   * - Static IR drop, VDD and VSS, releases 1.0 and 1.1 (estimate)
      - 0.89% and 0.65% (5.6 and 4.1 mV)
      - clean-f6e3790
-   * - Worst drop location
+   * - Worst drop location, releases 1.0 and 1.1
      - VDD at the bank 3 record macro, south-east corner
      - clean-f6e3790
-   * - Block power, workload activity (estimate)
+   * - Block power, workload activity, releases 1.0 and 1.1 (estimate)
      - 131.8 mW, 120.2 mW of it in the SRAMs
      - clean-f6e3790
    * - Static IR drop, VDD and VSS, on the earlier grid (estimate)
      - 5.27% and 4.87%
      - clean-92db7fd
 
-The grid of the release has 24 VDD and 35 VSS bumps, four 2 um M9 straps
+Release 1.2's figures stand in the targets table of the README. The grid of
+the release has 24 VDD and 35 VSS bumps, four 2 um M9 straps
 under each pad and twelve feed points per bump (specification, Power grid and
 IR drop). The clean-92db7fd grid drew M9 12 um wide under each pad, beyond the kit's
 2 um limit, and crossed each state macro column with only one or two M5
@@ -363,14 +380,19 @@ powers (section SRAM models).
 Block edges
 ===========
 
-The table gives what the released layout has along each edge, read from its
-final DEF and from the kit's macro LEF views, and the clearance that a
-neighbouring block must keep from the shared edge on each layer. Distances are
-in um, measured inward from the edge, and a negative distance is a shape that
-reaches past it. The clearance is the spacing rule of the technology LEF less
-the distance of the block's nearest shape. The two record macros on each of
-the west and east edges (banks 0 and 4 on the west, 3 and 7 on the east) are
-flush with the edge from y = 0.024 to 84.024 um and from 232.032 to 316.032
+The table gives what release 1.1's layout had along the west, east and north
+edges, read from its final DEF and from the kit's macro LEF views, and the
+clearance that a neighbouring block must keep from the shared edge on each
+layer. Release 1.2 has the same kinds of shape on those edges, from the same
+pin, grid and macro placement scripts. Its core starts one row above the
+south edge, as the 1 GHz grade's does, so along the south edge it has the
+shapes that section Block edges of the grade lists, and no shape of its
+layout reaches past the outline on any edge. ``make views`` prints the
+nearest shape to each edge of the release's own layout in the log of the
+abstract check. Distances are in um, measured inward from the edge. The
+clearance is the spacing rule of the technology LEF less the distance of the
+block's nearest shape. The two record macros on each of the west and east
+edges (banks 0 and 4 on the west, 3 and 7 on the east) are flush with the edge from y = 0.024 to 84.024 um and from 232.032 to 316.032
 um, and their LEF obstructs M1 to M4 over the whole macro. Their signal pins
 face the channels and not the edge, and their M4 supply pins stop 0.048 um
 inside the macro.
@@ -459,45 +481,6 @@ inside the macro.
      - 0
      - 0.050
      - ``LEF58_EOLKEEPOUT`` 0.05
-   * - South
-     - M1, M2, V1
-     - VSS rail of the first row centred on the edge, with its V1 cuts
-     - -0.009
-     - 0.027
-     - ``SPACING`` 0.018
-   * - South
-     - M3 to M5, V2 to V4
-     - via stacks from that rail to the M5 straps, and the VSS M5 straps
-       (0.12 wide) that start at the rail
-     - M5 -0.023, M3 -0.017, M4, V3 and V4 -0.012, V2 -0.009
-     - M3 0.037, M4 0.048, M5 0.095, V2 0.027, V3 and V4 0.046
-     - ``LEF58_CORNERSPACING`` 0.02, ``SPACINGTABLE`` 0.072, V2
-       ``SPACING`` 0.018, V3 and V4 ``LEF58_SPACINGTABLE`` ``DEFAULT``
-       0.034
-   * - South
-     - M1 to M4
-     - obstructions of four record and two state macros, no signal pins
-     - 0.024
-     - covered by the rows above
-     -
-   * - South
-     - M6, M7
-     - M6 straps at 0.128, ends of the M7 straps over the macros
-     - 0.024
-     - M7 0.026
-     - M7 ``LEF58_EOLKEEPOUT`` 0.05
-   * - South
-     - M8
-     - VSS strap along the edge, 1.5 um wide
-     - 0.250
-     - 0.750
-     - ``SPACINGTABLE`` 1.0 for width over 1.0 um and a long parallel run
-   * - South
-     - M9
-     - ends of the 2 um straps, also pins of the abstract
-     - -0.009
-     - 1.009
-     - ``SPACINGTABLE`` 1.0
    * - North
      - M5
      - 180 signal pins (0.084 long), ``clk_core`` at the middle
@@ -526,16 +509,12 @@ inside the macro.
 A neighbour whose own VSS rail, M5 straps or M9 straps continue the block's
 on the same net may join them instead of keeping the clearance.
 
-Note that the south edge is the only one where the layout reaches past the
-outline. The abstract obstructs M1 to M5 exactly to the outline, so a chip
-router that trusts it keeps 0.072 um on M4 and M5 from y = 0 and can land
-within 0.049 um of the block's M5 straps. Keep the south clearances of the
-table instead, or leave the south neighbour 0.1 um away. The M9 pins of the
-abstract do show their 0.009 um overhang.
+The abstract shows exactly what the layout has at each edge, and its check
+fails on any shape outside the outline.
 
-The cell rows fill the die from x = 0 to 235.980 um and from y = 0 to
+The cell rows fill the die from x = 0 to 235.980 um and from y = 0.270 to
 353.970 um wherever no macro stands, so standard cells, with their M1 and M2
-pins, can sit on the west and south edges. The reserved M6 and M7 tracks
+pins, can sit on the west edge. The reserved M6 and M7 tracks
 cross every edge, and the M6 straps that end on the west and east edges lie
 between them. No routing blockage of the block reaches an edge.
 
@@ -612,17 +591,16 @@ Hand-off views
 ==============
 
 From a checkout, with the tools named in the repository's README, ``make
-views`` runs synthesis, floorplan, scan, placement, clock tree, routing, the
-timing ECO, release 1.1's functional ECO and finishing as needed, and then
-writes the views.
+views`` makes the patched copy of the sources, runs synthesis, floorplan,
+scan, placement, clock tree, routing, the timing ECO and finishing as needed,
+and then writes the views.
 
 Each release of the block provides the views below. ``make views`` writes
-them into ``build/backend/views/`` from release 1.1's database, which the
-functional and timing ECO leave and which is the one that is signed off. None
-of them is kept in the repository. Release 1.1 keeps release 1.0's outline,
-pins, pin order, placement, clock tree and power grid, so its abstract has the
-same pins and obstructions. Its netlist, parasitics and Liberty differ only in
-the AHB slave's logic.
+release 1.2's views into ``build/backend/views/`` from the database that its
+timing ECO leaves, which is the one that is signed off. None of them is kept
+in the repository. Release 1.2 is a new layout, so take its pins, pin order
+and clock figures from its own views and not from those of an earlier
+release.
 
 .. list-table::
    :header-rows: 1
@@ -716,11 +694,12 @@ corner's cell is found. ``make views`` keeps each SDC only when
 1 GHz grade
 ===========
 
-Release 2.0 is the 1 GHz speed grade of release 1.1. It has the same
+Release 2.1 is the 1 GHz speed grade of the 900 MHz part. It has the same
 function, registers, ports, pin sides and layers, outline and macro places,
 so it drops into the same slice slot, and everything above holds for it
 except what this section gives. Its views come from its own layout (section
-Hand-off views of the grade below).
+Hand-off views of the grade below). Figures below that name a run of release
+2.0, the grade built from release 1.1's sources, are that release's.
 
 Clocks and budgets
 ------------------
@@ -728,11 +707,15 @@ Clocks and budgets
 ``clk_core`` runs at 1 GHz (1.000 ns) in ``func``. ``clk_fabric`` and both
 clocks in ``shift`` are unchanged, and so are the uncertainties and the
 budgets outside the block (722, 445 and 555 ps, 1.1 ns on the AHB port). The
-resets are bounded at 1.000 ns to their synchronizers, and every crossing at
-one core period in both modes. The block keeps its skew and insertion limits
-of 80 and 350 ps. The grade's clock tree is its own, so balance the chip's
-clock to these figures of run clean-8c6c7ba, the clean sign-off of release 2.0,
-not to those of release 1.1:
+resets are bounded at 1.000 ns from the pin, less the output budget on the
+paths to the gated outputs (278 ps west, 555 ps east), and every crossing at
+one core period in both modes. The path from ``rst_fabric_n`` to
+``ahb_hreadyout`` keeps its 2,500 ps. The block keeps its skew and insertion
+limits of 80 and 350 ps. The grade's clock tree is its own, so balance the
+chip's clock to release 2.1's figures in the targets table of the README, not
+to those of the 900 MHz part. The figures below are those of run
+clean-8c6c7ba, the clean sign-off of release 2.0, with the latest arrival
+taken midway between early and late:
 
 .. list-table::
    :header-rows: 1
@@ -746,7 +729,7 @@ not to those of release 1.1:
      - 309.0 ps
      - 206.1 ps
      - sign-off
-   * - ``clk_core`` latest arrival (insertion delay)
+   * - ``clk_core`` latest arrival, midway between early and late
      - 325.4 ps
      - 221.4 ps
      - check-clock
@@ -781,9 +764,9 @@ The feed is the same as for the 900 MHz part. The grade's IR analysis takes
 the SRAM powers scaled by the clock ratio, 6.667 mW for each 256x256, 1.667 mW
 for each 256x32 and 3.333 mW for each 64x256.
 
-The grade's static drop at the slow corner is 1.03% of the supply (6.47 mV)
-in run clean-8c6c7ba, as in run signoff-1g-06922e3, against the 2.5% share of
-the block.
+Release 2.0's static drop at the slow corner was 1.03% of the supply (6.47
+mV) in run clean-8c6c7ba, as in run signoff-1g-06922e3, against the 2.5% share
+of the block.
 
 Block edges of the grade
 ------------------------
@@ -813,12 +796,14 @@ only the macros and their own grid come closer than the first row:
      - via stacks from that rail to the M5 straps
      - 0.253
      - 0
-     - as for the 900 MHz part
+     - M3 ``LEF58_CORNERSPACING`` 0.02, V2 ``SPACING`` 0.018, V3
+       ``LEF58_SPACINGTABLE`` ``DEFAULT`` 0.034
    * - M5, V4
      - M5 straps of the south macros' grid, and their vias
      - 0.072
      - 0
-     - as for the 900 MHz part
+     - M5 ``SPACINGTABLE`` 0.072, V4 ``LEF58_SPACINGTABLE`` ``DEFAULT``
+       0.034
    * - M1 to M4
      - obstructions of four record and two state macros, no signal pins
      - 0.024
@@ -840,29 +825,36 @@ only the macros and their own grid come closer than the first row:
      - 0.739
      - ``SPACINGTABLE`` 1.0
 
-Distances are in um from the edge, from the grade's final layout of run
+Distances are in um from the edge, from release 2.0's final layout of run
 signoff-1g-06922e3, which run clean-8c6c7ba rebuilt byte for byte, and the
-clearance is taken as in section Block edges.
+clearance is taken as in section Block edges. Release 1.2 and release 2.1
+have the same core inset and grid, and the abstract check of each prints its
+own nearest shapes.
 
 Hand-off views of the grade
 ---------------------------
 
 ``make views`` also writes the grade's views, into
 ``build/grade_1g/backend/views/`` (``make GRADE=1g views`` writes them alone).
-They are the same files as for release 1.1, from the grade's database after
-its timing ECO. The abstract check runs with no edge
-fault listed. The timing views are written one corner a session, as for
-release 1.1, and hold the ``func`` mode at 1.000 ns.
+They are the same files as for the 900 MHz part, from the grade's database
+after its timing ECO. The abstract check runs with no edge fault listed, as
+it does for every build. The timing views are written one corner a session
+and hold the ``func`` mode at 1.000 ns.
 
 Compact derivative
 ==================
 
-Release 3.0 is the compact derivative of release 1.1, for the chip's smaller
-variant. It has release 1.1's function, clocks at 900 MHz, port budgets,
+Release 3.2 is the compact derivative of the 900 MHz part, for the chip's
+smaller variant. It has the part's function, clocks at 900 MHz, port budgets,
 resets, flow control, software settings, scan and SRAM models, and the same
 pin names, sides and layers, so everything above holds for it except what
 this section gives. It is a new layout in a smaller outline, with its own
-clock tree and views (specification, section Compact derivative).
+clock tree and views (specification, section Compact derivative). The
+figures of this section come from the layout of release 3.0, the derivative
+built from release 1.1's sources (runs compact-fourth and
+record-compact-2817a1a). Release 3.2's figures stand in the targets table of
+the README, and its own pin positions, edges and spares in its views and in
+the log of ``make GRADE=compact check-spares``.
 
 Outline and pins
 ----------------
@@ -898,12 +890,12 @@ Block edges of the derivative
 The derivative's core is one row above the south edge (y = 0.270 um) and
 ends 0.276 um below the north edge, so no shape of its layout reaches past
 the outline on any layer, and its abstract check passes with no fault
-listed. The table gives the nearest shape of the final layout to each edge,
+listed. The table gives the nearest shape of release 3.0's final layout to
+each edge,
 as the abstract check reads it from the routed DEF (run compact-fourth, log
 of ``make GRADE=compact views``). It does not read the macros' and cells'
 own layouts: the record macros on the west and east edges are flush with
-them, as in release 1.1, and cells with their M1 and M2 pins may sit at the
-west and south edges. The clearance that a neighbour keeps is the rule of
+them, and cells with their M1 and M2 pins may sit at the west edge. The clearance that a neighbour keeps is the rule of
 section Block edges less the distance.
 
 .. list-table::
@@ -960,8 +952,9 @@ along its east edge.
 Clocks and timing views
 -----------------------
 
-The derivative's clock tree is its own. Balance the chip's clock to these
-figures of the derivative, not to those of release 1.1:
+The derivative's clock tree is its own. Balance the chip's clock to release
+3.2's figures, not to those of the 900 MHz part. The figures below are
+release 3.0's, with the latest arrival taken midway between early and late:
 
 .. list-table::
    :header-rows: 1
@@ -979,7 +972,7 @@ figures of the derivative, not to those of release 1.1:
      - 89.8 ps
      - 54.1 ps
      - sign-off clocks, record-compact-2817a1a
-   * - ``clk_core`` latest arrival (insertion delay)
+   * - ``clk_core`` latest arrival, midway between early and late
      - 322.1 ps
      - 218.7 ps
      - check-clock, compact-fourth

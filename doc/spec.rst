@@ -76,9 +76,22 @@ Memories
 ========
 
 All macros are single-port kit macros without write mask. The project provides
-one behavioural model per macro type, because the kit models OR a write into
-the stored word and the 64x256 macro ships without a model. The same models
-serve the testbench, gate-level simulation and equivalence.
+one behavioural model per macro type in ``model/sram``, because the 64x256
+macro ships without a model. The same models serve the testbench, gate-level
+simulation and equivalence. Their read port behaves as the kit's macros do:
+
+* ``rd_out`` is loaded in every cycle with ``ce_in`` high, a write cycle
+  included, and a write cycle returns the word stored before the write,
+* after a cycle with ``ce_in`` low, ``rd_out`` is unknown.
+
+A write replaces the whole word. The kit's models OR the write data into the
+stored word instead, which is why the project does not use them.
+
+The design takes read data only in the cycle after the read that produced it
+and never relies on ``rd_out`` holding across an idle or write cycle. The
+export queue, which can hold a record for many cycles while the stream waits,
+reads its head record again until the record leaves (section Release, close
+and export).
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +381,15 @@ walked, because an insertion writes only the link of the inserted flow. A
 flow whose state reads free during a walk is counted in ``FLOWS_SWEPT`` and
 dropped from the chain.
 
+The sweep data of each read enters a two-entry buffer and passes from it
+through the age, check and decide stages to the output stage, which reinserts
+the flow or reserves an export slot and hands the handle to the release port.
+Each buffer entry keeps ``time_now`` as registered in the cycle of its read,
+and the three stages carry that time with the flow. The ages and the
+reinsertion deadline count from it, because an entry can wait in the buffer
+while the output stage waits for the release port or an export slot, and an
+update accepted during that wait is not in the record that was read.
+
 After a core reset, after ``CONTROL`` bit 0 is set again, and after a change
 of ``TICK_SHIFT``, the sweeper starts behind ``time_now`` and catches up one
 slot at a time. An empty slot takes about seven cycles, so 255 slots take
@@ -465,6 +487,16 @@ registered inside the block in the cycle the gather takes the record. At one
 record per two cycles the two export macros run at full bandwidth, each
 taking one write and one read per record. An empty queue is bypassed, so a
 record can leave without waiting for a macro read.
+
+A record in the macros leaves from the head of the queue. Because the macros
+keep read data for one cycle only, both macros read the head record in every
+cycle that no gather write takes, until its beat 0 leaves. A register
+(``read_ready``) marks the cycle after a read of the head, and beat 0 leaves
+only in such a cycle, driven from the read data. In the cycle that beat 0
+leaves, beat 1 is loaded into the summary register, which then drives the
+stream, and the read pointer moves to the next record, whose first read can
+issue in the same cycle. A gather write goes ahead of a read, so the head is
+read again after the write before beat 0 can leave.
 
 Throughput
 ==========
@@ -587,8 +619,9 @@ Outline
 The outline is a rectangle 1.5 times as tall as it is wide, with the long
 sides west and east. Utilization is the standard-cell area of the
 scan-inserted netlist, without padding, taps, fill and tree or repair
-buffers, plus the macro area, over the core area. It is 52%. The core fills
-the die, and die width and height are multiples of 0.256 um (four M6 or M7
+buffers, plus the macro area, over the core area. It is 52%. The core starts
+one row above the south edge (section 1 GHz speed grade, Edges) and otherwise
+fills the die. Die width and height are multiples of 0.256 um (four M6 or M7
 tracks), so the reserved-track pattern continues across neighbouring slices.
 
 ========================  =====  ================  ==============
@@ -748,16 +781,23 @@ Constraints
 Each mode has its own constraints, ``constraints/func.sdc`` and
 ``constraints/shift.sdc``. Besides the clocks, port budgets and derates, they
 hold the timing exceptions below, each with its written reason in the file.
-Note that one exception can cover an endpoint that another exception also
-covers, so the counts add up to more than the excepted endpoints.
+Every build, the 900 MHz part included, reads copies of them written into its
+build folder with the core period set ahead of the file, so each line lies two
+lines further down there. Note that one exception can cover an endpoint that
+another exception also covers, so the counts add up to more than the
+excepted endpoints.
 
 Timing exceptions
 -----------------
 
-The table gives the endpoints that each exception changes on release 1.1's
-routed layout, counted by ``make check-exceptions`` (run exceptions-eco1) with
-the constraints' values of release 1.1 (core period and bound 1,111 ps). The
-line numbers are those of the current constraint files. The count takes the
+The line numbers are those of the current constraint files. The counts of
+the rows for func lines 70 and 74 are left for the release run of release
+1.2, which counts every row on its own routed layout. The other rows give the
+endpoints that each exception changes on release 1.1's routed layout, counted
+by ``make check-exceptions`` (run exceptions-eco1), whose constraints held the
+same statements on those lines with a core period and bound of 1,111 ps.
+Until the release run has filled the two rows, ``make check-exceptions``
+fails on them. The count takes the
 paths that the exception names with every other exception removed, under the
 case analysis of its mode, at the path delay it changes: maximum for
 ``set_max_delay`` and minimum for ``set_false_path -hold``. A
@@ -765,14 +805,14 @@ case analysis of its mode, at the path delay it changes: maximum for
 because the bound also ends paths at pins that have no timing check, and the
 endpoints of both searches are counted. The sign-off column is the
 per-exception figure of the sign-off exceptions check on the same layout,
-whose sum is release 1.1's 7,626 excepted endpoints of 110,921 timed.
+whose sum was release 1.1's 7,626 excepted endpoints of 110,921 timed.
 
 =====  ====  ===============  =========  ========  ==========================================
 Mode   Line  Exception        Endpoints  Sign-off  Endpoints covered
 =====  ====  ===============  =========  ========  ==========================================
-func   70    set_max_delay    2,059      2,059     reset pins, up to 1,111 ps
+func   70    set_max_delay                         reset pins, up to 1,111 ps
 func   71    set_false_path   2,056      2,059     reset pins, hold
-func   74    set_false_path   4          4         reset pins to the outputs
+func   74    set_max_delay                         ``rst_fabric_n`` to ``ahb_hreadyout``, 2,500 ps
 func   78    set_max_delay    34         34        ``clk_core`` to ``clk_fabric``, 1,111 ps
 func   79    set_max_delay    842        842       ``clk_fabric`` to ``clk_core``, 1,111 ps
 func   80    set_false_path   34         34        ``clk_core`` to ``clk_fabric``, hold
@@ -802,40 +842,47 @@ which are not stitched, still have a timed data input (2 and 1).
 
 The reset exceptions cover what their reason in ``constraints/func.sdc``
 states. Each reset pin drives the asynchronous set pins of the two flops of
-its own synchronizer (4 endpoints, timed by recovery and removal checks).
+its own synchronizer (4 endpoints, timed by recovery and removal checks), and
+the second flop gates ``upd_ready``, ``rel_valid`` and ``exp_tvalid`` (core)
+and ``ahb_hreadyout`` (fabric). The pin therefore reaches those four outputs
+through the set arc, in function mode. The zero input delay of each reset pin
+counts from the clock source, not from the mean register arrival, so each
+bound counts from the pin.
+
+Line 70 bounds ``rst_core_n`` to its three outputs at one core period. The
+timer counts a path delay to an output with the output delay taken off, so the
+path from the pin to ``upd_ready`` or ``rel_valid`` must fit in 1,111 - 722 =
+389 ps, and to ``exp_tvalid`` in 1,111 - 445 = 666 ps. At global routing of
+release 1.2's layout ``rst_core_n`` reached ``rel_valid`` in 199 ps. Line 74
+gives ``rst_fabric_n`` to ``ahb_hreadyout`` one fabric period, so that path
+must fit in 2,500 - 1,100 = 1,400 ps, because one core period would leave 11
+ps after the output delay of the register port. It is the more specific
+statement, so it takes that path over from line 70.
+
 Synthesis merges the test-mode bypass of each synchronizer into an
 ``OA222x2`` gate, which passes the reset pin when ``test_mode`` is high and
 the synchronized reset when it is low. The case value of ``test_mode`` holds
 the gate's A1 input high, which blocks the pin at its A2 input, but the pin
 also enters at C1, which the case value does not block. Lines 70 and 71 thus
-also cover the 2,009 data inputs and 39 clock gate enables that take the
-synchronized reset, and lines 70 and 74 the four outputs that it gates
-(``upd_ready``, ``rel_valid``, ``exp_tvalid`` and ``ahb_hreadyout``). These
-paths carry no event while ``test_mode`` is low, and the bound of 1,111 ps
-holds on all of them.
+also cover the data inputs and clock gate enables that take the synchronized
+reset (2,009 and 39 on release 1.1's layout). These paths carry no event while
+``test_mode`` is low, and the bound of 1,111 ps holds on all of them.
 
-The other three endpoints of line 70 are the blocked A2 inputs of the bypass
-gates: ``_101076_/A2`` of the core reset, and ``_081882_/A2`` and
-``eco1_cell_15/A2`` of the fabric reset (the ECO's copy of the gate). The
-timer ends the reset pin's path at a blocked input, and only the bound of
-line 70 times that end (a path delay end without a check, 943 ps of slack
-at the core gate). Without the bound the timer reports nothing there, which
-is why the count applies it. These pins have no hold check, so line 71 does
-not change them. Sign-off lists, for every exception, the endpoints of its
-paths at both delays with every delay bound applied, so it counts the three
-pins under line 71 as well. This is the whole difference on the reset lines.
-Release 1.0 has no ``eco1_cell_15``, so sign-off counted two such pins more on
-each reset line (2,059 against the 2,057 of run release-110256a, whose count
-did not yet apply the bound). Its fifth output under line 74, ``ahb_hresp``,
-no longer takes the reset in release 1.1.
+On release 1.1's layout the count of line 71 also took in the blocked A2
+inputs of the bypass gates: ``_101076_/A2`` of the core reset, and
+``_081882_/A2`` and ``eco1_cell_15/A2`` of the fabric reset (the ECO's copy
+of the gate). The timer ends the reset pin's path at a blocked input, and only
+the bound of line 70 times that end (a path delay end without a check).
+These pins have no hold check, so line 71 does not change them. Sign-off
+lists, for every exception, the endpoints of its paths at both delays with
+every delay bound applied, so it counted the three pins under line 71 as
+well. This is the whole difference on line 71.
 
 The other difference lies in ``shift``, where sign-off also counts the data
 inputs of scan flops that the case value of ``scan_en`` leaves untimed (1,746
-in all). The project count adds up to 5,877 (5,871 in ``func`` and 6 in
-``shift``), which is 1,749 below 7,626. In ``func`` 2,124 distinct endpoints
-lie under at least one exception. Every crossing endpoint is under two (the
-bound and the hold cut), and a profile register bit under four, because it
-also takes the synchronized reset.
+in all on release 1.1's layout). Every crossing endpoint is under two
+exceptions (the bound and the hold cut), and a profile register bit under
+four, because it also takes the synchronized reset.
 
 Clock tree
 ==========
@@ -848,8 +895,12 @@ feed them (run record SRAM clock pins on the register tree). The fabric clock
 has a separate small tree in the north band.
 
 The targets are a skew of at most 80 ps and an insertion delay of at most 350
-ps. The longest route from the root, to the south end of a south channel, is
-about 380 um, and the insertion was estimated at about 315 ps.
+ps. ``check-clock`` takes the insertion delay as the latest late arrival at a
+register or macro clock pin, with the derates of the constraints (0.95 early,
+1.05 late). It takes the skew as the spread of the arrivals midway between
+early and late, so the skew is not an OCV skew. The longest route from the
+root, to the south end of a south channel, is about 380 um, and the insertion
+was estimated at about 315 ps before the derate.
 
 Trunk and leaf nets
 -------------------
@@ -1065,16 +1116,47 @@ core chains at most 964 each. Clock gates are ``ICG`` cells whose test enable
 is ``scan_en``. The scan ports are declared in the RTL, and each scan output
 is gated with ``test_mode`` after stitching, so it is low outside test mode.
 
-Release 1.1 ECO
-===============
+Releases and sources
+====================
 
-Release 1.1 changes the register port after a fabric reset (design review
-E1) as a functional ECO on release 1.0's routed database. The RTL, the
-constraints and the layout scripts of release 1.0 stay as they are, so
-``make`` still rebuilds release 1.0's layout, and its final DEF is checked
-byte for byte against the released one (``make check-release-def``). The RTL
-and bench changes are patches in ``eco/``, which ``make eco1-source`` applies
-to a copy of the sources under the build folder.
+The RTL in ``rtl/`` is the frozen RTL and is not edited. Every change after
+the freeze is a patch in ``eco/``: ``ahb_reset_rtl.patch`` changes the
+register port after a fabric reset (design review E1), and
+``sweep_export_rtl.patch`` changes the sweeper's ages and the export queue's
+reads (sections Sweeper and Release, close and export). The matching bench
+patches add the bench runs. ``make eco1-source`` applies every patch to a
+copy of the sources under ``build/eco1``, and synthesis reads the copy with
+every RTL patch applied.
+
+=======  ============================  ==========================================
+Release  Part                          Build
+=======  ============================  ==========================================
+1.2      900 MHz part                  ``make``, settings in ``flow/base.mk``
+2.1      1 GHz grade                   ``make GRADE=1g``, ``flow/grade_1g.mk``
+3.2      compact derivative            ``make GRADE=compact``,
+                                       ``flow/grade_compact.mk``
+=======  ============================  ==========================================
+
+Each of the three is a new implementation of the patched sources from
+synthesis, through the same synthesis, floorplan, grid, scan, clock tree,
+routing and timing ECO scripts, in its own build folder. The 900 MHz part's
+core starts one row above the south edge, as the grade's does (section 1 GHz
+speed grade, Edges). ``make check-release-def``, ``check-release-def-1g`` and
+``check-release-def-compact`` compare the final DEFs of releases 1.2, 2.1 and
+3.2 with their checksum files in ``eco/``. The sign-off figures of these
+releases stand in the targets table of the README. Releases 1.0, 1.1, 2.0 and
+3.0 are built at commit daaaa87, with the scripts and checksums of that
+commit. The number 3.1 is kept for a metal-only fix of the compact derivative
+on its spare cells.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changed the register port after a fabric reset as a functional
+ECO on release 1.0's routed database. Its scripts (``mk/eco1.mk``,
+``flow/eco_function.tcl``, ``scripts/eco_cone.py`` and
+``signoff/fex_eco1.toml``) stay in the tree, but the Makefile does not include
+them, and release 1.1 is built at commit daaaa87.
 
 The patch changes the next state of the AHB slave's 3-bit state register and
 the logic of ``ahb_hreadyout`` and ``ahb_hresp``. No flop is added or removed,
@@ -1116,17 +1198,16 @@ tree of release 1.0, and the M8 and M9 grid with its vias.
 1 GHz speed grade
 =================
 
-Release 2.0 is a faster speed grade of release 1.1. It has release 1.1's
+Release 2.1 is the 1 GHz speed grade of the 900 MHz part. It has the part's
 function, outline, pin sides and macro arrangement, and is closed with
 ``clk_core`` at 1.000 ns (1 GHz), so it drops into the same slice slot as the
-900 MHz part. It is a new implementation of release 1.1's sources (the patched
-copy that ``make eco1-source`` writes), from synthesis at 1.000 ns through the
-same synthesis, floorplan, grid, scan, clock tree, routing and timing ECO
-scripts. Everything that differs between the grades stands in one settings
-file, ``flow/grade_1g.mk``, and ``make GRADE=1g`` builds the grade in
-``build/grade_1g``. Releases 1.0 and 1.1 keep their values and rebuild byte
-for byte (``make check-release-def`` and ``make check-release-def-eco1``).
-Its sign-off configuration is ``signoff/fex_1g.toml``.
+900 MHz part. It is a new implementation of the patched sources (section
+Releases and sources), from synthesis at 1.000 ns through the same scripts.
+Everything that differs between the grades stands in one settings file,
+``flow/grade_1g.mk``, and ``make GRADE=1g`` builds the grade in
+``build/grade_1g``. Its sign-off configuration is ``signoff/fex_1g.toml``.
+Release 2.0 was the grade built from release 1.1's sources, and the figures
+of this section that name a run of release 2.0 are its figures.
 
 What changes
 ------------
@@ -1139,21 +1220,19 @@ Crossing and asynchronous-input bound      1.111 ns                    1.000 ns,
 Inside budget, west / east / ``time_now``  359 / 636 / 526 ps          248 / 525 / 415 ps
 SRAM power for IR (256x256, 256x32,        6, 1.5, 3 mW                6.667, 1.667, 3.333 mW
 64x256)
-Core area                                  the die                     the die less its lowest
-                                                                       row (y from 0.270 um)
 Counter revisit span at the mark           2^23 cycles, 9.32 ms        2^23 cycles, 8.39 ms
 =========================================  ==========================  ==========================
 
-Everything else stays as in release 1.1: ``clk_fabric`` at 2.5 ns, both clocks
-at 10 ns in ``shift``, the uncertainties (30 and 8 ps on the core clock, 75
-and 8 ps on the fabric clock), the outside port budgets (722, 445 and 555 ps,
-1.1 ns for the AHB port), the outline of 236.032 by 354.048 um, the pin sides
-and layers, the macro places, the grid, the manufacturability rules,
-``BANK_QUEUE_DEPTH`` of 2, the locked bench, and the limits on skew (80 ps),
-insertion (350 ps), SLVT share (35%), IR drop (2.5%), latency (7 cycles) and
-throughput. The outside budgets are the neighbours' clock-to-output and wire
-flight, which do not scale with the clock, so the budgets inside the block
-lose the whole 111 ps.
+Everything else stays as in the 900 MHz part: ``clk_fabric`` at 2.5 ns, both
+clocks at 10 ns in ``shift``, the uncertainties (30 and 8 ps on the core
+clock, 75 and 8 ps on the fabric clock), the outside port budgets (722, 445
+and 555 ps, 1.1 ns for the AHB port), the outline of 236.032 by 354.048 um,
+the pin sides and layers, the macro places, the core one row above the south
+edge, the grid, the manufacturability rules, ``BANK_QUEUE_DEPTH`` of 2, the
+patched bench, and the limits on skew (80 ps), insertion (350 ps), SLVT share
+(35%), IR drop (2.5%), latency (7 cycles) and throughput. The outside budgets
+are the neighbours' clock-to-output and wire flight, which do not scale with
+the clock, so the budgets inside the block lose the whole 111 ps.
 
 The constraints take the core period and the crossing bound from one
 variable, ``::fex_core_period``, which is 1111 ps unless set before them. The
@@ -1180,9 +1259,10 @@ The SRAM access is 218 ps typical and 240 ps with the 10% derate, and its
 setup 50 ps and 55 ps derated. A macro read therefore leaves about 700 ps
 (1,000 less 240, 30 of uncertainty and about 25 of flop setup) of logic and
 wire before the next register. A path into a macro has about 825 ps after its
-register's clock-to-output (1,000 less 55, 30 and about 90). Crossings and the
-reset inputs are bounded to one core period, 1,000 ps, in ``func`` and
-``shift``.
+register's clock-to-output (1,000 less 55, 30 and about 90). Crossings are
+bounded to one core period, 1,000 ps, in ``func`` and ``shift``, and the reset
+inputs in ``func``, except the path from ``rst_fabric_n`` to
+``ahb_hreadyout`` (section Timing exceptions of the grade).
 
 The port registers may lie up to 30 ps from the mean clock arrival, so the
 west budget leaves 218 ps for a port register. An ``SDFHx1`` takes about 90
@@ -1202,7 +1282,7 @@ Closure plan
 ------------
 
 Release 1.1's routed database, timed at 1.000 ns (run record Release 1.1
-timed at 1 GHz, run measure-1g), fails setup on 108 endpoints at the slow
+timed at 1 GHz, run measure-1g), failed setup on 108 endpoints at the slow
 corner in ``func``, by up to 42.7 ps. Nothing fails at the fast corner, in
 ``shift`` or on hold. Every failing path is cell delay over a deep cone, sized
 for 1.111 ns, and loses 31 to 56 ps to clock skew.
@@ -1240,33 +1320,39 @@ Hold               0             The release's hold margin of 10 ps in repair
 =================  ============  =================================================
 
 The RTL changes only for a path that a timing report shows placement and
-sizing cannot close, as a patch on release 1.1's sources.
+sizing cannot close, as a patch in ``eco/``.
 
-The plan held without an RTL change. The grade's final database has no
-failing endpoint in any class, and its worst path is a west input at +29.2 ps
-(run record 1 GHz grade, placement and global routing, section Closure by
-class). The clock tree, built with the release's settings and its skew bound
-of 50 ps, has 325.4 ps of insertion and 36.2 ps of skew at the slow corner,
-within the limits of 350 and 80 ps (check-clock, run clean-8c6c7ba).
+The plan held for release 2.0 without an RTL change. Its final database had
+no failing endpoint in any class, and its worst path was a west input at
++29.2 ps (run record 1 GHz grade, placement and global routing, section
+Closure by class). Its clock tree, built with the release's settings and its
+skew bound of 50 ps, had 325.4 ps of insertion and 36.2 ps of skew at the
+slow corner (check-clock, run clean-8c6c7ba). That insertion is the latest
+arrival midway between early and late, not the latest late arrival that
+``check-clock`` reports (section Clock tree). Release 2.1's figures stand in the targets table
+of the README.
 
 Timing exceptions of the grade
 ------------------------------
 
 The grade's constraint copies hold the exceptions of section Timing
-exceptions two lines further down, with both bounds at 1,000 ps. The table
-gives their endpoints on the grade's routed layout (run 1g-m4-0), counted in
-the same way on the copies by ``make check-exceptions`` (run exceptions-1g),
-with the line numbers of the copies. The placed design gave the same counts
-(run exceptions-1g-placed). The sign-off column is the per-exception figure
-of the early sign-off run on the placed design, whose sum is 7,624 excepted
-endpoints of 110,920 timed.
+exceptions two lines further down, with the reset and crossing bounds at
+1,000 ps and the bound of ``rst_fabric_n`` to ``ahb_hreadyout`` at 2,500 ps.
+The table gives the line numbers of the copies. The counts of the rows for
+func lines 72 and 76 are left for the release run of release 2.1. The other
+rows give the endpoints on release 2.0's routed layout (run 1g-m4-0), counted
+in the same way on its copies by ``make check-exceptions`` (run
+exceptions-1g), which held the same statements on those lines. The placed
+design gave the same counts (run exceptions-1g-placed). The sign-off column
+is the per-exception figure of the early sign-off run on the placed design,
+whose sum was 7,624 excepted endpoints of 110,920 timed.
 
 =====  ====  ===============  =========  ========  ==========================================
 Mode   Line  Exception        Endpoints  Sign-off  Endpoints covered
 =====  ====  ===============  =========  ========  ==========================================
-func   72    set_max_delay    2,058      2,058     reset pins, up to 1,000 ps
+func   72    set_max_delay                         reset pins, up to 1,000 ps
 func   73    set_false_path   2,056      2,058     reset pins, hold
-func   76    set_false_path   4          4         reset pins to the outputs
+func   76    set_max_delay                         ``rst_fabric_n`` to ``ahb_hreadyout``, 2,500 ps
 func   80    set_max_delay    34         34        ``clk_core`` to ``clk_fabric``, 1,000 ps
 func   81    set_max_delay    842        842       ``clk_fabric`` to ``clk_core``, 1,000 ps
 func   82    set_false_path   34         34        ``clk_core`` to ``clk_fabric``, hold
@@ -1277,15 +1363,18 @@ shift  78    set_false_path   2          34        ``clk_core`` to ``clk_fabric`
 shift  79    set_false_path   1          842       ``clk_fabric`` to ``clk_core``, hold
 =====  ====  ===============  =========  ========  ==========================================
 
-The exceptions cover the same kinds of endpoint as in release 1.1, and the
-two counts differ for the same reasons. The new synthesis has one bypass gate
-for each reset and no ECO copy, so two blocked A2 inputs (``_098838_/A2`` and
-``_086072_/A2``) are timed by the bound of line 72 alone, and sign-off also
-counts them under line 73. In ``shift`` sign-off again counts the scan data
-inputs that the case value of ``scan_en`` leaves untimed.
+The exceptions cover the same kinds of endpoint as in the 900 MHz part, and
+the two counts differ for the same reasons. Release 2.0's synthesis had one
+bypass gate for each reset and no ECO copy, so two blocked A2 inputs
+(``_098838_/A2`` and ``_086072_/A2``) were timed by the bound of line 72
+alone, and sign-off also counted them under line 73. In ``shift`` sign-off
+again counts the scan data inputs that the case value of ``scan_en`` leaves
+untimed. At 1 GHz the path from ``rst_core_n`` to ``upd_ready`` or
+``rel_valid`` must fit in 1,000 - 722 = 278 ps, and to ``exp_tvalid`` in
+555 ps.
 
 You recount the table on the routed layout with the command below, which
-fails on every figure that differs from it::
+fails on every figure that differs from it and on a row without a count::
 
    make check-exceptions EXCEPTIONS_LAYOUT=build/grade_1g/backend/results/asap7/fex/eco/6_final.def \
        EXCEPTIONS_SDC_DIR=build/grade_1g/constraints EXCEPTIONS_SECTION='Timing exceptions of the grade' \
@@ -1311,22 +1400,20 @@ and model hold it. The integration notes give the setting.
 Edges
 -----
 
-In the 900 MHz layout the core fills the die, so the first row's VSS rail is
-centred on the south edge. Its M1 and M2 rail, the via stacks of the rail,
-the M3 and M5 shapes of those stacks and the ends of the M9 straps reach up
-to 0.023 um below the outline. The grade's core starts one row above the
-south edge, at y = 0.270 um, so the rails, their vias and the straps, which
-the grid ends at the core edge, lie inside the outline. The die and the macro
-places stay as they are, so the south row of macros extends below the core
-edge by 0.246 um, as the die bounds the macros and not the core. The grid
-places its straps from the core edge and the tracks count from the die
-origin, so the grade's horizontal M6 straps take an offset that puts them back
-on the middle track of their group of four (0.130 um from the core edge
-instead of 0.144), and the M6 straps over the macros count their groups from
-those core straps. Every shape
-of the grade's layout lies inside the outline on every layer, and its
-abstract shows exactly what the layout has at each edge
-(``make check-abstract``, which fails on any shape outside the outline).
+The core of the grade, as of the 900 MHz part (``GRADE_CORE_AREA`` in
+``flow/base.mk`` and ``flow/grade_1g.mk``), starts one row above the south
+edge, at y = 0.270 um, so the first row's VSS rail, its via stacks and the
+ends of the M5 and M9 straps, which the grid ends at the core edge, lie inside
+the outline. The die and the macro places stay as they are, so the south row
+of macros extends below the core edge by 0.246 um, as the die bounds the
+macros and not the core. The grid places its straps from the core edge and
+the tracks count from the die origin, so the horizontal M6 straps take an
+offset that puts them back on the middle track of their group of four (0.130
+um from the core edge instead of 0.144), and the M6 straps over the macros
+count their groups from those core straps. Every shape of the layout lies
+inside the outline on every layer, and its abstract shows exactly what the
+layout has at each edge (``make check-abstract``, which fails on any shape
+outside the outline).
 
 Utilization
 -----------
@@ -1335,52 +1422,53 @@ Utilization is measured as in section Outline, on the grade's placed design.
 The 52% figure set the outline at RTL freeze, and the outline stays, so the
 grade is not held to it (design review V2). It is held instead to legal
 padded placement, no overflow in global routing and no markers of the
-detailed router. The grade's placed design measures 51.96% of its core,
-against 51.95% for release 1.1, and routes with no overflow and no marker
+detailed router. Release 2.0's placed design measured 51.96% of its core,
+against 51.95% for release 1.1, and routed with no overflow and no marker
 (run clean-8c6c7ba and run record 1 GHz grade, placement and global
 routing).
 
 Compact derivative
 ==================
 
-Release 3.0 is a cost-down derivative of release 1.1 for the chip's smaller
-variant, which carries the slice in a smaller slot. It has release 1.1's
+Release 3.2 is a cost-down derivative of the 900 MHz part for the chip's
+smaller variant, which carries the slice in a smaller slot. It has the part's
 function at 900 MHz in an outline 10% smaller, and its base layers carry spare
 cells, so that a fix found after the masks are cut can be made in metal alone.
-It is a new implementation of release 1.1's sources (the patched copy that
-``make eco1-source`` writes), from synthesis through the same synthesis,
-floorplan, grid, scan, clock tree, routing and timing ECO scripts as the other
-releases. Everything that differs stands in one settings file,
+It is a new implementation of the patched sources (section Releases and
+sources), from synthesis through the same scripts as the other releases.
+Everything that differs stands in one settings file,
 ``flow/grade_compact.mk``, and ``make GRADE=compact`` builds the derivative in
-``build/grade_compact``. Releases 1.0, 1.1 and 2.0 keep their values and
-rebuild byte for byte (``make check-release-def``, ``check-release-def-eco1``
-and ``check-release-def-1g``). Its sign-off configuration is
-``signoff/fex_compact.toml``.
+``build/grade_compact``. Its sign-off configuration is
+``signoff/fex_compact.toml``. Release 3.0 was the derivative built from
+release 1.1's sources, and the figures of this section that name a run of
+release 3.0 (compact-fourth, record-compact-2817a1a, clean-daaaa87) are its
+figures. Release 3.2's figures stand in the targets table of the README.
 
 What changes
 ------------
 
 =============================  ==============================  ==============================================
-Item                           Release 1.1                     Compact derivative
+Item                           900 MHz part                    Compact derivative
 =============================  ==============================  ==============================================
 Outline                        236.032 by 354.048 um,          223.744 by 335.616 um, 75,092.1 um2
                                83,566.7 um2
-Core                           the die                         1,241 whole rows, y from 0.270 to 335.340 um
+Core                           y from 0.270 um to the north    1,241 whole rows, y from 0.270 to 335.340 um
+                               edge
 North band                     38.0 um                         20.0 um
 Channels                       51.516 um wide                  45.372 um wide
-Utilization                    51.95%                          about 58%, spares included and given apart
+Utilization                    51.95% (release 1.1)            about 58%, spares included and given apart
 Pins                           west and east along the spine,  the same sides and layers, over the shorter
                                north on M5                     edges
 M9 straps and bumps            from the die size               re-derived from the same rules for the new die
 Spare cells                    none                            a lattice of spare modules in every logic region
 =============================  ==============================  ==============================================
 
-Everything else stays as in release 1.1: the clocks, uncertainties, modes,
-port budgets, crossing bound and derates, ``BANK_QUEUE_DEPTH`` of 2, the
-locked bench, the macro kinds, count and orientations, the trunk rule, the
-padding and reserved-track rules, and the limits on skew (80 ps), insertion
-(350 ps), SLVT share (35%), IR drop (2.5%), chain length (1,000 flops),
-latency (7 cycles) and throughput.
+Everything else stays as in the 900 MHz part: the clocks, uncertainties,
+modes, port budgets, crossing and reset bounds and derates,
+``BANK_QUEUE_DEPTH`` of 2, the patched bench, the macro kinds, count and
+orientations, the trunk rule, the padding and reserved-track rules, and the
+limits on skew (80 ps), insertion (350 ps), SLVT share (35%), IR drop (2.5%),
+chain length (1,000 flops), latency (7 cycles) and throughput.
 
 Outline and regions
 -------------------
@@ -1466,16 +1554,17 @@ on the south edge.
 Edges
 -----
 
-As in release 2.0, the core starts one row above the south edge, at y = 0.270
-um, so the first row's VSS rail, its via stacks and the ends of the M5 and M9
-straps, which the grid stops at the core edge, lie inside the outline. At the
+As in the 900 MHz part and the 1 GHz grade, the core starts one row above
+the south edge, at y = 0.270 um, so the first row's VSS rail, its via stacks
+and the ends of the M5 and M9 straps, which the grid stops at the core edge,
+lie inside the outline. At the
 north edge a core of whole rows from 0.270 um would end with its 1,242nd row at
 335.610 um, whose rail reaches 0.003 um past the outline and its M3 and M5 via
 stacks 0.011 and 0.017 um past it (design review C1). The core therefore ends
 on the 1,241st row at 335.340 um, 0.276 um below the north edge, and 0.267 um
 are left above its top rail.
 Both insets are settings (``GRADE_CORE_AREA``). The south row of macros starts
-at y = 0.024 um and extends below the core edge, as in release 2.0. The
+at y = 0.024 um and extends below the core edge, as in the 1 GHz grade. The
 abstract check (``make check-abstract``), which fails on any shape outside the
 outline, runs on the trial layouts (``make trial-abstract``) and on the
 derivative's views.
@@ -1548,32 +1637,37 @@ Clock tree
 ----------
 
 The clock tree keeps its entry at the middle of the north edge, the trunk
-rule and the tree settings of release 1.1. The longest route from the root to
-a corner of the die is 24 um shorter than in release 1.1, whose tree measured
-342.2 ps of insertion at the slow corner, so the derivative is held to the
-same targets: insertion of at most 350 ps and skew of at most 80 ps at the
-slow corner. On the routed derivative (run compact-fourth) ``make
-GRADE=compact grade-checks`` measured 322.1 ps of insertion and 45.8 ps of
-skew at the slow corner, and 218.7 and 34.6 ps at the fast corner.
+rule and the tree settings of the 900 MHz part. The longest route from the
+root to a corner of the die is 24 um shorter than in the 900 MHz part, so the
+derivative is held to the same targets: insertion of at most 350 ps and skew
+of at most 80 ps at the slow corner, on the basis of section Clock tree. On
+release 3.0's routed layout (run compact-fourth) ``make GRADE=compact
+grade-checks`` measured 322.1 ps of insertion and 45.8 ps of skew at the slow
+corner, and 218.7 and 34.6 ps at the fast corner, with the insertion taken as
+the latest arrival midway between early and late, against 342.2 ps for
+release 1.1 on the same basis.
 
 Timing exceptions of the compact derivative
 -------------------------------------------
 
 The derivative's constraint copies (``build/grade_compact/constraints``)
 hold the exceptions of section Timing exceptions at the same lines as the
-grade's copies, with both bounds at the 1,111 ps period. The table gives
-their endpoints on the derivative's routed layout (run compact-fourth),
-counted by ``make check-exceptions`` (run exceptions-compact) in the same
-way as for release 1.1. The sign-off column is the per-exception figure of
-the sign-off exceptions check of run record-compact-2817a1a, whose sum is
-7,624 excepted endpoints of 110,920 timed.
+grade's copies, with the reset and crossing bounds at the 1,111 ps period and
+the bound of ``rst_fabric_n`` to ``ahb_hreadyout`` at 2,500 ps. The counts of
+the rows for func lines 72 and 76 are left for the release run of release
+3.2. The other rows give the endpoints on release 3.0's routed layout (run
+compact-fourth), counted by ``make check-exceptions`` (run
+exceptions-compact) in the same way, on copies that held the same statements
+on those lines. The sign-off column is the per-exception figure of the
+sign-off exceptions check of run record-compact-2817a1a, whose sum was 7,624
+excepted endpoints of 110,920 timed.
 
 =====  ====  ===============  =========  ========  ==========================================
 Mode   Line  Exception        Endpoints  Sign-off  Endpoints covered
 =====  ====  ===============  =========  ========  ==========================================
-func   72    set_max_delay    2,058      2,058     reset pins, up to 1,111 ps
+func   72    set_max_delay                         reset pins, up to 1,111 ps
 func   73    set_false_path   2,056      2,058     reset pins, hold
-func   76    set_false_path   4          4         reset pins to the outputs
+func   76    set_max_delay                         ``rst_fabric_n`` to ``ahb_hreadyout``, 2,500 ps
 func   80    set_max_delay    34         34        ``clk_core`` to ``clk_fabric``, 1,111 ps
 func   81    set_max_delay    842        842       ``clk_fabric`` to ``clk_core``, 1,111 ps
 func   82    set_false_path   34         34        ``clk_core`` to ``clk_fabric``, hold
@@ -1584,14 +1678,14 @@ shift  78    set_false_path   2          34        ``clk_core`` to ``clk_fabric`
 shift  79    set_false_path   1          842       ``clk_fabric`` to ``clk_core``, hold
 =====  ====  ===============  =========  ========  ==========================================
 
-The counts equal those of the grade (section Timing exceptions of the grade),
-and the two columns differ for the reasons given there: the two blocked A2
-inputs of the reset bypass gates are timed by line 72 alone and counted
-under line 73 by sign-off, and in ``shift`` sign-off counts the scan data
-inputs that the case value of ``scan_en`` leaves untimed.
+The counts equal those of release 2.0 (section Timing exceptions of the
+grade), and the two columns differ for the reasons given there: the two
+blocked A2 inputs of the reset bypass gates are timed by line 72 alone and
+counted under line 73 by sign-off, and in ``shift`` sign-off counts the scan
+data inputs that the case value of ``scan_en`` leaves untimed.
 
 You recount the table on the routed layout with the command below, which
-fails on every figure that differs from it::
+fails on every figure that differs from it and on a row without a count::
 
    make check-exceptions EXCEPTIONS_LAYOUT=build/grade_compact/backend/results/asap7/fex/eco/6_final.def \
        EXCEPTIONS_SDC_DIR=build/grade_compact/constraints \
@@ -1664,7 +1758,7 @@ the tree builder. The spares follow the padding rule like any cell, are not
 scan flops and are on no chain. The scan check names them as spares and still
 fails on any functional flip-flop off a chain. ``make check-spares`` reports
 the spares by kind and region and the farthest placement site from each kind.
-The equivalence of the placed and final netlists to release 1.1's RTL and the
+The equivalence of the placed and final netlists to the patched RTL and the
 bench on the final netlist show that the spares change nothing.
 
 Utilization

@@ -33,15 +33,17 @@ it through models of its neighbours:
 
 The bench does not reach inside ``dut`` and overrides no parameter, so it runs
 at the delivered ``BANK_QUEUE_DEPTH`` of 2. It has a watchdog, prints its
-progress, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Sign-off
-builds it with Verilator and runs the runs below, which are listed in
-``design.json`` with a budget of 40 seconds for all of them, because
-gate-level simulation and the mutants repeat them many times. You run them
-alone with ``signoff run signoff/fex.toml --only design,bench``. Release 1.1
-adds the run ``+test=fabric_release`` and the bus monitor through a patch
-(``eco/ahb_reset_bench.patch``), so its eleven runs are those of the patched
-copy, which ``signoff run signoff/fex_eco1.toml --only design,bench`` runs
-after ``make eco1-source``.
+progress, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. The bench
+and its run list are locked, and the runs added after the freeze come as
+patches in ``eco/``: ``ahb_reset_bench.patch`` adds ``+test=fabric_release``
+and a bus monitor, and ``sweep_export_bench.patch`` adds ``+test=stalls`` and
+the release offer check. ``make grade-sources`` writes the patched copy and
+its design description (``build/design.json``), and sign-off builds the
+patched bench with Verilator on the patched RTL and runs the twelve runs
+below, with a budget of 40 seconds for all of them, because gate-level
+simulation and the mutants repeat them many times. You run them alone with
+``signoff run signoff/fex.toml --only design,bench`` after ``make
+grade-sources``.
 
 The bench applies the bounds of the interface specification (section Expiry
 timing). It checks that no flow stays active past its deadline by more than a
@@ -121,7 +123,7 @@ Bench runs
        after the pin rises (ERROR without effect at the first two, OKAY with
        effect after). The core traffic sees none of it.
      - R8, S3, E2
-   * - ``+test=fabric_release`` (release 1.1)
+   * - ``+test=fabric_release``
      - Address phases of every kind (ID, core register and unmapped, reads
        and writes) completing at the first, second and third cycles after each
        fabric reset release with ``ahb_hready`` high from another slave, each
@@ -131,6 +133,10 @@ Bench runs
        A bus monitor in every run checks that every data phase gets exactly
        one response and every ERROR two cycles.
      - E1, E2, E4
+   * - ``+test=stalls``
+     - The cases ``stall_expiry`` and ``export_hold`` in turn, each of which
+       can also be run alone by name (section Stall cases).
+     - sweeper ages, export queue reads
    * - ``+test=registers``
      - Reset values, the whole map with field masks, writes to read-only
        registers, ``STATUS`` write 1 to clear, each ERROR case, IDLE and BUSY
@@ -142,6 +148,46 @@ The workload figures are defined in the specification (section Throughput).
 The limits file names them ``bench_update_rate_pct`` and
 ``bench_sweep_rate_pct``, with goals of 100 and 99.
 
+Stall cases
+-----------
+
+The run ``+test=stalls`` holds the release port or the export stream while
+flows keep taking updates. Both of its cases turn on the release offer check.
+At every new offer on ``rel_handle`` the check takes ``time_now`` as the block
+sees it at that edge and requires the flow to be due on a record that holds
+every update accepted 64 or more cycles before the offer and none accepted
+from the offer on. The reason later exported must be one that held at the
+offer.
+
+``stall_expiry`` keeps the ratios of the product settings with ``time_now``
+stepping by one every cycle. The tick is 64 cycles (``TICK_SHIFT`` 6),
+``REVISIT_LIMIT`` is 8 and the idle timeout is 15 ticks. A chain of 26 flows
+is started in one slot. Six of them stay idle and 20 take an update each in
+turn, so each busy flow is updated every 80 cycles (1.25 ticks). In the first
+round ``rel_ready`` is held low from the first offer for 1,200 cycles (about
+19 ticks). In the second, ``exp_tready`` is held low from the start, 63 filler
+flows expire two ticks ahead of the chain and take all export slots but one,
+and the stream stays low until 64 records wait and for 1,200 cycles more.
+2,000 cycles after each stall the case requires every busy flow to be active
+and every idle flow to be released.
+
+``export_hold`` keeps 320 flows taking updates at one per cycle while 100
+short flows expire with the stream held. It requires exactly 64 records to
+wait (``FIGURE held_records``), then raises the stream for 40 cycles, toggles
+``exp_tready`` every cycle for 400 cycles and drives it at random for 400
+more, and finally lets every flow expire. The reference model checks both
+beats of every record.
+
+Test-first run
+--------------
+
+``make bench-test-first`` builds the patched bench on the RTL with every RTL
+patch applied but ``eco/sweep_export_rtl.patch``, runs ``stall_expiry`` and
+``export_hold`` there at ``+period_ns=1.111``, and passes only when both
+fail. CI runs it as the step ``ci-bench-test-first``. When the target was
+added, ``stall_expiry`` failed first on handle 65, offered before its
+deadline.
+
 Count-limit run
 ---------------
 
@@ -152,7 +198,7 @@ exact counts. It takes about 8.4 million cycles, far outside the bench
 budget, so it is not in ``design.json`` and CI does not run it.
 
 You run it with ``make bench-count-limit``. The target builds the bench on
-the RTL as sign-off does, runs it with ``+test=count_limit
+the frozen RTL in ``rtl/``, runs it with ``+test=count_limit
 +period_ns=1.111``, and prints the bench's progress. It passes only when the
 bench exits with status 0, no line holds ``BENCH FAIL``, ``%Error``,
 ``%Fatal`` or ``Assertion failed``, and the last line before the simulator's
@@ -161,14 +207,15 @@ because the bench can still print ``BENCH PASS`` after one. On the RTL of
 commit c7567aa it passed in 199.2 s (run count-limit-c7567aa, record
 ``runs/count_limit.rst``), and ``COUNT_LIMIT_TEST=count_limt`` failed it.
 
-The 1 GHz speed grade runs its bench at ``+period_ns=1.0`` on release 1.1's
-patched RTL and bench. You run its count-limit case with ``make
+The 1 GHz speed grade runs its bench at ``+period_ns=1.0`` on the patched
+RTL and bench. You run its count-limit case with ``make
 bench-count-limit-1g``, which makes the patched copy and builds the bench
 from it in ``build/checks/grade_1g/bench``. The test writes ``TICK_SHIFT`` 10
 and ``REVISIT_LIMIT`` 2 before it sets ``CONTROL`` bit 0, which is inside the
 grade's setting of ``REVISIT_LIMIT`` 7 or less at ``TICK_SHIFT`` 10 (design
-review V1). On the working tree after commit 6a3984c it passed in 152.6 s
-(run count-limit-1g, same record). The flow reached 8,388,608 packets and was
+review V1). On the working tree after commit 6a3984c, with release 1.1's
+patches, it passed in 152.6 s (run count-limit-1g, same record). The flow
+reached 8,388,608 packets and was
 exported once with reason count limit, after 8,392,180 cycles. The eleven
 runs of the patched bench list, release 1.1's ``fabric_release`` included,
 each passed once at 1.0 ns on the same build, in 0.1 s to 0.6 s each.
@@ -227,9 +274,11 @@ final layout, and ``make signoff`` runs them after sign-off.
        buffer or inverter below it, also behind a clock gate.
      - zero exceptions
    * - ``check-clock``
-     - Reads the core clock skew and insertion delay of the routed layout at
-       the slow and fast corners, extracting the wires where no SPEF is
-       given.
+     - Reads the core clock arrivals of the routed layout at the slow and
+       fast corners, extracting the wires where no SPEF is given. The
+       insertion delay is the latest late arrival with the constraints'
+       derates, and the skew the spread of the arrivals midway between early
+       and late.
      - at most 80 ps and 350 ps
    * - ``check-abstract``
      - Reads the hand-off LEF against the tracks of the routed DEF: no
@@ -352,9 +401,11 @@ CI
 ==
 
 ``make ci`` runs these steps on every landing, records a verdict for each, and
-fails when any step fails. The function step runs beside placement, and the
-four steps on the placed design run side by side once placement has passed.
-Each step keeps its own pinned thread count.
+fails when any step fails. The function and test-first steps run beside
+placement, and the four steps on the placed design run side by side once
+placement has passed. The steps of the 1 GHz grade and of the compact
+derivative run beside them (sections 1 GHz grade and Compact derivative
+below). Each step keeps its own pinned thread count.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +414,10 @@ Each step keeps its own pinned thread count.
    * - Step
      - Content
    * - ``ci-function``
-     - ``signoff run signoff/fex.toml --only lock,design,bench,coverage,mutants``
+     - ``make grade-sources``, then ``signoff run signoff/fex.toml --only
+       lock,design,bench,coverage,mutants`` on the patched sources
+   * - ``ci-bench-test-first``
+     - ``bench-test-first`` (section Test-first run)
    * - ``ci-place``
      - synthesis, floorplan and placement, then ``check_stage_gates``
    * - ``ci-floorplan-check``
@@ -505,10 +559,14 @@ for their units and unproved for the whole of ``fex``.
 Results
 =======
 
-The figures below come from the whole ``make signoff`` of a clean checkout
-of commit f6e3790 (run clean-f6e3790, record Whole sign-off of the closed
-layout) unless the source names another run. The bench figures are the
-sign-off command's own runs of the bench.
+Releases 1.2, 2.1 and 3.2 have not been signed off yet, and their figures
+are to stand in the targets table of the README. The figures below are
+release 1.0's, from the whole ``make signoff`` of a clean checkout of commit
+f6e3790 (run clean-f6e3790, record Whole sign-off of the closed layout)
+unless the source names another run. The bench figures are the sign-off
+command's own runs of the bench. The clock insertion delay of this and the
+following sections is the latest arrival midway between early and late, not
+the latest late arrival that ``check-clock`` reports.
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +669,9 @@ Release 1.1
 Release 1.1 was verified on its patched sources and its own database in run
 clean-f814ff5, the whole ``make signoff`` of a clean checkout of commit
 f814ff5 (run record Whole sign-off of release 1.1), and in the CI run before
-it in the same checkout. Run clean-b54b822, on the commit before the fix of
+it in the same checkout. The targets ``eco1-test-first`` and ``eco1-checks``
+named below belong to ``mk/eco1.mk``, which the Makefile includes up to
+commit daaaa87. Run clean-b54b822, on the commit before the fix of
 the content stamp rule, gave the same figures.
 
 .. list-table::
@@ -669,9 +729,9 @@ the content stamp rule, gave the same figures.
 1 GHz grade
 -----------
 
-The 1 GHz grade (release 2.0) runs release 1.1's patched sources and bench,
-so every bench run, gate-level run, mutant and coverage figure is taken on the
-same copy as for release 1.1, with the bench at ``+period_ns=1.0``. Sign-off
+Release 2.0, the 1 GHz grade built from release 1.1's patched sources, ran
+release 1.1's patched bench, so every bench run, gate-level run, mutant and
+coverage figure below is taken on the same copy as for release 1.1, with the bench at ``+period_ns=1.0``. Sign-off
 adds ``+period_ns=1.0`` itself from the grade's design description. The grade
 has its own synthesis, layout and constraints, so equivalence, timing, the
 rules and the project checks are run on its own databases (``make
@@ -741,14 +801,14 @@ clock check's last digit).
      - ``make check-release-def`` and ``make check-release-def-eco1``
 
 CI runs the grade's flow through placement with the stage gates, its
-floorplan and scan check, the equivalence of its placed netlist with release
-1.1's patched RTL and its early sign-off, beside the steps of the 900 MHz part.
+floorplan and scan check, the equivalence of its placed netlist with the
+patched RTL and its early sign-off, beside the steps of the 900 MHz part.
 
 Compact derivative
 ------------------
 
-The compact derivative (release 3.0) runs release 1.1's patched sources and
-the locked bench at 900 MHz, so the bench, coverage and mutant figures are
+Release 3.0, the compact derivative built from release 1.1's patched
+sources, ran the bench at 900 MHz, so the bench, coverage and mutant figures are
 taken on the same copy as for release 1.1. It has its own synthesis, layout
 with spare cells, and constraint copies, so equivalence, gate-level runs,
 timing, the rules and the project checks run on its own databases (``make
@@ -829,16 +889,38 @@ project check below.
 
 CI runs the derivative's flow through placement with the stage gates, its
 floorplan and scan check, the spare check, the equivalence of its placed
-netlist with release 1.1's patched RTL and its early sign-off, beside the
-steps of the two other parts.
+netlist with the patched RTL and its early sign-off, beside the steps of the
+two other parts.
 
 Known weaknesses
 ----------------
 
 * Release 1.0 only: an AHB address phase that completes in the first cycle
   after the fabric reset is released is not taken, and its data phase ends
-  with a single-cycle ERROR. Release 1.1 fixes it (design review E1), and
-  ``make eco1-test-first`` shows the new run failing on release 1.0.
+  with a single-cycle ERROR. The patch ``eco/ahb_reset_rtl.patch`` fixes it
+  (design review E1), and ``make eco1-test-first`` at commit daaaa87 shows
+  ``+test=fabric_release`` failing on release 1.0.
+* The offer rule of ``stall_expiry`` is stricter than the interface
+  specification. It also fails a design that decides a flow is expired and
+  then lets the flow take updates while it waits for the release port.
+* The last cycle of the time bound of the offer check is not exercised. The
+  check also passes with ``time_now`` taken one cycle earlier.
+* Verilator has no unknown state, so the unknown read data of the SRAM
+  models after a cycle with ``ce_in`` low shows in the bench only as wrong
+  data.
+* Only the short form of the stall was run, with ``time_now`` stepping every
+  cycle. The product time base, in which a stall of the same ticks lasts
+  about 63,000 cycles, was not run.
+* The first failure message of ``export_hold`` on the RTL without the patch
+  is the reference model's general message for a wrong beat, which does not
+  point at the export queue's reads.
+* The reference model, which is locked, still takes an update as visible to
+  the sweeper 64 cycles after acceptance, or 2,048 in the skewed run, with no
+  condition on new flows that wait for their wheel insertion. The interface
+  specification (section Expiry timing) gives that condition, and the model
+  does not apply it.
+* The clock skew figure of ``check-clock`` is the spread of the arrivals
+  midway between early and late, not an OCV skew.
 * An address phase that completes while the block's reset synchronizer has
   not yet released, up to three edges after ``rst_fabric_n`` rises, gets a
   two-cycle ERROR without effect (design review E3). The bench cannot show
@@ -857,19 +939,19 @@ Known weaknesses
   (section Counter revisit rule) and the integration notes. The run uses one
   seed and the RTL only, and the reset value of ``REVISIT_LIMIT`` is not run
   at 1.0 ns.
-* The grade's hold margin at the fast corner is +5.0 ps in sign-off, of the
-  same order as release 1.1's +6.5 ps.
+* Release 2.0's hold margin at the fast corner was +5.0 ps in sign-off, of
+  the same order as release 1.1's +6.5 ps.
 * The spare check measures Manhattan distance from a site's centre to a
   spare cell's centre, as the requirements give it, not the routed length of
   a later fix, which the channels and macros can make longer. No metal fix
   has been rehearsed on the spares, so nothing shows that a spare can be
   connected and routed in metal alone at a given place.
-* The spares are 840 cells, 1.11% of the synthesized cells but 0.72% of the
-  final layout's instances without fill, decap and tap cells, which the tree,
-  hold and repair buffers swell. "About 1% of the instances" is met only on
+* Release 3.0's spares are 840 cells, 1.11% of the synthesized cells but
+  0.72% of the final layout's instances without fill, decap and tap cells,
+  which the tree, hold and repair buffers swell. "About 1% of the instances" is met only on
   the first basis.
-* The derivative's hold at the fast corner is +5.3 ps in sign-off, after the
-  ECO's 5 ps margin; release 1.1 has +6.5 ps.
+* Release 3.0's hold at the fast corner was +5.3 ps in sign-off, after the
+  ECO's 5 ps margin, against release 1.1's +6.5 ps.
 * The derivative's setup fell from +80.8 to +33.8 ps at global routing
   between compact-second and compact-third, with the same placement before
   the spares. The worst path is in the register port in the north band, and

@@ -33,7 +33,7 @@ check-release-def-1g:
 		&& echo "PASS check-release-def-1g"')
 
 check-release-def-compact:
-	$(call run_check,check-release-def-compact,release_def_compact,sh -c 'sha256sum --check eco/release-3.1.sha256 \
+	$(call run_check,check-release-def-compact,release_def_compact,sh -c 'sha256sum --check eco/release-3.2.sha256 \
 		&& echo "PASS check-release-def-compact"')
 
 # The bench cases of the sweep and export patch must fail on the RTL without that patch.
