@@ -18,8 +18,16 @@ GRADE_CORE_AREA = 0 0.270 236.032 354.048
 GRADE_FLOW_SETTINGS = FEX_EXPORT_FACE_STRIP=3.0
 
 # global routing
-# Take nothing off M4 and M5 beyond their obstructions. The via pads of the M5 straps already come off M4 as
-# obstructions, as in the 1 GHz grade, and the straps themselves off M5, so the platform's share counts them twice.
-# The first routing of the part left one M5 edge one track over the adjusted capacity, with free tracks (GRT-9010),
-# at the pin face of bank 5's record macro.
-GRADE_FLOW_SETTINGS += FEX_ROUTE_ADJUSTMENTS="M4 0.0 M5 0.0"
+# Take nothing off M4, M5 and M6 beyond their obstructions, and 5% off M3. The via pads of the M5 straps already
+# come off M4 as obstructions, as in the 1 GHz grade, and the M5 and M6 straps off their own layers, so the
+# platform's share counts them twice. The first routings of the part left one or two edges one track over the
+# adjusted capacity with free tracks (GRT-9010) at the pin face of bank 5's record macro, on M5, then on M3 and M6
+# as each layer was freed. With these figures global routing of the same clock tree database ends without overflow
+# (run base-grt, +95.6 ps of setup).
+GRADE_FLOW_SETTINGS += FEX_ROUTE_ADJUSTMENTS="M3 0.05 M4 0.0 M5 0.0 M6 0.0"
+
+# timing ECO
+# Count hold below 5 ps as missed on the routed database, as in the compact derivative, whose sign-off read the worst
+# hold 1.5 ps lower than the ECO's own timing of the same layout. The first routed database of the part had +1.0 ps
+# of hold at the fast corner in the ECO's timing.
+GRADE_FLOW_SETTINGS += FEX_ECO_HOLD_MARGIN=5

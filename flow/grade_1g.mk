@@ -23,4 +23,14 @@ GRADE_FLOW_SETTINGS = FEX_EXPORT_FACE_STRIP=3.0
 # one track in the gcells of an M5 strap column above bank 2's record macro, where the close record buses of
 # the south banks run to the spine. The via pads of the straps already come off M4 as obstructions, so the
 # platform's share counted them twice there, and 5% still left one edge over.
-GRADE_FLOW_SETTINGS += FEX_ROUTE_ADJUSTMENTS="M4 0.0"
+# With the sweep and export patch, the first routing left one M6 edge one track over the adjusted capacity, with free
+# tracks (GRT-9010), at the north-east corner of bank 2's record macro, beside its pin face. The M5 and M6 straps
+# come off their layers as obstructions already, so nothing more is taken off them, and 5% off M3, as in the 900 MHz
+# part, whose record macro pin face overflowed on M3 once M5 was freed.
+GRADE_FLOW_SETTINGS += FEX_ROUTE_ADJUSTMENTS="M3 0.05 M4 0.0 M5 0.0 M6 0.0"
+
+# timing ECO
+# Count hold below 5 ps as missed on the routed database, as in the compact derivative, whose sign-off read the worst
+# hold 1.5 ps lower than the ECO's own timing of the same layout. The first routed database of the grade had +1.5 ps
+# of hold at the fast corner in the ECO's timing.
+GRADE_FLOW_SETTINGS += FEX_ECO_HOLD_MARGIN=5

@@ -24,6 +24,11 @@ GRADE_FLOW_SETTINGS += FEX_STATE_ARRANGEMENT=column
 # sweeper cells packed against its face.
 GRADE_FLOW_SETTINGS += FEX_WHEEL_FACE_STRIP=3.0
 
+# Keep global placement off a 3 um strip along the export macros' pin face, as in the 900 MHz part and the 1 GHz
+# grade. With the sweep and export patch, the first routing overflowed two M6 tracks in the gcell beside that face
+# (x = 175.6 um), among the stream's data multiplexers and the queue's new read address logic.
+GRADE_FLOW_SETTINGS += FEX_EXPORT_FACE_STRIP=3.0
+
 # placement
 # Spare modules on a lattice of 62 um, so that no placement site lies more than 31 um from a lattice point,
 # leaving 4 um of the 35 um reach for the spread of a module and for legalization.
@@ -45,7 +50,8 @@ GRADE_FLOW_SETTINGS += FEX_ECO_MAX_TRANSITION=304
 # global routing
 # Take nothing off M4 beyond its obstructions, as in release 2.0. The first routing overflowed one M4 edge in an
 # M5 strap column of the spine (x = 140.2 um), whose via pads already come off M4 as obstructions.
-GRADE_FLOW_SETTINGS += FEX_ROUTE_ADJUSTMENTS="M4 0.0"
+# The M6 straps come off M6 as obstructions already, so nothing more is taken off M6 either.
+GRADE_FLOW_SETTINGS += FEX_ROUTE_ADJUSTMENTS="M4 0.0 M6 0.0"
 
 # checks
 # The 52% figure sized release 1.1's outline. The derivative's outline is set by the area target instead, and
