@@ -184,8 +184,10 @@ bound the paths from each pin to its synchronizer and to the data inputs that
 take the synchronized reset at one core period (1,111 ps). The path to an
 output is bounded at one core period less the output's budget, 389 ps to
 ``upd_ready`` and ``rel_valid`` and 666 ps to ``exp_tvalid``. The path from
-``rst_fabric_n`` to ``ahb_hreadyout`` is timed as a ``clk_fabric`` path,
-within one fabric period less the 75 ps uncertainty and its 1,100 ps budget.
+``rst_fabric_n`` to ``ahb_hreadyout`` is not timed, because its 1,100 ps
+budget leaves 11 ps of a core period. It took 169 ps at global routing of the
+compact derivative, and the output need be high only from the second
+``clk_fabric`` edge after the pin falls.
 
 The block is timed with a ``BUFx4`` driving each input and a 5 fF load on each
 output, so put a buffer of at least that strength beside each pin. Hold is
@@ -710,7 +712,7 @@ budgets outside the block (722, 445 and 555 ps, 1.1 ns on the AHB port). The
 resets are bounded at 1.000 ns from the pin, less the output budget on the
 paths to the gated outputs (278 ps west, 555 ps east), and every crossing at
 one core period in both modes. The path from ``rst_fabric_n`` to
-``ahb_hreadyout`` is timed at the fabric period. The block keeps its skew and insertion
+``ahb_hreadyout`` is not timed, as in the 900 MHz part. The block keeps its skew and insertion
 limits of 80 and 350 ps. The grade's clock tree is its own, so balance the
 chip's clock to release 2.1's figures in the targets table of the README, not
 to those of the 900 MHz part. The figures below are those of run

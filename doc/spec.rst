@@ -810,13 +810,13 @@ whose sum was release 1.1's 7,626 excepted endpoints of 110,921 timed.
 =====  ====  ===============  =========  ========  ==========================================
 Mode   Line  Exception        Endpoints  Sign-off  Endpoints covered
 =====  ====  ===============  =========  ========  ==========================================
-func   70    set_max_delay                         ``rst_core_n``, up to 1,111 ps
-func   71    set_max_delay                         ``rst_fabric_n`` to registers, up to 1,111 ps
-func   72    set_false_path   2,056      2,059     reset pins, hold
-func   76    set_max_delay    34         34        ``clk_core`` to ``clk_fabric``, 1,111 ps
-func   77    set_max_delay    842        842       ``clk_fabric`` to ``clk_core``, 1,111 ps
-func   78    set_false_path   34         34        ``clk_core`` to ``clk_fabric``, hold
-func   79    set_false_path   842        842       ``clk_fabric`` to ``clk_core``, hold
+func   70    set_max_delay                         reset pins, up to 1,111 ps
+func   71    set_false_path   2,056      2,059     reset pins, hold
+func   74    set_false_path                        ``rst_fabric_n`` to ``ahb_hreadyout``
+func   78    set_max_delay    34         34        ``clk_core`` to ``clk_fabric``, 1,111 ps
+func   79    set_max_delay    842        842       ``clk_fabric`` to ``clk_core``, 1,111 ps
+func   80    set_false_path   34         34        ``clk_core`` to ``clk_fabric``, hold
+func   81    set_false_path   842        842       ``clk_fabric`` to ``clk_core``, hold
 shift  74    set_max_delay    2          34        ``clk_core`` to ``clk_fabric``, 1,111 ps
 shift  75    set_max_delay    1          842       ``clk_fabric`` to ``clk_core``, 1,111 ps
 shift  76    set_false_path   2          34        ``clk_core`` to ``clk_fabric``, hold
@@ -849,16 +849,18 @@ through the set arc, in function mode. The zero input delay of each reset pin
 counts from the clock source, not from the mean register arrival, so each
 bound counts from the pin.
 
-Line 70 bounds ``rst_core_n`` at one core period, its three outputs
-included. The timer counts a path delay to an output with the output delay
-taken off, so the path from the pin to ``upd_ready`` or ``rel_valid`` must fit
-in 1,111 - 722 = 389 ps, and to ``exp_tvalid`` in 1,111 - 445 = 666 ps. Line 71
-bounds ``rst_fabric_n`` at one core period to registers only, because one core
-period less the 1,100 ps output delay of the register port would leave 11 ps
-for ``ahb_hreadyout``. That path, and the fabric reset's paths to the two clock
-gate enables of the AHB slave, are timed as ``clk_fabric`` paths from the pin
-at the clock source, so ``ahb_hreadyout`` has 2,500 - 75 - 1,100 = 1,325 ps
-less the capture clock's latency.
+Line 70 bounds both reset pins at one core period, the paths to the core's
+outputs included. The timer counts a path delay to an output with the output
+delay taken off, so the path from ``rst_core_n`` to ``upd_ready`` or
+``rel_valid`` must fit in 1,111 - 722 = 389 ps, and to ``exp_tvalid`` in
+1,111 - 445 = 666 ps. For ``ahb_hreadyout`` one core period less the register
+port's 1,100 ps output delay would leave 11 ps, and sign-off allows no bound
+above one core period, so line 74 declares the path from ``rst_fabric_n`` to
+``ahb_hreadyout`` false. The output must be high only from the second
+``clk_fabric`` edge after the pin falls (interface specification, section
+Resets), and the path took 169 ps at global routing of the compact derivative
+(run sweep-compact-3, timed as a
+``clk_fabric`` path).
 
 Synthesis merges the test-mode bypass of each synchronizer into an
 ``OA222x2`` gate, which passes the reset pin when ``test_mode`` is high and
@@ -1340,7 +1342,7 @@ The grade's constraint copies hold the exceptions of section Timing
 exceptions two lines further down, with the reset and crossing bounds at
 1,000 ps.
 The table gives the line numbers of the copies. The counts of the rows for
-func lines 72 and 73 are left for the release run of release 2.1. The other
+func lines 72 and 76 are left for the release run of release 2.1. The other
 rows give the endpoints on release 2.0's routed layout (run 1g-m4-0), counted
 in the same way on its copies by ``make check-exceptions`` (run
 exceptions-1g), which held the same statements on those lines. The placed
@@ -1351,13 +1353,13 @@ whose sum was 7,624 excepted endpoints of 110,920 timed.
 =====  ====  ===============  =========  ========  ==========================================
 Mode   Line  Exception        Endpoints  Sign-off  Endpoints covered
 =====  ====  ===============  =========  ========  ==========================================
-func   72    set_max_delay                         ``rst_core_n``, up to 1,000 ps
-func   73    set_max_delay                         ``rst_fabric_n`` to registers, up to 1,000 ps
-func   74    set_false_path   2,056      2,058     reset pins, hold
-func   78    set_max_delay    34         34        ``clk_core`` to ``clk_fabric``, 1,000 ps
-func   79    set_max_delay    842        842       ``clk_fabric`` to ``clk_core``, 1,000 ps
-func   80    set_false_path   34         34        ``clk_core`` to ``clk_fabric``, hold
-func   81    set_false_path   842        842       ``clk_fabric`` to ``clk_core``, hold
+func   72    set_max_delay                         reset pins, up to 1,000 ps
+func   73    set_false_path   2,056      2,058     reset pins, hold
+func   76    set_false_path                        ``rst_fabric_n`` to ``ahb_hreadyout``
+func   80    set_max_delay    34         34        ``clk_core`` to ``clk_fabric``, 1,000 ps
+func   81    set_max_delay    842        842       ``clk_fabric`` to ``clk_core``, 1,000 ps
+func   82    set_false_path   34         34        ``clk_core`` to ``clk_fabric``, hold
+func   83    set_false_path   842        842       ``clk_fabric`` to ``clk_core``, hold
 shift  76    set_max_delay    2          34        ``clk_core`` to ``clk_fabric``, 1,000 ps
 shift  77    set_max_delay    1          842       ``clk_fabric`` to ``clk_core``, 1,000 ps
 shift  78    set_false_path   2          34        ``clk_core`` to ``clk_fabric``, hold
@@ -1654,7 +1656,7 @@ Timing exceptions of the compact derivative
 The derivative's constraint copies (``build/grade_compact/constraints``)
 hold the exceptions of section Timing exceptions at the same lines as the
 grade's copies, with the reset and crossing bounds at the 1,111 ps period. The counts of
-the rows for func lines 72 and 73 are left for the release run of release
+the rows for func lines 72 and 76 are left for the release run of release
 3.2. The other rows give the endpoints on release 3.0's routed layout (run
 compact-fourth), counted by ``make check-exceptions`` (run
 exceptions-compact) in the same way, on copies that held the same statements
@@ -1665,13 +1667,13 @@ excepted endpoints of 110,920 timed.
 =====  ====  ===============  =========  ========  ==========================================
 Mode   Line  Exception        Endpoints  Sign-off  Endpoints covered
 =====  ====  ===============  =========  ========  ==========================================
-func   72    set_max_delay                         ``rst_core_n``, up to 1,111 ps
-func   73    set_max_delay                         ``rst_fabric_n`` to registers, up to 1,111 ps
-func   74    set_false_path   2,056      2,058     reset pins, hold
-func   78    set_max_delay    34         34        ``clk_core`` to ``clk_fabric``, 1,111 ps
-func   79    set_max_delay    842        842       ``clk_fabric`` to ``clk_core``, 1,111 ps
-func   80    set_false_path   34         34        ``clk_core`` to ``clk_fabric``, hold
-func   81    set_false_path   842        842       ``clk_fabric`` to ``clk_core``, hold
+func   72    set_max_delay                         reset pins, up to 1,111 ps
+func   73    set_false_path   2,056      2,058     reset pins, hold
+func   76    set_false_path                        ``rst_fabric_n`` to ``ahb_hreadyout``
+func   80    set_max_delay    34         34        ``clk_core`` to ``clk_fabric``, 1,111 ps
+func   81    set_max_delay    842        842       ``clk_fabric`` to ``clk_core``, 1,111 ps
+func   82    set_false_path   34         34        ``clk_core`` to ``clk_fabric``, hold
+func   83    set_false_path   842        842       ``clk_fabric`` to ``clk_core``, hold
 shift  76    set_max_delay    2          34        ``clk_core`` to ``clk_fabric``, 1,111 ps
 shift  77    set_max_delay    1          842       ``clk_fabric`` to ``clk_core``, 1,111 ps
 shift  78    set_false_path   2          34        ``clk_core`` to ``clk_fabric``, hold
