@@ -58,6 +58,26 @@ record-compact-458fb43  sign-off part    n/a    n/a    n/a    0         0      4
 compact-fourth          ECO              39.8   0      5.9    0         0      47,201      `compact_layout.rst`_
 record-compact-2817a1a  sign-off         47.4   0      5.3    0         0      47,201      `signoff_compact.rst`_
 clean-daaaa87           sign-off, all    47.4   0      5.3    0         0      47,201      `signoff_compact.rst`_
+sweep-base-1            global route     -135   n/a    10.1   0         n/a    n/a         `sweep_export_layout.rst`_
+sweep-1g-1              global route     -312   n/a    10.0   1         n/a    n/a         `sweep_export_layout.rst`_
+sweep-compact-1         global route     -113   n/a    n/a    n/a       n/a    n/a         `sweep_export_layout.rst`_
+sweep-base-2            global route     79.7   0      10.0   1         n/a    n/a         `sweep_export_layout.rst`_
+sweep-1g-2              global route     29.0   0      10.1   1         n/a    n/a         `sweep_export_layout.rst`_
+sweep-compact-2         global route     82.2   0      10.1   2         n/a    n/a         `sweep_export_layout.rst`_
+sweep-base-grt          global route     95.6   0      10.0   0         n/a    n/a         `sweep_export_layout.rst`_
+sweep-base-3            ECO              101.5  0      1.0    0         n/a    n/a         `sweep_export_layout.rst`_
+sweep-1g-3              ECO              20.3   0      1.5    0         n/a    n/a         `sweep_export_layout.rst`_
+sweep-compact-3         ECO              75.8   0      6.2    0         n/a    n/a         `sweep_export_layout.rst`_
+record-compact-sweep    sign-off         n/a    n/a    n/a    0         0      n/a         `sweep_export_layout.rst`_
+sweep-base-4            ECO              n/a    n/a    n/a    0         n/a    n/a         `sweep_export_layout.rst`_
+sweep-1g-4              ECO              n/a    n/a    n/a    0         n/a    n/a         `sweep_export_layout.rst`_
+sweep-base-5            ECO              85.8   0      5.6    0         n/a    46,975      `sweep_export_layout.rst`_
+sweep-1g-5              ECO              54.1   0      5.1    0         n/a    47,098      `sweep_export_layout.rst`_
+sweep-compact-4         ECO              75.7   0      5.1    0         n/a    47,278      `sweep_export_layout.rst`_
+record-base-sweep       sign-off         89.1   0      3.3    0         0      46,975      `sweep_export_layout.rst`_
+sweep-base-6            ECO              101.6  0      7.0    0         n/a    47,016      `sweep_export_layout.rst`_
+sweep-1g-6              ECO              20.3   0      6.6    0         n/a    47,114      `sweep_export_layout.rst`_
+sweep-compact-5         ECO              75.9   0      6.2    0         n/a    47,344      `sweep_export_layout.rst`_
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_
@@ -127,3 +147,4 @@ The hand-off views of the routed database are recorded in `views.rst`_.
 .. _compact_layout.rst: compact_layout.rst
 .. _signoff_compact.rst: signoff_compact.rst
 .. _compact_trial.rst: compact_trial.rst
+.. _sweep_export_layout.rst: sweep_export_layout.rst

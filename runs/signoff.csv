@@ -2,25 +2,26 @@ name,figure,value
 fex,bench_bank0_sweep_rate_pct,76.19
 fex,bench_chain_longest_stall_cycles,0
 fex,bench_chain_update_rate_pct,100
-fex,bench_cycles,20151
+fex,bench_cycles,20180
+fex,bench_held_records,64
 fex,bench_skewed_update_rate_pct,49.72
 fex,bench_sweep_rate_pct,99.67
 fex,bench_update_rate_pct,100
-fex,bench_window_end_ns,18933.2
-fex,bench_window_start_ns,5228.6
-fex,cell_area_um2,17750.5
-fex,core_area_um2,83529.8
+fex,bench_window_end_ns,18955.7
+fex,bench_window_start_ns,5250.9
+fex,cell_area_um2,17747.2
+fex,core_area_um2,83466.1
 fex,die_area_um2,83566.7
-fex,excepted_endpoints,7627
+fex,excepted_endpoints,7621
 fex,exceptions,16
-fex,hold_slack_ns,0.00652
+fex,hold_slack_ns,0.007043
 fex,max_delays_ns,1.111
 fex,period_ns,1.111
-fex,power_mw,131.829
-fex,setup_slack_ns,0.07975
-fex,synth_cells,75508
-fex,timed_endpoints,110920
-fex,wire_length_um,1.17182e+06
+fex,power_mw,134.234
+fex,setup_slack_ns,0.105211
+fex,synth_cells,75682
+fex,timed_endpoints,111560
+fex,wire_length_um,1.15908e+06
 fex_1g,bench_bank0_sweep_rate_pct,76.19
 fex_1g,bench_chain_longest_stall_cycles,0
 fex_1g,bench_chain_update_rate_pct,100
@@ -47,24 +48,25 @@ fex_compact,bench_bank0_sweep_rate_pct,76.19
 fex_compact,bench_chain_longest_stall_cycles,0
 fex_compact,bench_chain_update_rate_pct,100
 fex_compact,bench_cycles,20180
+fex_compact,bench_held_records,64
 fex_compact,bench_skewed_update_rate_pct,49.72
 fex_compact,bench_sweep_rate_pct,99.67
 fex_compact,bench_update_rate_pct,100
 fex_compact,bench_window_end_ns,18955.7
 fex_compact,bench_window_start_ns,5250.9
-fex_compact,cell_area_um2,17951.9
+fex_compact,cell_area_um2,18094.4
 fex_compact,core_area_um2,74962.5
 fex_compact,die_area_um2,75092.1
-fex_compact,excepted_endpoints,7624
+fex_compact,excepted_endpoints,7621
 fex_compact,exceptions,16
-fex_compact,hold_slack_ns,0.005308
-fex_compact,max_delays_ns,1.111
+fex_compact,hold_slack_ns,0.005006
+fex_compact,max_delays_ns,3.611
 fex_compact,period_ns,1.111
-fex_compact,power_mw,131.639
-fex_compact,setup_slack_ns,0.04737
-fex_compact,synth_cells,75513
-fex_compact,timed_endpoints,110920
-fex_compact,wire_length_um,1.16901e+06
+fex_compact,power_mw,134.22
+fex_compact,setup_slack_ns,0.080946
+fex_compact,synth_cells,75682
+fex_compact,timed_endpoints,111560
+fex_compact,wire_length_um,1.18111e+06
 fex_eco1,bench_bank0_sweep_rate_pct,76.19
 fex_eco1,bench_chain_longest_stall_cycles,0
 fex_eco1,bench_chain_update_rate_pct,100

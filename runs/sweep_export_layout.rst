@@ -51,7 +51,7 @@ Compact derivative   M6, two tracks                              export macro fa
 The straps on M5 and M6 already come off their layers as obstructions, as the
 M5 via pads do off M4, so the platform's share counted them twice. Global
 routing of the 900 MHz part's clock tree database was tried in a scratch
-folder with three sets of adjustments (run base-grt): 0 on every layer left no
+folder with three sets of adjustments (run sweep-base-grt): 0 on every layer left no
 overflow at +81.2 ps, 5% on M3 and 0 on M4 to M6 left none at +95.6 ps, and 0
 on M4 alone left one edge. The 900 MHz part and the grade now take 5% off M3
 and nothing off M4 to M6. The compact derivative takes nothing off M4 and M6
@@ -61,7 +61,8 @@ face, as the other two parts do.
 Routed results
 --------------
 
-The timing ECO's own figures on the routed databases, in ps:
+The timing ECO's own figures on the first routed databases (runs sweep-base-3,
+sweep-1g-3 and sweep-compact-3), in ps:
 
 ===================  ==========  =========  ==============================
 Part                 Setup, SS   Hold, FF   ECO
@@ -75,3 +76,70 @@ Hold of +1.0 and +1.5 ps at the fast corner leaves no room for the 1.5 ps by
 which the compact derivative's sign-off read hold below the ECO's timing, so
 the 900 MHz part and the grade now count hold below 5 ps as missed in their
 ECO, as the derivative does.
+
+Reset constraints at sign-off
+-----------------------------
+
+The first sign-off of the compact derivative (run record-compact-sweep, on
+sweep-compact-3) passed every check but one:
+
+.. code-block:: text
+
+   FAIL  sdc          22 of 23 items passed, 1377 s
+           fail limits/func: set_max_delay: 2.5 (at most 1.111)
+
+A bound of one fabric period from ``rst_fabric_n`` to ``ahb_hreadyout`` is
+above the limit. The fabric reset's bound was then taken to registers only
+(``-to [all_registers]``), which left its paths to ``ahb_hreadyout`` and to
+the AHB slave's two clock gate enables as ``clk_fabric`` paths. At global
+routing of sweep-compact-3 the path to ``ahb_hreadyout`` took 169 ps. The
+sign-off of the 900 MHz part on that layout (run record-base-sweep, on
+sweep-base-5) failed on both rules that sign-off holds an asynchronous port
+to:
+
+.. code-block:: text
+
+   fail port_hold: 1 ports are timed against a clock for setup, with hold cut
+        (give an asynchronous one a set_max_delay): rst_fabric_n
+   fail input_delay/func: rst_fabric_n: no [[timing.port]] gives input_ns
+
+Every other check of that run passed, with +89.1 ps of setup and +3.3 ps of
+hold. Both reset pins are now bounded at one core period again, the paths to
+the core's outputs included, and the single path from ``rst_fabric_n`` to
+``ahb_hreadyout`` is declared false with its reason. The three parts were
+built once more from synthesis on that constraint file (runs sweep-base-6,
+sweep-1g-6 and sweep-compact-5).
+
+The project's checks on sweep-base-5 found two misses:
+
+.. code-block:: text
+
+   FAIL check-utilization: 52.02% over the 52.0% the outline is sized for
+   clock_insertion_ss_ps 362.2
+   FAIL insertion: 362.2 ps over 350 ps at SS
+
+The sweep and export patch adds 160 flops and their gates to a netlist that
+filled the locked outline to 51.90%, and sweep-base-6 places at 52.02% as
+well. The insertion miss was at the clock pin of bank 4's record macro, whose
+arrival midway between early and late was 339.1 ps. The tree of sweep-base-6,
+built on the same placement with the final constraints, reaches 319.9 ps
+midway and 343.2 ps late, at the clock pin of the export queue's beat 1 macro,
+so the check passes there. Nothing in the flow bounds the late arrival, so a
+placement change can take it over 350 ps again.
+
+Final layouts
+-------------
+
+The timing ECO's figures on the final databases, in ps, before its repair and
+after it:
+
+===============================  ==========  =============  ======================
+Run                              Setup, SS   Hold, FF       ECO repair
+===============================  ==========  =============  ======================
+sweep-base-6 (release 1.2)       +101.6      +1.0 to +7.0   hold, 2 cells
+sweep-1g-6 (release 2.1)         +20.3       +1.5 to +6.6   hold, 1 cell
+sweep-compact-5 (release 3.2)    +75.9       +6.2           slew, 5 cells
+===============================  ==========  =============  ======================
+
+Global routing of all three ended without overflow, and the detailed router
+left no markers.
