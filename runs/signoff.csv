@@ -26,24 +26,25 @@ fex_1g,bench_bank0_sweep_rate_pct,76.19
 fex_1g,bench_chain_longest_stall_cycles,0
 fex_1g,bench_chain_update_rate_pct,100
 fex_1g,bench_cycles,20240
+fex_1g,bench_held_records,64
 fex_1g,bench_skewed_update_rate_pct,49.72
 fex_1g,bench_sweep_rate_pct,99.62
 fex_1g,bench_update_rate_pct,100
 fex_1g,bench_window_end_ns,17080.7
 fex_1g,bench_window_start_ns,4752
-fex_1g,cell_area_um2,18093.9
+fex_1g,cell_area_um2,17845.1
 fex_1g,core_area_um2,83466.1
 fex_1g,die_area_um2,83566.7
-fex_1g,excepted_endpoints,7624
+fex_1g,excepted_endpoints,7621
 fex_1g,exceptions,16
-fex_1g,hold_slack_ns,0.00502
+fex_1g,hold_slack_ns,0.006624
 fex_1g,max_delays_ns,1
 fex_1g,period_ns,1
-fex_1g,power_mw,146.072
-fex_1g,setup_slack_ns,0.030114
-fex_1g,synth_cells,75968
-fex_1g,timed_endpoints,110920
-fex_1g,wire_length_um,1.17457e+06
+fex_1g,power_mw,148.792
+fex_1g,setup_slack_ns,0.024679
+fex_1g,synth_cells,76328
+fex_1g,timed_endpoints,111560
+fex_1g,wire_length_um,1.16419e+06
 fex_compact,bench_bank0_sweep_rate_pct,76.19
 fex_compact,bench_chain_longest_stall_cycles,0
 fex_compact,bench_chain_update_rate_pct,100
