@@ -559,8 +559,11 @@ for their units and unproved for the whole of ``fex``.
 Results
 =======
 
-Releases 1.2, 2.1 and 3.2 have not been signed off yet, and their figures
-are to stand in the targets table of the README. The figures below are
+The sign-off runs of releases 1.2, 2.1 and 3.2 (record-base-final,
+record-1g-final and record-compact-final, with ``--record``) and their
+figures stand in the README's targets table and in the run record Layout runs
+of releases 1.2, 2.1 and 3.2. No run with the release bars has been made on
+them. The figures below are
 release 1.0's, from the whole ``make signoff`` of a clean checkout of commit
 f6e3790 (run clean-f6e3790, record Whole sign-off of the closed layout)
 unless the source names another run. The bench figures are the sign-off
@@ -961,3 +964,14 @@ Known weaknesses
   released arrangement to be better than the relieving one (run record
   Compact derivative, trial at global routing, section What the record does
   not show).
+* Nothing in the flow bounds the clock's latest late arrival, which
+  ``check-clock`` takes as the insertion delay. Release 2.1 misses 350 ps
+  with 354.2 ps, and release 1.2's first tree in its final placement read
+  362.2 ps before its final tree read 343.2 ps.
+* The reset bound cannot hold on ``rst_fabric_n`` to ``ahb_hreadyout``, whose
+  1,100 ps output budget leaves 11 ps of a core period, so that path is false
+  and untimed. Its delay was measured once, 169 ps at global routing of the
+  compact derivative.
+* Releases 1.2, 2.1 and 3.2 were signed off with ``--record`` runs, which
+  wrote their record figures; no run with the release bars and no clean
+  ``make signoff`` from a fresh checkout has been made on them.

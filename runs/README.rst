@@ -78,6 +78,9 @@ record-base-sweep       sign-off         89.1   0      3.3    0         0      4
 sweep-base-6            ECO              101.6  0      7.0    0         n/a    47,016      `sweep_export_layout.rst`_
 sweep-1g-6              ECO              20.3   0      6.6    0         n/a    47,114      `sweep_export_layout.rst`_
 sweep-compact-5         ECO              75.9   0      6.2    0         n/a    47,344      `sweep_export_layout.rst`_
+record-base-final       sign-off         105.2  0      7.0    0         0      47,016      `sweep_export_layout.rst`_
+record-1g-final         sign-off         24.7   0      6.6    0         0      47,114      `sweep_export_layout.rst`_
+record-compact-final    sign-off         80.9   0      5.0    0         0      47,344      `sweep_export_layout.rst`_
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_

@@ -61,7 +61,7 @@ fex_compact,die_area_um2,75092.1
 fex_compact,excepted_endpoints,7621
 fex_compact,exceptions,16
 fex_compact,hold_slack_ns,0.005006
-fex_compact,max_delays_ns,3.611
+fex_compact,max_delays_ns,1.111
 fex_compact,period_ns,1.111
 fex_compact,power_mw,134.22
 fex_compact,setup_slack_ns,0.080946

@@ -143,3 +143,29 @@ sweep-compact-5 (release 3.2)    +75.9       +6.2           slew, 5 cells
 
 Global routing of all three ended without overflow, and the detailed router
 left no markers.
+
+Sign-off
+--------
+
+==========================  ===================================  =========  =========
+Run                         Verdict                              Setup, SS  Hold, FF
+==========================  ===================================  =========  =========
+record-base-final           SIGNOFF PASS fex: 28 passed          +105.2     +7.0
+record-1g-final             SIGNOFF PASS fex_1g: 28 passed       +24.7      +6.6
+record-compact-final        SIGNOFF PASS fex_compact: 28 passed  +80.9      +5.0
+==========================  ===================================  =========  =========
+
+Each ran with ``--record``, which wrote the release's rows of
+``runs/signoff.csv``. The project's checks (``make grade-checks``) then
+failed on two figures, which stand in ``signoff/pending``:
+
+.. code-block:: text
+
+   FAIL check-utilization: 52.02% over the 52.0% the outline is sized for   (sweep-base-6)
+   FAIL check-utilization: 52.04% over the 52.0% the outline is sized for   (sweep-1g-6)
+   clock_insertion_ss_ps 354.2                                              (sweep-1g-6)
+
+The grade's latest late arrival is at ``u_core_registers.core_read_data[10]``,
+329.9 ps midway between early and late. The flow's tree builder bounds skew,
+not the late arrival, and the grade's first tree in this outline (release 2.0)
+had 325.4 ps midway.
