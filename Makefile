@@ -29,6 +29,10 @@ SDC_DIR := constraints
 FUNC_SDC := $(SDC_DIR)/func.sdc
 SYNTH_INPUTS := $(RTL)
 SYNTH_RTL = $(RTL)
+
+# RTL and bench patches, in the order in which they apply
+ECO_PATCHES := $(addprefix eco/,ahb_reset_bench.patch ahb_reset_rtl.patch sweep_export_bench.patch \
+	sweep_export_rtl.patch export_rate_bench.patch export_rate_rtl.patch)
 include mk/grade.mk
 
 # The kit's config.mk assigns DONT_USE_CELLS outright, so the list goes on the command line.

@@ -495,8 +495,20 @@ cycle that no gather write takes, until its beat 0 leaves. A register
 only in such a cycle, driven from the read data. In the cycle that beat 0
 leaves, beat 1 is loaded into the summary register, which then drives the
 stream, and the read pointer moves to the next record, whose first read can
-issue in the same cycle. A gather write goes ahead of a read, so the head is
-read again after the write before beat 0 can leave.
+issue in the same cycle. A gather write goes ahead of a read in every cycle
+but one: in the cycle that beat 1 leaves with a record in the macros, the head
+is read, and a record waiting in the gather register is written in the next
+cycle instead. Beat 0 of the next record then leaves in the cycle after beat 1,
+so records leave at one every two cycles while they wait in the macros and the
+stream takes every beat. No record is taken from the banks in the cycle that a
+write waits, because the gather register is loaded only every other cycle while
+records pass through the macros.
+
+Elsewhere a gather write still goes ahead of a read. While the stream holds a
+waiting beat 0 and a write takes the macros, the head is read again in the next
+free cycle, so beat 0 can leave one cycle after the stream is ready again. The
+first record written into an empty queue while beat 1 of the record before
+leaves also waits one cycle for its read.
 
 Throughput
 ==========

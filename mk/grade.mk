@@ -6,7 +6,7 @@ include $(GRADE_SETTINGS)
 # sources
 # The patched copy of the sources is made by mk/sources.mk, and its content follows the RTL and the patches.
 ifeq ($(GRADE_SOURCE),eco1)
-SYNTH_INPUTS := design.json $(RTL) $(sort $(wildcard eco/*_rtl.patch))
+SYNTH_INPUTS := design.json $(RTL) $(filter %_rtl.patch,$(ECO_PATCHES))
 SYNTH_RTL = $(ECO1_RTL)
 GRADE_DESIGN := $(CURDIR)/build/eco1/design.json
 else
@@ -28,7 +28,8 @@ GRADE_SYNTH_VARIABLES := SYNTH_SDC=$(FUNC_SDC)
 GRADE_FLOW_VARIABLES := FEX_BUILD=$(BUILD_DIR) SDC_FILE=$(FUNC_SDC) FEX_SDC=$(FUNC_SDC) CORE_AREA="$(GRADE_CORE_AREA)" \
 	$(if $(GRADE_DIE_AREA),DIE_AREA="$(GRADE_DIE_AREA)") $(GRADE_FLOW_SETTINGS)
 
-$(BUILD_DIR)/synth/fex.v: $(GRADE_DESIGN)
+# The copy is made first, but its date is not read: the synthesis stamp follows the RTL patches alone.
+$(BUILD_DIR)/synth/fex.v: | $(GRADE_DESIGN)
 
 # design description for sign-off
 # The build's copy names the patched sources, the build's core period and its constraints.
