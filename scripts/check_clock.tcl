@@ -93,10 +93,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Collect the arrival at every clock pin, midway between early and late, for the skew
+# Collect the arrivals at every clock pin
 # The insertion delay is the latest late arrival, with the constraints' derates.
 set arrivals {}
 set late_arrivals {}
+set early_of [dict create]
+set late_of [dict create]
 set flop_arrivals {}
 set macro_arrivals {}
 set macro_pins 0
@@ -107,6 +109,8 @@ foreach pin [dict values $clock_pins] {
     fail_check check-clock "no arrival at [get_full_name $pin]"
   }
   set arrival [expr {($early + $late) / 2.0}]
+  dict set early_of [get_full_name $pin] $early
+  dict set late_of [get_full_name $pin] $late
   if {[dict exists $macro_names [get_full_name [$pin instance]]]} {
     incr macro_pins
     lappend macro_arrivals $arrival
@@ -122,7 +126,7 @@ if {[llength $arrivals] == 0} {
 set arrivals [lsort -real -index 0 $arrivals]
 lassign [lindex $arrivals 0] earliest earliest_pin
 lassign [lindex $arrivals end] latest latest_pin
-set skew [expr {$latest - $earliest}]
+set spread [expr {$latest - $earliest}]
 lassign [lindex [lsort -real -index 0 $late_arrivals] end] insertion insertion_pin
 puts "check-clock: [llength $arrivals] clock pins, $macro_pins of them on macros"
 foreach {group list} [list flops $flop_arrivals macros $macro_arrivals] {
@@ -131,9 +135,158 @@ foreach {group list} [list flops $flop_arrivals macros $macro_arrivals] {
       [tcl::mathfunc::max {*}$list]]
   }
 }
-puts [format "check-clock: earliest %.1f ps at %s" $earliest $earliest_pin]
-puts [format "check-clock: latest %.1f ps at %s" $latest $latest_pin]
+puts [format "check-clock: midway arrivals from %.1f ps at %s" $earliest $earliest_pin]
+puts [format "check-clock: midway arrivals to %.1f ps at %s, a spread of %.1f ps" $latest $latest_pin $spread]
 puts [format "check-clock: latest late arrival %.1f ps at %s" $insertion $insertion_pin]
+
+# Trace each clock pin's tree back to the root
+# The common part of two pins' trees ends at the last driver that both share. Its late less early arrival is the
+# pessimism that the timer removes from a pair (CRPR).
+set tree_of [dict create]
+proc tree_drivers {pin} {
+  global tree_of
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    fail_check check-clock "no net at [get_full_name $pin]"
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] == 0} {
+    return {}
+  }
+  if {[llength $driver] != 1} {
+    fail_check check-clock "[llength $driver] drivers on the clock net of [get_full_name $pin]"
+  }
+  set name [get_full_name $driver]
+  if {[dict exists $tree_of $name]} {
+    return [dict get $tree_of $name]
+  }
+  set cell [get_full_name [get_lib_cells -of_objects [$driver instance]]]
+  if {[regexp {/BUFx} $cell]} {
+    set input A
+  } elseif {[regexp {/ICGx} $cell]} {
+    set input CLK
+  } else {
+    fail_check check-clock "clock tree cell $cell at $name is neither a buffer nor a clock gate"
+  }
+  set chain [concat [tree_drivers [get_pins [get_full_name [$driver instance]]/$input]] [list $name]]
+  dict set tree_of $name $chain
+  return $chain
+}
+
+proc pessimism {source target} {
+  set first [tree_drivers [get_pins $source]]
+  set second [tree_drivers [get_pins $target]]
+  set common ""
+  foreach one $first two $second {
+    if {$one ne $two} {
+      break
+    }
+    set common $one
+  }
+  if {$common eq ""} {
+    return 0.0
+  }
+  set pin [get_pins $common]
+  return [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]
+}
+
+# Find the register pairs that a data path joins
+# A pair counts the late arrival at one pin against the early arrival at the other, less the pessimism of their
+# shared tree, as the timer reports clock skew: the launching pin late for setup and the capturing pin late for hold.
+# Capture pins are taken in order of their bound, so the search stops where no later pin can raise the skew.
+proc data_inputs {pin} {
+  set data {}
+  foreach input [get_pins -quiet -of_objects [$pin instance] -filter "direction==input"] {
+    if {[get_full_name $input] ne [get_full_name $pin]} {
+      lappend data $input
+    }
+  }
+  return $data
+}
+
+proc capture_sources {pin} {
+  global clock_pins clock_pin_of
+  set data [data_inputs $pin]
+  set sources {}
+  if {[llength $data] > 0} {
+    foreach start [get_fanin -to $data -startpoints_only -flat] {
+      set name [get_full_name $start]
+      if {[dict exists $clock_pins $name]} {
+        lappend sources $name
+      } elseif {[get_property $start is_port]} {
+        continue
+      } elseif {[dict exists $clock_pin_of [get_full_name [$start instance]]]} {
+        lappend sources [dict get $clock_pin_of [get_full_name [$start instance]]]
+      }
+    }
+    set sources [lsort -unique $sources]
+  }
+  return $sources
+}
+
+set names [dict keys $clock_pins]
+set clock_pin_of [dict create]
+foreach name $names {
+  dict set clock_pin_of [get_full_name [[dict get $clock_pins $name] instance]] $name
+}
+set late_most [tcl::mathfunc::max {*}[dict values $late_of]]
+set early_least [tcl::mathfunc::min {*}[dict values $early_of]]
+foreach check {setup hold} {
+  set best -1e9
+  set best_pair {}
+  set order {}
+  foreach name $names {
+    if {$check eq "setup"} {
+      lappend order [list [dict get $early_of $name] $name]
+    } else {
+      lappend order [list [expr {-[dict get $late_of $name]}] $name]
+    }
+  }
+  set order [lmap item [lsort -real -index 0 $order] {lindex $item 1}]
+  set visited 0
+  foreach target $order {
+    if {$check eq "setup"} {
+      set bound [expr {$late_most - [dict get $early_of $target]}]
+    } else {
+      set bound [expr {[dict get $late_of $target] - $early_least}]
+    }
+    if {$bound <= $best} {
+      break
+    }
+    incr visited
+    foreach source [capture_sources [dict get $clock_pins $target]] {
+      if {$check eq "setup"} {
+        set raw [expr {[dict get $late_of $source] - [dict get $early_of $target]}]
+      } else {
+        set raw [expr {[dict get $late_of $target] - [dict get $early_of $source]}]
+      }
+      if {$raw <= $best} {
+        continue
+      }
+      set value [expr {$raw - [pessimism $source $target]}]
+      if {$value > $best} {
+        set best $value
+        set best_pair [list $source $target $raw]
+      }
+    }
+  }
+  if {[llength $best_pair] == 0} {
+    fail_check check-clock "no register pair found for $check skew"
+  }
+  lassign $best_pair source target raw
+  dict set skews $check $best
+  puts [format "check-clock: %s skew %.1f ps, launched at %s and captured at %s (%.1f ps less %.1f ps CRPR), %d capture pins searched" \
+    $check $best $source $target $raw [expr {$raw - $best}] $visited]
+
+  # show the timer's own figure for the pair
+  set ends [find_timing_paths -from [get_pins $source] -to [data_inputs [get_pins $target]] \
+    -path_delay [expr {$check eq "setup" ? "max" : "min"}] -group_path_count 1]
+  if {[llength $ends] == 0} {
+    fail_check check-clock "the timer finds no path from $source to $target"
+  }
+  puts [format "check-clock: the timer's skew on that path is %.1f ps" [expr {[sta::PathEnd_clk_skew [lindex $ends 0]] * 1e12}]]
+}
+set skew [tcl::mathfunc::max [dict get $skews setup] [dict get $skews hold]]
 
 # Judge skew and insertion delay
 set suffix [string tolower $corner]

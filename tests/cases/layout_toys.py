@@ -170,7 +170,7 @@ def gated_branch_nets(layout, variant, trunk, trunk_x, root_y):
     layout.route(net, f"M2 ( {sink_x + 108} {sink_y + 135} ) ( {below_x + 342} {sink_y + 135} )")
 
 
-def clock_toy(variant, gated_branch=True):
+def clock_toy(variant, gated_branch=True, data_paths=False):
     layout = Layout("fex")
     layout.pins.append(("clk_core", "INPUT", "CLOCK", "M7", track(158), DIE - 16))
 
@@ -260,6 +260,13 @@ def clock_toy(variant, gated_branch=True):
     layout.connect("u_logic_y", "u_inv_0", "A")
     layout.route("u_logic_y", f"M7 ( {signal_x} {CORE_Y + 2000} ) ( {signal_x} {CORE_Y + 6000} )")
 
+    # data paths both ways between the two leaf clusters, for the skew of register pairs
+    if data_paths:
+        layout.connect("u_data_0", "u_reg_0", "QN")
+        layout.connect("u_data_0", "u_reg_2", "D")
+        layout.connect("u_data_2", "u_reg_2", "QN")
+        layout.connect("u_data_2", "u_reg_0", "D")
+
     # one-track power straps between reserved tracks
     layout.special.append(f"- VDD + USE POWER\n  + ROUTED M7 32 + SHAPE STRIPE ( {track(2)} {CORE_Y} ) "
                           f"( * {CORE_Y + ROW_COUNT * ROW_H} )\n  ;")
@@ -302,8 +309,10 @@ def main():
         clock_toy(variant).write(os.path.join(args.folder, f"rules_{variant}.def"))
     # The clock check extracts routed layouts, whose wires here do not reach the pins, so its
     # layouts are written unrouted.
-    clock_toy("good", gated_branch=False).write(os.path.join(args.folder, "clock_good.def"), routed=False)
-    clock_toy("skewed", gated_branch=False).write(os.path.join(args.folder, "clock_skewed.def"), routed=False)
+    clock_toy("good", gated_branch=False, data_paths=True).write(os.path.join(args.folder, "clock_good.def"),
+                                                                 routed=False)
+    clock_toy("skewed", gated_branch=False, data_paths=True).write(os.path.join(args.folder, "clock_skewed.def"),
+                                                                   routed=False)
     sdc = os.path.join(args.folder, "clock.sdc")
     with open(sdc, "w") as handle:
         handle.write("create_clock -name clk_core -period 1111 [get_ports clk_core]\n"
