@@ -93,12 +93,15 @@ The block uses no divided or generated clock, and every port is timed against
 ``clk_core`` or ``clk_fabric`` as it arrives at the pin. Inside the block the
 core clock tree is held to 80 ps of skew and 350 ps of insertion delay. The
 insertion delay is the latest late arrival at a register or macro clock pin,
-with the derates of the constraints (0.95 early, 1.05 late). The skew is the
-spread of the arrivals midway between early and late, and is not an OCV skew.
+with the derates of the constraints (0.95 early, 1.05 late). The skew is taken
+over the pairs of registers and macros that a data path joins, as the late
+arrival at one pin against the early arrival at the other, less the pessimism
+of their shared tree (CRPR), with the same derates. The clock uncertainty is
+not part of either figure.
 The fabric clock has a short tree of its own.
 
 The chip balances its clock to each copy against the insertion delay of the
-block. Release 1.2 has its own clock tree, and its figures stand in the
+block. Release 1.3 has its own clock tree, and its figures stand in the
 targets table of the README. The figures below are those of releases 1.0 and
 1.1, from run clean-f6e3790 (run record Whole sign-off of the release), whose
 clock tree release 1.1 kept. In them the latest arrival is taken midway
@@ -370,7 +373,7 @@ layers above M9 belongs to the chip level and adds to it.
      - 5.27% and 4.87%
      - clean-92db7fd
 
-Release 1.2's figures stand in the targets table of the README. The grid of
+Release 1.3's figures stand in the targets table of the README. The grid of
 the release has 24 VDD and 35 VSS bumps, four 2 um M9 straps
 under each pad and twelve feed points per bump (specification, Power grid and
 IR drop). The clean-92db7fd grid drew M9 12 um wide under each pad, beyond the kit's
@@ -385,7 +388,7 @@ Block edges
 The table gives what release 1.1's layout had along the west, east and north
 edges, read from its final DEF and from the kit's macro LEF views, and the
 clearance that a neighbouring block must keep from the shared edge on each
-layer. Release 1.2 has the same kinds of shape on those edges, from the same
+layer. Release 1.3 has the same kinds of shape on those edges, from the same
 pin, grid and macro placement scripts. Its core starts one row above the
 south edge, as the 1 GHz grade's does, so along the south edge it has the
 shapes that section Block edges of the grade lists, and no shape of its
@@ -598,9 +601,9 @@ scan, placement, clock tree, routing, the timing ECO and finishing as needed,
 and then writes the views.
 
 Each release of the block provides the views below. ``make views`` writes
-release 1.2's views into ``build/backend/views/`` from the database that its
+release 1.3's views into ``build/backend/views/`` from the database that its
 timing ECO leaves, which is the one that is signed off. None of them is kept
-in the repository. Release 1.2 is a new layout, so take its pins, pin order
+in the repository. Release 1.3 is a new layout, so take its pins, pin order
 and clock figures from its own views and not from those of an earlier
 release.
 
@@ -696,7 +699,7 @@ corner's cell is found. ``make views`` keeps each SDC only when
 1 GHz grade
 ===========
 
-Release 2.1 is the 1 GHz speed grade of the 900 MHz part. It has the same
+Release 2.2 is the 1 GHz speed grade of the 900 MHz part. It has the same
 function, registers, ports, pin sides and layers, outline and macro places,
 so it drops into the same slice slot, and everything above holds for it
 except what this section gives. Its views come from its own layout (section
@@ -714,7 +717,7 @@ paths to the gated outputs (278 ps west, 555 ps east), and every crossing at
 one core period in both modes. The path from ``rst_fabric_n`` to
 ``ahb_hreadyout`` is not timed, as in the 900 MHz part. The block keeps its skew and insertion
 limits of 80 and 350 ps. The grade's clock tree is its own, so balance the
-chip's clock to release 2.1's figures in the targets table of the README, not
+chip's clock to release 2.2's figures in the targets table of the README, not
 to those of the 900 MHz part. The figures below are those of run
 clean-8c6c7ba, the clean sign-off of release 2.0, with the latest arrival
 taken midway between early and late:
@@ -829,7 +832,7 @@ only the macros and their own grid come closer than the first row:
 
 Distances are in um from the edge, from release 2.0's final layout of run
 signoff-1g-06922e3, which run clean-8c6c7ba rebuilt byte for byte, and the
-clearance is taken as in section Block edges. Release 1.2 and release 2.1
+clearance is taken as in section Block edges. Release 1.3 and release 2.2
 have the same core inset and grid, and the abstract check of each prints its
 own nearest shapes.
 
@@ -846,7 +849,7 @@ and hold the ``func`` mode at 1.000 ns.
 Compact derivative
 ==================
 
-Release 3.2 is the compact derivative of the 900 MHz part, for the chip's
+Release 3.3 is the compact derivative of the 900 MHz part, for the chip's
 smaller variant. It has the part's function, clocks at 900 MHz, port budgets,
 resets, flow control, software settings, scan and SRAM models, and the same
 pin names, sides and layers, so everything above holds for it except what
@@ -854,7 +857,7 @@ this section gives. It is a new layout in a smaller outline, with its own
 clock tree and views (specification, section Compact derivative). The
 figures of this section come from the layout of release 3.0, the derivative
 built from release 1.1's sources (runs compact-fourth and
-record-compact-2817a1a). Release 3.2's figures stand in the targets table of
+record-compact-2817a1a). Release 3.3's figures stand in the targets table of
 the README, and its own pin positions, edges and spares in its views and in
 the log of ``make GRADE=compact check-spares``.
 
@@ -955,7 +958,7 @@ Clocks and timing views
 -----------------------
 
 The derivative's clock tree is its own. Balance the chip's clock to release
-3.2's figures, not to those of the 900 MHz part. The figures below are
+3.3's figures, not to those of the 900 MHz part. The figures below are
 release 3.0's, with the latest arrival taken midway between early and late:
 
 .. list-table::

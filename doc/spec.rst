@@ -912,8 +912,10 @@ has a separate small tree in the north band.
 The targets are a skew of at most 80 ps and an insertion delay of at most 350
 ps. ``check-clock`` takes the insertion delay as the latest late arrival at a
 register or macro clock pin, with the derates of the constraints (0.95 early,
-1.05 late). It takes the skew as the spread of the arrivals midway between
-early and late, so the skew is not an OCV skew. The longest route from the
+1.05 late). It takes the skew over every pair of register or macro clock pins
+that a data path joins, as the late arrival at one pin against the early
+arrival at the other, less the pessimism of their shared tree: the launching
+pin is late for setup and the capturing pin for hold. The longest route from the
 root, to the south end of a south channel, is about 380 um, and the insertion
 was estimated at about 315 ps before the derate.
 
@@ -1138,17 +1140,20 @@ The RTL in ``rtl/`` is the frozen RTL and is not edited. Every change after
 the freeze is a patch in ``eco/``: ``ahb_reset_rtl.patch`` changes the
 register port after a fabric reset (design review E1), and
 ``sweep_export_rtl.patch`` changes the sweeper's ages and the export queue's
-reads (sections Sweeper and Release, close and export). The matching bench
-patches add the bench runs. ``make eco1-source`` applies every patch to a
+reads (sections Sweeper and Release, close and export), and
+``export_rate_rtl.patch`` gives the head read priority over a gather write in
+the cycle that beat 1 leaves (section Release, close and export). The matching
+bench patches add the bench runs and cases. The Makefile lists the patches in
+the order in which they apply. ``make eco1-source`` applies every patch to a
 copy of the sources under ``build/eco1``, and synthesis reads the copy with
 every RTL patch applied.
 
 =======  ============================  ==========================================
 Release  Part                          Build
 =======  ============================  ==========================================
-1.2      900 MHz part                  ``make``, settings in ``flow/base.mk``
-2.1      1 GHz grade                   ``make GRADE=1g``, ``flow/grade_1g.mk``
-3.2      compact derivative            ``make GRADE=compact``,
+1.3      900 MHz part                  ``make``, settings in ``flow/base.mk``
+2.2      1 GHz grade                   ``make GRADE=1g``, ``flow/grade_1g.mk``
+3.3      compact derivative            ``make GRADE=compact``,
                                        ``flow/grade_compact.mk``
 =======  ============================  ==========================================
 
@@ -1157,11 +1162,12 @@ synthesis, through the same synthesis, floorplan, grid, scan, clock tree,
 routing and timing ECO scripts, in its own build folder. The 900 MHz part's
 core starts one row above the south edge, as the grade's does (section 1 GHz
 speed grade, Edges). ``make check-release-def``, ``check-release-def-1g`` and
-``check-release-def-compact`` compare the final DEFs of releases 1.2, 2.1 and
-3.2 with their checksum files in ``eco/``. The sign-off figures of these
-releases stand in the targets table of the README. Releases 1.0, 1.1, 2.0 and
-3.0 are built at commit daaaa87, with the scripts and checksums of that
-commit. The number 3.1 is kept for a metal-only fix of the compact derivative
+``check-release-def-compact`` compare the final DEFs of releases 1.3, 2.2 and
+3.3 with their checksum files in ``eco/``. The sign-off figures of these
+releases stand in the targets table of the README. Releases 1.2, 2.1 and 3.2,
+which lack the export rate patch, are built at commit 8141817, and releases
+1.0, 1.1, 2.0 and 3.0 at commit daaaa87, each with the scripts and checksums
+of its commit. The number 3.1 is kept for a metal-only fix of the compact derivative
 on its spare cells.
 
 Release 1.1 ECO
@@ -1213,7 +1219,7 @@ tree of release 1.0, and the M8 and M9 grid with its vias.
 1 GHz speed grade
 =================
 
-Release 2.1 is the 1 GHz speed grade of the 900 MHz part. It has the part's
+Release 2.2 is the 1 GHz speed grade of the 900 MHz part. It has the part's
 function, outline, pin sides and macro arrangement, and is closed with
 ``clk_core`` at 1.000 ns (1 GHz), so it drops into the same slice slot as the
 900 MHz part. It is a new implementation of the patched sources (section
@@ -1344,7 +1350,7 @@ Closure by class). Its clock tree, built with the release's settings and its
 skew bound of 50 ps, had 325.4 ps of insertion and 36.2 ps of skew at the
 slow corner (check-clock, run clean-8c6c7ba). That insertion is the latest
 arrival midway between early and late, not the latest late arrival that
-``check-clock`` reports (section Clock tree). Release 2.1's figures stand in the targets table
+``check-clock`` reports (section Clock tree). Release 2.2's figures stand in the targets table
 of the README.
 
 Timing exceptions of the grade
@@ -1354,7 +1360,7 @@ The grade's constraint copies hold the exceptions of section Timing
 exceptions two lines further down, with the reset and crossing bounds at
 1,000 ps.
 The table gives the line numbers of the copies. The counts of the rows for
-func lines 72 and 76 are left for the release run of release 2.1. The other
+func lines 72 and 76 are left for the release run of release 2.2. The other
 rows give the endpoints on release 2.0's routed layout (run 1g-m4-0), counted
 in the same way on its copies by ``make check-exceptions`` (run
 exceptions-1g), which held the same statements on those lines. The placed
@@ -1445,7 +1451,7 @@ routing).
 Compact derivative
 ==================
 
-Release 3.2 is a cost-down derivative of the 900 MHz part for the chip's
+Release 3.3 is a cost-down derivative of the 900 MHz part for the chip's
 smaller variant, which carries the slice in a smaller slot. It has the part's
 function at 900 MHz in an outline 10% smaller, and its base layers carry spare
 cells, so that a fix found after the masks are cut can be made in metal alone.
@@ -1457,7 +1463,7 @@ Everything that differs stands in one settings file,
 ``signoff/fex_compact.toml``. Release 3.0 was the derivative built from
 release 1.1's sources, and the figures of this section that name a run of
 release 3.0 (compact-fourth, record-compact-2817a1a, clean-daaaa87) are its
-figures. Release 3.2's figures stand in the targets table of the README.
+figures. Release 3.3's figures stand in the targets table of the README.
 
 What changes
 ------------
@@ -1669,7 +1675,7 @@ The derivative's constraint copies (``build/grade_compact/constraints``)
 hold the exceptions of section Timing exceptions at the same lines as the
 grade's copies, with the reset and crossing bounds at the 1,111 ps period. The counts of
 the rows for func lines 72 and 76 are left for the release run of release
-3.2. The other rows give the endpoints on release 3.0's routed layout (run
+3.3. The other rows give the endpoints on release 3.0's routed layout (run
 compact-fourth), counted by ``make check-exceptions`` (run
 exceptions-compact) in the same way, on copies that held the same statements
 on those lines. The sign-off column is the per-exception figure of the

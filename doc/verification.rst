@@ -36,8 +36,9 @@ at the delivered ``BANK_QUEUE_DEPTH`` of 2. It has a watchdog, prints its
 progress, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. The bench
 and its run list are locked, and the runs added after the freeze come as
 patches in ``eco/``: ``ahb_reset_bench.patch`` adds ``+test=fabric_release``
-and a bus monitor, and ``sweep_export_bench.patch`` adds ``+test=stalls`` and
-the release offer check. ``make grade-sources`` writes the patched copy and
+and a bus monitor, ``sweep_export_bench.patch`` adds ``+test=stalls`` and
+the release offer check, and ``export_rate_bench.patch`` adds the case
+``export_rate`` to that run. ``make grade-sources`` writes the patched copy and
 its design description (``build/design.json``), and sign-off builds the
 patched bench with Verilator on the patched RTL and runs the twelve runs
 below, with a budget of 40 seconds for all of them, because gate-level
@@ -134,9 +135,10 @@ Bench runs
        one response and every ERROR two cycles.
      - E1, E2, E4
    * - ``+test=stalls``
-     - The cases ``stall_expiry`` and ``export_hold`` in turn, each of which
-       can also be run alone by name (section Stall cases).
-     - sweeper ages, export queue reads
+     - The cases ``stall_expiry``, ``export_hold`` and ``export_rate`` in
+       turn, each of which can also be run alone by name (section Stall
+       cases).
+     - sweeper ages, export queue reads, export rate
    * - ``+test=registers``
      - Reset values, the whole map with field masks, writes to read-only
        registers, ``STATUS`` write 1 to clear, each ERROR case, IDLE and BUSY
@@ -178,15 +180,41 @@ wait (``FIGURE held_records``), then raises the stream for 40 cycles, toggles
 more, and finally lets every flow expire. The reference model checks both
 beats of every record.
 
+``export_rate`` measures the rate at which records leave from the macros. With
+``TICK_SHIFT`` at 12, ``REVISIT_LIMIT`` at 2 and ``time_now`` stepping once
+every four cycles, it starts 1,900 flows of profile 0 in one wheel slot, sets
+the profile's timeouts to 0 with ``exp_tready`` low, and requires exactly 64
+records to wait when the slot is walked. It then raises ``exp_tready`` and
+requires at least 800 records and 796 release handshakes in the next 1,600
+cycles. The 4 releases less allow 8 cycles for the first returned slot to
+reach the release port, a figure that the specification does not give. The
+case then holds the stream on beat 1 for 400 cycles while closes still head
+for the queue, takes updates spread over the banks meanwhile, and lets every
+flow expire, with the reference model checking every record.
+
 Test-first run
 --------------
 
-``make bench-test-first`` builds the patched bench on the RTL with every RTL
-patch applied but ``eco/sweep_export_rtl.patch``, runs ``stall_expiry`` and
-``export_hold`` there at ``+period_ns=1.111``, and passes only when both
-fail. CI runs it as the step ``ci-bench-test-first``. When the target was
-added, ``stall_expiry`` failed first on handle 65, offered before its
-deadline.
+``make bench-test-first`` builds the fully patched bench on the RTL before a
+patch, with only the RTL patches listed ahead of it, and runs that patch's
+cases there at ``+period_ns=1.111``. It passes only when every case fails.
+The cases are ``stall_expiry`` and ``export_hold`` before
+``eco/sweep_export_rtl.patch`` and ``export_rate`` before
+``eco/export_rate_rtl.patch``. CI runs it as the step
+``ci-bench-test-first``. When the target was added, ``stall_expiry`` failed
+first on handle 65, offered before its deadline, and ``export_rate`` failed
+with 739 records in 1,600 cycles.
+
+Mutants of the export rate patch
+--------------------------------
+
+``make export-rate-mutants`` makes twelve mutants of the lines that
+``eco/export_rate_rtl.patch`` changes: each term of the head-read condition
+stuck at 0, stuck at 1 and inverted, the gather hold term stuck at 0 and at 1,
+and the gather write without the head-read term. It builds the bench on each
+and runs ``+test=stalls``, after a build without a mutant that must pass. All
+twelve were killed when the case was added. A first version of the case,
+without the beat 1 hold, let ``beat_ready`` stuck at 1 survive.
 
 Count-limit run
 ---------------
@@ -277,8 +305,10 @@ final layout, and ``make signoff`` runs them after sign-off.
      - Reads the core clock arrivals of the routed layout at the slow and
        fast corners, extracting the wires where no SPEF is given. The
        insertion delay is the latest late arrival with the constraints'
-       derates, and the skew the spread of the arrivals midway between early
-       and late.
+       derates. The skew is the worst register pair that a data path joins,
+       late arrival at one pin against early at the other, less the CRPR of
+       their shared tree, for setup and for hold. Clock gates' enable checks
+       and the clock uncertainty are left out.
      - at most 80 ps and 350 ps
    * - ``check-abstract``
      - Reads the hand-off LEF against the tracks of the routed DEF: no
@@ -559,11 +589,10 @@ for their units and unproved for the whole of ``fex``.
 Results
 =======
 
-The sign-off runs of releases 1.2, 2.1 and 3.2 (record-base-final,
-record-1g-final and record-compact-final, with ``--record``) and their
-figures stand in the README's targets table and in the run record Layout runs
-of releases 1.2, 2.1 and 3.2. No run with the release bars has been made on
-them. The figures below are
+The sign-off runs of releases 1.3, 2.2 and 3.3 (record-base-rate,
+record-1g-rate and record-compact-rate, with ``--record``) and their figures
+stand in the README's targets table and in the run record Layout runs of
+releases 1.3, 2.2 and 3.3. The figures below are
 release 1.0's, from the whole ``make signoff`` of a clean checkout of commit
 f6e3790 (run clean-f6e3790, record Whole sign-off of the closed layout)
 unless the source names another run. The bench figures are the sign-off
@@ -914,6 +943,15 @@ Known weaknesses
 * Only the short form of the stall was run, with ``time_now`` stepping every
   cycle. The product time base, in which a stall of the same ticks lasts
   about 63,000 cycles, was not run.
+* ``export_rate`` measures the rate only with a full queue after a held
+  stream, ``rel_ready`` high, one seed and one chain of flows. It does not
+  measure the bypass of an empty queue or a toggled ``exp_tready``, and it
+  does not check that ``exp_tvalid`` is high when the window starts. Its
+  release bound of 796 was met with 797.
+* The update check during the beat 1 hold of ``export_rate`` failed on no
+  mutant. The mutant ``beat_ready`` stuck at 1 is caught by the final drain,
+  whose message does not point at the export queue, and the mutant
+  ``stored_q != 0`` stuck at 1 is caught only by ``stall_expiry``.
 * The first failure message of ``export_hold`` on the RTL without the patch
   is the reference model's general message for a wrong beat, which does not
   point at the export queue's reads.
@@ -922,8 +960,15 @@ Known weaknesses
   condition on new flows that wait for their wheel insertion. The interface
   specification (section Expiry timing) gives that condition, and the model
   does not apply it.
-* The clock skew figure of ``check-clock`` is the spread of the arrivals
-  midway between early and late, not an OCV skew.
+* ``check-clock`` finds the register pairs by the fan-in of each capture
+  pin's data inputs, scan inputs included, so a scan shift pair counts in the
+  functional figure. It traces the tree through buffers and clock gates only
+  and fails on any other tree cell. For the worst pair it prints the timer's
+  own clock skew, which adds the clock uncertainty and, for hold, adds the
+  CRPR where it should take it off (seen on the clock toys and on release
+  1.3, for example -99.2 ps against 63.7 ps plus 8 ps of uncertainty). The
+  timer's ``report_clock_skew`` also counts clock gates' enable checks, so its
+  worst figure is not used.
 * An address phase that completes while the block's reset synchronizer has
   not yet released, up to three edges after ``rst_fabric_n`` rises, gets a
   two-cycle ERROR without effect (design review E3). The bench cannot show
@@ -965,13 +1010,12 @@ Known weaknesses
   Compact derivative, trial at global routing, section What the record does
   not show).
 * Nothing in the flow bounds the clock's latest late arrival, which
-  ``check-clock`` takes as the insertion delay. Release 2.1 misses 350 ps
-  with 354.2 ps, and release 1.2's first tree in its final placement read
-  362.2 ps before its final tree read 343.2 ps.
+  ``check-clock`` takes as the insertion delay. Release 2.1 missed 350 ps
+  with 354.2 ps, and release 2.2 of the same settings reads 337.3 ps.
 * The reset bound cannot hold on ``rst_fabric_n`` to ``ahb_hreadyout``, whose
   1,100 ps output budget leaves 11 ps of a core period, so that path is false
   and untimed. Its delay was measured once, 169 ps at global routing of the
   compact derivative.
-* Releases 1.2, 2.1 and 3.2 were signed off with ``--record`` runs, which
-  wrote their record figures; no run with the release bars and no clean
-  ``make signoff`` from a fresh checkout has been made on them.
+* Releases 1.3, 2.2 and 3.3 were signed off with ``--record`` runs, which
+  wrote their record figures, and no clean ``make signoff`` from a fresh
+  checkout has been made on them.

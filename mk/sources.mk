@@ -25,15 +25,15 @@ ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO
 
 # released final layouts, byte for byte
 check-release-def:
-	$(call run_check,check-release-def,release_def,sh -c 'sha256sum --check eco/release-1.2.sha256 \
+	$(call run_check,check-release-def,release_def,sh -c 'sha256sum --check eco/release-1.3.sha256 \
 		&& echo "PASS check-release-def"')
 
 check-release-def-1g:
-	$(call run_check,check-release-def-1g,release_def_1g,sh -c 'sha256sum --check eco/release-2.1.sha256 \
+	$(call run_check,check-release-def-1g,release_def_1g,sh -c 'sha256sum --check eco/release-2.2.sha256 \
 		&& echo "PASS check-release-def-1g"')
 
 check-release-def-compact:
-	$(call run_check,check-release-def-compact,release_def_compact,sh -c 'sha256sum --check eco/release-3.2.sha256 \
+	$(call run_check,check-release-def-compact,release_def_compact,sh -c 'sha256sum --check eco/release-3.3.sha256 \
 		&& echo "PASS check-release-def-compact"')
 
 # bench cases that must fail on the RTL before their patch
