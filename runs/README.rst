@@ -81,6 +81,12 @@ sweep-compact-5         ECO              75.9   0      6.2    0         n/a    4
 record-base-final       sign-off         105.2  0      7.0    0         0      47,016      `sweep_export_layout.rst`_
 record-1g-final         sign-off         24.7   0      6.6    0         0      47,114      `sweep_export_layout.rst`_
 record-compact-final    sign-off         80.9   0      5.0    0         0      47,344      `sweep_export_layout.rst`_
+rate-base               ECO              70.8   0      5.1    0         n/a    46,995      `export_rate_layout.rst`_
+rate-1g                 ECO              45.5   0      5.8    0         n/a    47,077      `export_rate_layout.rst`_
+rate-compact            ECO              87.3   0      6.4    0         n/a    47,368      `export_rate_layout.rst`_
+record-base-rate        sign-off         77.2   0      5.8    0         0      46,995      `export_rate_layout.rst`_
+record-1g-rate          sign-off         50.8   0      7.4    0         0      47,077      `export_rate_layout.rst`_
+record-compact-rate     sign-off         93.6   0      4.3    0         0      47,368      `export_rate_layout.rst`_
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_
@@ -151,3 +157,4 @@ The hand-off views of the routed database are recorded in `views.rst`_.
 .. _signoff_compact.rst: signoff_compact.rst
 .. _compact_trial.rst: compact_trial.rst
 .. _sweep_export_layout.rst: sweep_export_layout.rst
+.. _export_rate_layout.rst: export_rate_layout.rst
