@@ -530,7 +530,8 @@ Throughput
      - Two-cycle link loop, sweeper ahead of the queue at the banks.
    * - Export
      - one record per two cycles
-     - Stream rate, queue bypass.
+     - Stream rate, queue bypass, head read ahead of a gather write in the
+       cycle that beat 1 leaves.
    * - Latency
      - at most 7 cycles, acceptance to stored record
      - Six cycles by construction.
@@ -551,6 +552,12 @@ swept flow costs up to three state macro accesses, paced by the write buffer.
 The testbench measures 76.19% of the two-cycle sweep rate for a chain in bank
 0, about one flow per 2.6 cycles (``+test=wheel``). Updates spread over all
 banks still pass at full rate during such a walk.
+
+Behind a held stream with all 64 export slots taken, records leave from the
+macros at the export rate once the stream is ready again, and each leaving
+record frees a slot for the next release. The testbench counts 800 records and
+797 releases in the 1,600 cycles after ``exp_tready`` rises
+(``export_rate`` in ``+test=stalls``).
 
 Clocks and resets
 =================
