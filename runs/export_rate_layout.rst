@@ -129,8 +129,17 @@ figure stands in ``signoff/pending``.
 The hand-off views were written for all three releases (``make views``), and
 the abstract and plain-SDC checks passed on each.
 
+Release bars
+------------
+
+Run release-compact-rate, ``signoff run signoff/fex_compact.toml --release``
+on the same database after the record run, gave SIGNOFF PASS fex_compact: 29
+passed, with the release bars, nothing unrun and the record compared (25 of 25
+items). It took 3,132 s, because a CI run from a fresh clone shared the
+machine (16 steps passed, 0 failed, 1,342 s). Its figures equal those of
+record-compact-rate.
+
 Not run
 -------
 
-No run with the release bars (``--release``) and no clean ``make signoff`` from
-a fresh checkout was made on these releases.
+No clean ``make signoff`` from a fresh checkout was made on these releases.
