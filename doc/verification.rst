@@ -1017,5 +1017,6 @@ Known weaknesses
   and untimed. Its delay was measured once, 169 ps at global routing of the
   compact derivative.
 * Releases 1.3, 2.2 and 3.3 were signed off with ``--record`` runs, which
-  wrote their record figures, and release 3.3 again with the release bars. No
-  clean ``make signoff`` from a fresh checkout has been made on them.
+  wrote their record figures, and releases 3.3 and 1.3 again with the release
+  bars. Release 2.2 has no run with the release bars, and no clean ``make
+  signoff`` from a fresh checkout has been made on any of the three.

@@ -88,6 +88,7 @@ record-base-rate        sign-off         77.2   0      5.8    0         0      4
 record-1g-rate          sign-off         50.8   0      7.4    0         0      47,077      `export_rate_layout.rst`_
 record-compact-rate     sign-off         93.6   0      4.3    0         0      47,368      `export_rate_layout.rst`_
 release-compact-rate    sign-off         93.6   0      4.3    0         0      47,368      `export_rate_layout.rst`_
+release-base-rate       sign-off         77.2   0      5.8    0         0      46,995      `export_rate_layout.rst`_
 eco-pass                ECO              87.9   0      0.2    n/a       7      46,686      `eco.rst`_
 eco-slack               sign-off slack   91.2   0      1.5    n/a       n/a    46,686      `eco.rst`_
 eco-hold-removed        ECO              87.9   0      0.2    n/a       7      n/a         `eco.rst`_

@@ -139,6 +139,12 @@ items). It took 3,132 s, because a CI run from a fresh clone shared the
 machine (16 steps passed, 0 failed, 1,342 s). Its figures equal those of
 record-compact-rate.
 
+Run release-base-rate, ``signoff run signoff/fex.toml --release`` on release
+1.3's database, gave SIGNOFF PASS fex: 29 passed in the same way (record 25 of
+25, 2,285 s, with the mutants of the export rate patch running beside it), with
+the figures of record-base-rate. No run with the release bars was made on
+release 2.2.
+
 Not run
 -------
 
